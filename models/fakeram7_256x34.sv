@@ -1,0 +1,22 @@
+// Behavioural model of fakeram7_256x34: a write replaces the word, a read returns the old word
+module fakeram7_256x34 (
+  output logic [33:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [33:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [33:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
