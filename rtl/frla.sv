@@ -96,7 +96,7 @@ module frla
   logic [3:0][1:0]  lane_chars_written;
   logic [3:0]       lane_captured;
   logic [3:0]       lane_overrun;
-  logic [3:0]       lane_timeout;
+  logic [3:0]       lane_timed_out;
   logic [3:0]       lane_corrected;
   logic [3:0]       lane_uncorrectable;
   logic [3:0][1:0]  lane_violations;
@@ -196,7 +196,7 @@ module frla
       .chars_written     (lane_chars_written[lane]),
       .captured          (lane_captured[lane]),
       .overrun           (lane_overrun[lane]),
-      .timeout           (lane_timeout[lane]),
+      .timeout           (lane_timed_out[lane]),
       .violations        (lane_violations[lane]),
       .corrected         (lane_corrected[lane]),
       .uncorrectable     (lane_uncorrectable[lane]),
@@ -334,7 +334,7 @@ module frla
     .lane_corrected     (lane_corrected),
     .lane_uncorrectable (lane_uncorrectable),
     .lane_violations    (lane_violations),
-    .lane_timeout       (lane_timeout)
+    .lane_timeout       (lane_timed_out)
   );
 
   // Tunnel output
