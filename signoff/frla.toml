@@ -16,3 +16,82 @@ model = ["models/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/frla_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frla_shift.sdc"]
+
+# Port environment
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Functional ports keep their budgets during shift, lanes from the mean arrival
+[[timing.port]]
+name = ["rx_data*", "rx_valid*"]
+modes = ["shift"]
+input_ns = [0.1, 1.2]
+
+[[timing.port]]
+name = ["tun_ready", "cfg_data*", "cfg_valid", "pt_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["tun_data*", "tun_valid", "tun_sop", "tun_eop", "cfg_ready"]
+modes = ["shift"]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = "pt_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.47]
+
+# Scan ports get 30% of the 10 ns shift period outside the block
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane*.u_elastic.wr_ptr_gray", "g_lane*.u_elastic.rd_ptr_gray"]
+to = ["g_lane*.u_elastic.u_wr_ptr_sync.stage1", "g_lane*.u_elastic.u_rd_ptr_sync.stage1"]
+reason = "Gray-coded elastic-buffer pointers into two-flop synchronizers, bounded at 800 ps"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane*.u_elastic.g_entry*.entry_data"]
+to = ["g_lane*.u_elastic.rd_data_reg"]
+reason = "an entry is read only once the synchronized write pointer shows it written, through the clock gate of rd_data_reg"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n*"]
+modes = ["func"]
+reason = "asynchronous reset ports, released through frla_reset_sync in each clock that they reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n*"]
+modes = ["shift"]
+reason = "test_mode passes each reset port straight past its synchronizer, so in shift the ports drive the resets directly"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the 16 chains are stitched by location after global placement"

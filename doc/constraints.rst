@@ -1,0 +1,351 @@
+Timing constraints
+==================
+
+``frla`` has five clocks, one per clock port. ``core_clk`` runs the core and
+all 16 macros, and each ``rx_clkN`` runs the input register and the write side
+of its lane's elastic buffer. The lane clocks are asynchronous to ``core_clk``
+and to each other, and the only logic between them is the elastic buffer. The
+constraints describe these clocks, the budgets at the ports and the few
+exceptions that the crossings and resets need. Times are in ps and
+capacitances in fF, the units of the ASAP7 Liberty.
+
+Every mode has its own SDC, and the three SDCs source one shared file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``constraints/frla_func.sdc``
+     - Mode ``func``: functional clocks, ``scan_en`` and ``test_mode`` held at 0
+   * - ``constraints/frla_shift.sdc``
+     - Mode ``shift``: all clocks at 10 ns, ``scan_en`` and ``test_mode`` held at 1
+   * - ``constraints/frla_flow.sdc``
+     - The SDC that the flow reads: functional clocks, ``scan_en`` and
+       ``test_mode`` free
+   * - ``constraints/frla_common.tcl``
+     - Derates, drivers and loads, core-side and scan budgets, the lane
+       crossings and the reset ports
+
+Clocks
+------
+
+Each clock is created on its own port and named after it, as *Timing
+constraints in practice, section 3: clock constraints* does for several master
+clocks (subsection 2.3). There are no generated clocks. The clock gates are
+ICG cells, which OpenSTA follows without a clock of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 24 24
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 941
+     - 10000
+     - 30
+     - 8
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 3000
+     - 10000
+     - 90
+     - 8
+
+Before clock tree synthesis the clocks are ideal. The flow sets
+``::clock_tree_built`` to 1 after the tree is built and sources
+``frla_flow.sdc`` again. Each SDC then makes every clock propagated, and the
+port budgets move to a reference pin at the mean clock arrival (see `Port
+budgets`_). Reading an SDC twice in one session is safe, because every
+command in it replaces its earlier setting.
+
+ORFS reads a copy of the flow SDC from its results folder. The flow SDC
+therefore looks for ``frla_common.tcl`` beside itself first, and then in
+``$DESIGN_DIR/../constraints``. Note also that ORFS takes the synthesis clock
+for ABC from the first ``-period`` in that file, which must stay the 941 ps of
+``core_clk``.
+
+Modes
+-----
+
+In ``func`` the test inputs are held low, as in operation. Every clock gate
+then follows its enable, and every reset passes through its synchronizer.
+
+In ``shift`` all five clock pins run at 100 MHz. ``scan_en`` at 1 selects the
+scan input of every flop and opens every clock gate through its test enable.
+``test_mode`` at 1 passes each reset port straight past its synchronizer, so
+the tester controls the resets.
+
+The flow reads neither mode. OpenSTA passes no edge through an ICG whose
+``SE`` is held at 1, so with the shift SDC the registers behind the clock
+gates would be unclocked and their shift paths would get no hold repair. The
+flow SDC therefore leaves ``scan_en`` and ``test_mode`` free and times them
+as core inputs from the mean ``core_clk`` arrival, with 0 ps outside. Their
+paths into the lanes fall under the lane crossings below and are bounded at
+800 ps. Sign-off applies the case analysis of each mode.
+
+Operating conditions and ports
+------------------------------
+
+Cells and nets are derated by 5% early and late. The SRAM macros have only a
+typical view, so their cell delays are derated by 10% instead, which makes
+every SRAM figure an estimate. Every input, the clock ports included, is
+driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.
+
+Port budgets
+------------
+
+Core-side budgets count from the mean ``core_clk`` arrival at the registers,
+because the router balances its tree to ours. The SDC takes the clock from
+``at_mean_arrival``, which gives ``-clock core_clk`` before the tree and adds
+``-reference_pin`` after it. Lane inputs count from the ``rx_clkN`` pin,
+because the PHY launches data and clock together at our boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Ports
+     - Clock, reference
+     - Max / min
+     - Inside (setup)
+     - Mode
+   * - ``tun_data``, ``tun_valid``, ``tun_sop``, ``tun_eop`` (out)
+     - ``core_clk``, mean
+     - 420 / 0
+     - 491
+     - all
+   * - ``tun_ready``, ``cfg_data``, ``cfg_valid`` (in)
+     - ``core_clk``, mean
+     - 470 / 0
+     - 441
+     - all
+   * - ``cfg_ready`` (out)
+     - ``core_clk``, mean
+     - 420 / 0
+     - 491
+     - all
+   * - ``pt_in_data``, ``pt_in_valid`` (in), ``pt_out_data``,
+       ``pt_out_valid`` (out)
+     - ``core_clk``, mean
+     - 470 / 0
+     - 441
+     - all
+   * - ``rx_dataN``, ``rx_validN`` (in)
+     - ``rx_clkN``, pin
+     - 1200 / 100
+     - 1710
+     - ``func``, flow
+   * - ``rx_dataN``, ``rx_validN`` (in)
+     - ``rx_clkN``, mean
+     - 1200 / 100
+     - 8710
+     - ``shift``
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - chain clock, mean
+     - 30% of period / 0
+     - 629 (core), 2010 (lanes), 6910 (shift)
+     - all
+
+"Inside" is the period less the outside delay and the setup uncertainty. For
+example ``cfg_data`` leaves 941 - 470 - 30 = 441 ps from the pin to the first
+register, less its setup time.
+
+The scan budget is ours to choose. Chains 0 to 3 shift on ``rx_clk0`` to
+``rx_clk3`` and chains 4 to 15 on ``core_clk``. We give each scan port 30% of
+its chain clock's period outside, 3 ns at the 10 ns shift clock, which leaves
+the tester or the router a third of the cycle on each side. The same share
+applies in the functional clocks (282 ps on ``core_clk``, 900 ps on the lane
+clocks), because ``scan_in`` still reaches the ``SI`` pins there and
+``scan_out`` is driven by a functional flop. A chain head or tail has then
+at least 600 ps to cross the die.
+
+In ``shift`` the functional ports keep their budgets, so that every port and
+endpoint stays constrained, but the lane inputs count from the mean arrival.
+The specification gives shift budgets for none of them, and the pin reference
+is only meaningful for the PHY's functional launch.
+
+Note that the lane inputs' minimum of 100 ps is counted from the pin, so every
+picosecond of ``rx_clkN`` insertion delay at the input register comes out of
+that hold margin at FF.
+
+Crossings and resets
+--------------------
+
+Between ``core_clk`` and a lane clock only these paths exist:
+
+* the Gray write pointer ``g_lane[N].u_elastic.wr_ptr_gray`` into
+  ``u_wr_ptr_sync.stage1`` (``rx_clkN`` to ``core_clk``)
+* the Gray read pointer ``rd_ptr_gray`` into ``u_rd_ptr_sync.stage1``
+  (``core_clk`` to ``rx_clkN``)
+* the entries ``g_entry[e].entry_data`` into ``rd_data_reg`` (``rx_clkN`` to
+  ``core_clk``), which are read only after the synchronized write pointer
+  shows them written
+
+*TCL command manual (2): timing constraints and design analysis*, section
+"Clock groups and routing control", declares such clocks asynchronous with
+``set_clock_groups``. That would also remove the upper bound that the Gray
+buses rely on. We keep the intent and write each direction as
+``set_max_delay -ignore_clock_latency 800`` plus ``set_false_path -hold``,
+which is how the same manual's section "Path delays and timing exceptions"
+treats a two-flop synchronizer (its ``-datapath_only``). The bound counts
+clock-to-output, wire and setup, and leaves out both clock trees. For
+example, a write-pointer bit that leaves its flop 60 ps after the ``rx_clk0``
+edge at that flop and needs 20 ps of setup at ``stage1`` may spend 720 ps on
+its wire. There is no path between two lane clocks, so no exception is
+written between them. The 250 ps spread limit of each Gray bus is not an SDC
+constraint. It is measured from the timing reports for the Gray-bus report.
+
+OpenSTA finds no common period for 941 ps and 3000 ps (warning 1010). This
+does not matter, because the bound replaces the clock relation on every
+crossing path.
+
+The reset ports ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are asserted
+asynchronously and released through ``frla_reset_sync``, so they have no
+input delay. They get the same 800 ps bound and no hold or removal check. In
+``func`` their paths end at the clear pins of the reset synchronizer flops,
+and at the bypass gates that ``test_mode`` blocks. In ``shift`` and in the
+flow, ``test_mode`` lets them through to the synchronous reset of every flop,
+and the flow builds their buffer trees to the same bound.
+
+Exceptions
+----------
+
+Every exception has its reason in a comment right above it. The crossing
+exceptions are written once in a loop over the lanes, so each row stands for
+four commands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 23 22 28 22
+
+   * - No.
+     - Exception (file, modes)
+     - Reason
+     - Review with OpenSTA
+     - Proof
+   * - 1
+     - ``set_max_delay -ignore_clock_latency 800 -from rx_clkN -to core_clk``
+       (common, all)
+     - Write pointer and entries cross between asynchronous clocks and must
+       arrive within 800 ps
+     - 40 endpoints a lane in ``func``: 4 ``u_wr_ptr_sync.stage1/D`` and 36
+       ``rd_data_reg/D``. In ``shift`` plain OpenSTA shows only the 4, since
+       ``rd_data_reg`` sits behind a clock gate held open by ``SE``
+     - ``signoff`` crossings (synchroniser and qualified entries), slack at SS
+       and FF, Gray-bus report
+   * - 2
+     - ``set_false_path -hold -from rx_clkN -to core_clk`` (common, all)
+     - No hold relation exists between asynchronous clocks
+     - No hold path reported between the clocks
+     - ``signoff`` crossings, bench runs with independent rx clock phases
+   * - 3
+     - ``set_max_delay -ignore_clock_latency 800 -from core_clk -to rx_clkN``
+       (common, all)
+     - Read pointer crosses between asynchronous clocks and must arrive
+       within 800 ps
+     - 4 endpoints a lane, all ``u_rd_ptr_sync.stage1/D``. In the flow also
+       24 endpoints a lane from ``scan_en`` and ``test_mode`` (clock gates and
+       reset logic of the rx side)
+     - ``signoff`` crossings (synchroniser entry), slack at SS and FF,
+       Gray-bus report
+   * - 4
+     - ``set_false_path -hold -from core_clk -to rx_clkN`` (common, all)
+     - As row 2
+     - No hold path reported between the clocks
+     - As row 2
+   * - 5
+     - ``set_max_delay -ignore_clock_latency 800 -from`` reset ports
+       (common, all)
+     - Asynchronous assertion, synchronized release, bounded like the
+       crossings
+     - ``func``: 18 clear pins of the nine synchronizers and 5 bypass-gate
+       inputs. ``shift`` and flow: also 1,725 synchronous resets
+     - ``signoff`` crossings (reset entry in ``func``), bench tests of each
+       reset alone in mid-traffic
+   * - 6
+     - ``set_false_path -hold -from`` reset ports (common, all)
+     - Removal is not needed because the release is synchronized
+     - No hold or removal path reported from the ports
+     - As row 5
+   * - 7
+     - ``set_case_analysis 0 scan_en`` (``func``)
+     - Held low in operation
+     - No path from ``scan_en``
+     - ``signoff`` equivalence in functional mode (``[[inserted]]`` holds
+       ``scan_en`` at 0)
+   * - 8
+     - ``set_case_analysis 0 test_mode`` (``func``)
+     - Held low in operation, so resets pass their synchronizers
+     - No path from ``test_mode``, reset ports end at the synchronizers
+     - ``signoff`` crossings (reset entry)
+   * - 9
+     - ``set_case_analysis 1 scan_en`` (``shift``)
+     - Shift selects ``SI`` and opens every clock gate
+     - No path from ``scan_en``
+     - Scan shift simulation through every chain
+   * - 10
+     - ``set_case_analysis 1 test_mode`` (``shift``)
+     - The tester controls resets during shift
+     - No path from ``test_mode``
+     - ``signoff`` crossings (test-mode entry of the resets), scan shift
+       simulation
+
+Review
+------
+
+The reference manual above reviews exceptions with its exception and
+ignored-path reports, section "Timing analysis report commands". OpenSTA has
+neither, so each exception was reviewed with ``check_setup -verbose`` and
+with the paths through it, after reading the SDC with
+``::clock_tree_built`` set to 1:
+
+.. code-block:: tcl
+
+   report_checks -from [get_clocks rx_clk0] -to [get_clocks core_clk] -group_path_count 1000 -format end
+   report_checks -from [get_clocks rx_clk0] -to [get_clocks core_clk] -path_delay min
+   report_checks -from [get_ports {core_rst_n rx_rst_n*}] -group_path_count 1000 -format end
+   report_checks -from [get_clocks rx_clk0] -to [get_clocks rx_clk1] -unconstrained
+
+The netlist was a flat Yosys synthesis of the complete RTL (48,307 cells,
+LVT at SS), with register names kept and no placement. The endpoint counts in
+the exception table come from it and are equal at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Check
+     - Result
+   * - ``signoff run --early`` (lock, sdc, constrained, exceptions)
+     - PARTIAL, every check passed. 26,553 timed endpoints, 4,200 under an
+       exception, longest ``set_max_delay`` 0.8 ns
+   * - ``signoff`` crossings on that netlist, ``func`` and ``shift``
+     - Passed in both modes: 32 synchroniser and 1,152 qualified crossings,
+       34 reset crossings in ``func`` and 2,358 under the test-mode entry in
+       ``shift``, which is listed and not verified. No unlisted crossing
+   * - ``check_setup -verbose``, ``func``
+     - Only the five reset ports lack an input delay, which is intended
+   * - ``check_setup -verbose``, ``shift``
+     - The reset ports, and 1,990 endpoints fed from registers behind clock
+       gates, which plain OpenSTA leaves unclocked with ``SE`` at 1.
+       ``signoff`` times them
+   * - ``check_setup -unconstrained_endpoints``, flow SDC
+     - Clean
+   * - Paths between two lane clocks
+     - None
+   * - Hold paths under rows 2, 4 and 6
+     - None reported
+   * - Flow SDC read twice, before and after ``::clock_tree_built``
+     - No warning. Port delays moved to a reference pin
+
+Slack figures on an unplaced, unbuffered netlist mean little. The reset ports
+in ``shift`` are an example: they reach 1,725 synchronous resets through the
+``test_mode`` bypass and miss 800 ps by up to 3 ns at SS before any buffer
+tree, and the flow repairs that tree to the same bound. Not yet run: the
+early check on the placed database, and sign-off timing with parasitics,
+where the Gray-bus delays and spreads are read.
