@@ -224,8 +224,11 @@ Lock and alignment
 A lane looks for an SSB: a character whose value is ``E11E`` and whose header is
 not ``01``. It is locked when a second SSB follows exactly 396 characters after
 one. While locked it expects an SSB every 396 characters. It unlocks after four
-expected SSBs in a row are missing, or when no expected SSB has been seen for
-two super-block times at the configured rate (see `Rate and lane timeout`_).
+expected SSBs in a row are missing, or when no character has been written at an
+expected SSB position for two super-block times at the configured rate (see
+`Rate and lane timeout`_). The timer restarts at every expected SSB position,
+whether or not the character there is an SSB, so a lane that keeps delivering
+never unlocks by time and one that stops does.
 An unlock by time is counted in ``TIMEOUT[N]``. A locked lane writes its
 characters into its deskew buffer from the SSB that locked it.
 
@@ -352,7 +355,11 @@ A configuration response is one word with ``tun_sop`` and ``tun_eop``:
 The router may hold ``tun_ready`` low for any time. The buffers then fill, and
 new packets are dropped at their header and counted; every packet that is
 forwarded is whole and correct. With ``tun_ready`` high and four lanes at
-12 Gb/s the block forwards every packet.
+12 Gb/s the block forwards every packet, provided that packets have at least 8
+payload characters and configuration requests come at most once in 8 cycles.
+Shorter packets cost more tunnel words than stream characters; they are legal
+and never corrupted, but under sustained load some may be dropped and
+counted.
 
 Configuration requests
 ----------------------

@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it and recomputing its budgets. Every finding below came with a
+failing case, and the plan was changed for each of them. No requirement was
+eased. Severity is serious where the failing case loses or corrupts data,
+stalls the block or breaks a limit at sign-off, and moderate otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 16 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - A one-bit header error on a FILL, GAP, PKT or SSB turns it into data,
+       and the code then restores its value. A FILL is kept, a packet start is
+       missed, and characters are inserted or lost while the corrected count
+       rises. The first character of a code word could also leave before its
+       result existed.
+     - serious
+     - Control values carry their complement. Violation positions are kept per
+       code word, and a violated character's class is decided from its
+       corrected value. Every character of a code word waits for its result.
+       Correction, class decision and removal of SSB and check characters are
+       done per character at the prefetch output.
+     - ``test=fec``
+     - planned: first bench pass
+   * - 2
+     - A lane whose valid or clock stops misses no SSB and stays locked. The
+       merge stalls and the other deskew buffers overflow in about 360 core
+       cycles, and only a reset gets out of it.
+     - serious
+     - Unlock after two super-block times without reaching an expected SSB
+       position. A write that would overtake the read position breaks the
+       alignment of all lanes. Both are counted.
+     - ``test=lane_stop``
+     - planned: first bench pass
+   * - 3
+     - With two-word configuration requests, the data word held on
+       ``cfg_data`` through a core reset is taken as a header afterwards, and
+       the request stream stays one word out of step.
+     - serious
+     - Single-word requests. Requests taken before a core reset get no
+       response.
+     - ``test=core_reset``, ``test=config``
+     - planned: first bench pass
+   * - 4
+     - After a loss of alignment, the merge accumulator and the repacker are
+       left mid-packet. The packet in flight is completed with a later part of
+       the stream and forwarded with good status.
+     - serious
+     - A break marker goes from the aligner through the merge. The merge
+       empties its accumulator, and the repacker drops the packet in
+       progress, counts it and waits for the next PKT.
+     - ``test=lane_reset``
+     - planned: first bench pass
+   * - 5
+     - The synchronous reset reaches the port flops a buffer tree late, so a
+       transfer can be shown a cycle into reset. Registers behind a closed
+       clock gate miss the synchronous reset.
+     - moderate
+     - Port valid and ready are gated by the reset synchronizer output. Every
+       clock gate is forced open during its domain's reset.
+     - Reset checks in every bench run, counters read after
+       ``test=core_reset``
+     - planned: first bench pass
+   * - 6
+     - The merge emits only full 8-character words, so the last 1 to 7
+       characters of a packet wait behind GAPs forever and the packet never
+       completes. The SSB was removed nowhere.
+     - serious
+     - The merge output carries a count, and a partial word is emitted after
+       two idle cycles. The SSB is removed with the check characters.
+     - Every bench run ends on GAPs and checks the last packet
+       (``test=workload`` first)
+     - planned: first bench pass
+   * - 7
+     - In three-lane mode lane 3 may be held in reset with its clock absent,
+       and the reset and realign rules then stop the tunnel or drop lanes 0 to
+       2.
+     - moderate
+     - With the lane count at 3, lane 3's reset or stopped clock touches only
+       lane 3. ``rx_clk3`` may be absent.
+     - ``test=three_lane``
+     - planned: first bench pass
+   * - 8
+     - The two single-port island macros give 64 bits a cycle for writes and
+       reads together, and back-to-back islands at full rate need 78.7.
+     - moderate
+     - Island payload is bounded at 1,024 characters in any 2,048-character
+       window, and the 1,024-character buffer absorbs such a burst.
+     - ``test=island``
+     - planned: first bench pass
+   * - 9
+     - The platform's SRAM models OR new data into the old word and the 64x28
+       has no model, so every buffer is corrupted once it wraps.
+     - moderate
+     - Own behavioural models (plain overwrite) of all four macro types,
+       named as the macros' models.
+     - ``test=workload``, long enough to wrap every deskew buffer and the
+       video buffer
+     - planned: first bench pass
+   * - 10
+     - ``core_clk`` reaches the south lanes 216 um from a north-centre pin. An
+       RVT tree of that reach is about 380 ps at SS, over 350, and a separate
+       SRAM tree spreads arrivals well past 80 ps.
+     - serious
+     - LVT first for flops and clock cells, SLVT from repair only. Trunk to
+       the centre (120 ps) plus distribution (180 ps). SRAM clock pins hung on
+       the register tree after clock tree synthesis.
+     - Clock-tree report (``flow/clock_report``) on the clock tree run
+     - planned: first clock tree run
+   * - 11
+     - With the shift SDC in the flow, OpenSTA passes no edge through a clock
+       gate whose test enable is held at 1. Scan-shift hold is never repaired
+       and on the order of 1,500 hold misses first appear at sign-off.
+     - serious
+     - The flow reads one SDC with ``scan_en`` and ``test_mode`` free. Case
+       analysis is used only in the sign-off modes.
+     - Sign-off timing (check slack) of mode ``shift`` at FF
+     - planned: first routed run
+   * - 12
+     - Fed over every top strap, the block's drop reads under 1% and hides the
+       real drop over the north row (1.6 W/mm2 from the video macros).
+     - moderate
+     - Feed points at the router's strap pitch as the power sources, and M7
+       straps over the north row. The 3% limit stands.
+     - Sign-off ir with those feed points
+     - planned: first full pass, needs the router's strap pitch
+   * - 13
+     - The 64x28 queues have all 65 pins on their 6 um short edge at a 0.09 um
+       pitch, not on a long edge.
+     - moderate
+     - Queues placed R0 or MY only, with about 5 um kept clear in front of the
+       pin face.
+     - Floorplan check (``flow/check_floorplan``), and global route of the
+       placed design with no overflow at the queues
+     - planned: first placed run
+
+Checked and found sound
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Covered by
+   * - Link share of 63% and locator throughput with two engines
+     - ``test=workload``
+   * - Elastic-buffer depth, deskew occupancy and single-port deskew slots
+     - ``test=workload``, ``test=skew``
+   * - 96 characters of skew against half a super block
+     - ``test=skew``
+   * - Outline of about 212 x 141 um and pin counts on every edge
+     - ``flow/check_floorplan``
+   * - Two-cycle merge (about 620 ps worst first cycle), pass-through
+       stage to stage (about 440 ps) and its port budgets
+     - Sign-off timing
+   * - SRAM reads at SS from the typical-only views
+     - Sign-off timing, as estimates
+   * - Gray-bus bounds
+     - Gray-bus report at SS and FF
+   * - Lane input hold at FF with a local tree
+     - Sign-off timing at FF
