@@ -285,20 +285,23 @@ the stream is a sequence of packets:
 
 #. PKT, a control character.
 #. A header, a data character: bits 15:14 are the kind (0 video, 1 data
-   island), bits 13:11 are zero and bits 10:0 are the length in characters
+   island), bits 13:11 are sent as zero and ignored, and bits 10:0 are the length in characters
    minus one.
 #. The payload: that many data characters.
 
 A video packet has 1 to 2,048 payload characters and a data-island packet 1 to
 256. The source keeps data-island payload to at most 1,024 characters in any
-2,048 characters of the stream.
+2,048 characters of the stream, counting each island as its length rounded
+up to a multiple of four (the island buffer stores four characters an entry).
 
 The repacker drops a packet, and counts it in ``PKT_DROP``, when its header is a
 control character, its kind is 2 or 3, an island is longer than 256 characters,
 a control character arrives before its payload is complete, its buffer or its
 descriptor queue has no room for it when its header arrives, or the alignment
 is lost before it is complete. A PKT that arrives inside a packet starts a new
-packet. Data characters outside a packet are discarded without a count.
+packet, so a PKT where a header is due drops one packet and starts the next.
+Data characters outside a packet are
+discarded without a count.
 
 Tunnel packets
 --------------
