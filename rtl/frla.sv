@@ -5,7 +5,7 @@
 module frla
   import frla_pkg::*;
 #(
-  parameter int NUM_LOCATORS = 4
+  parameter int NUM_LOCATORS = 2
 ) (
   // core clock and reset
   input  logic         core_clk,
@@ -185,7 +185,6 @@ module frla
       .clk               (core_clk),
       .rst_n             (core_side_rst_n),
       .test_enable       (scan_en),
-      .enable            (cfg_enable),
       .fec_enable        (cfg_fec_enable),
       .rate              (cfg_rate),
       .in_valid          (dec_valid),

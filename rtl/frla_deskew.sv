@@ -13,7 +13,6 @@ module frla_deskew
   input  logic        rst_n,
   input  logic        test_enable,
 
-  input  logic        enable,
   input  logic        fec_enable,
   input  logic [2:0]  rate,
 
@@ -175,7 +174,7 @@ module frla_deskew
       search_count  <= next_count;
       position      <= next_place;
       missing       <= next_missing;
-      timeout_limit <= lane_timeout(rate);
+      timeout_limit <= timeout_cycles(rate);
       timeout       <= timer_expired;
       violations    <= {1'b0, in_valid && in_violation[0]} + {1'b0, in_valid && in_violation[1]};
       if (!next_locked || block_start) begin

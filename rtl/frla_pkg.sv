@@ -59,13 +59,13 @@ package frla_pkg;
   localparam logic [2:0] RATE_10G = 3'd3;
   localparam logic [2:0] RATE_12G = 3'd4;
 
-  function automatic logic [12:0] lane_timeout(input logic [2:0] rate);
+  function automatic logic [12:0] timeout_cycles(input logic [2:0] rate);
     case (rate)
-      RATE_3G:  lane_timeout = 13'd5049;
-      RATE_6G:  lane_timeout = 13'd2525;
-      RATE_8G:  lane_timeout = 13'd1894;
-      RATE_10G: lane_timeout = 13'd1515;
-      default:  lane_timeout = 13'd1263;
+      RATE_3G:  timeout_cycles = 13'd5049;
+      RATE_6G:  timeout_cycles = 13'd2525;
+      RATE_8G:  timeout_cycles = 13'd1894;
+      RATE_10G: timeout_cycles = 13'd1515;
+      default:  timeout_cycles = 13'd1263;
     endcase
   endfunction
 
