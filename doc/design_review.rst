@@ -24,9 +24,9 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        rises. The first character of a code word could also leave before its
        result existed.
      - serious
-     - Control values carry their complement. Violation positions are kept per
-       code word, and a violated character's class is decided from its
-       corrected value. Every character of a code word waits for its result.
+     - Control values carry their complement. A violated character is marked in
+       its stored flag and the violations of each code word are counted, and
+       a violated character's class is decided from its corrected value. Every character of a code word waits for its result.
        Correction, class decision and removal of SSB and check characters are
        done per character at the prefetch output.
      - ``test=fec``

@@ -90,10 +90,11 @@ so we keep our own behavioural model of each of the four macro types (a write
 replaces the word) and name it as the macro's model in the sign-off
 configuration.
 
-``NUM_LOCATORS`` sets the number of error-locator engines. We plan 4, and any
-value from 2 to 4 is accepted. It is fixed after the first synthesis at the
-value whose cell count lands nearest 48,000. Full rate must hold at every value
-in that range, and the locator arithmetic below shows it for 2.
+``NUM_LOCATORS`` sets the number of error-locator engines. Any value from 2 to
+4 is accepted, and full rate holds at every value in that range (the locator
+arithmetic below shows it for 2). The first synthesis gave 51,298 cells with
+two engines, 53,803 with three and 56,226 with four (runs/cell_count.rst), so
+the parameter is set to 2, the value nearest the planned 48,000 cells.
 
 Lane front end
 ~~~~~~~~~~~~~~
@@ -119,9 +120,8 @@ the result of its code word is back, the first character included.
 Because a code word has an odd number of characters, every second code word
 boundary falls inside an entry. We therefore apply the correction and the
 class decision per character at the prefetch FIFO output, not per entry. The
-SSB and the two check characters of each code word are dropped at the same
-point, so the merge sees
-payload, GAP and FILL only. A character whose header was violated becomes a
+SSB and the two check characters of each code word are dropped as they enter
+the FIFO, so the merge sees payload, GAP and FILL only. A character whose header was violated becomes a
 control character exactly when its corrected value is one of the four control
 codes. For example, a FILL (``0FF0``) hit by a header error and by a value error
 in its high byte is restored to ``0FF0`` by the code and then dropped by the

@@ -88,7 +88,7 @@ word is in its slot. The correction and the class decision are applied to
 each character at the FIFO output: the value is XORed with the error values
 at its two symbols, and the flag becomes ``flag & is_control_code(value)``.
 The SSB (character 0 of code word 0) and check characters (97 and 98) are
-dropped there. The result slot is freed after the code word's last character
+dropped as they enter the FIFO. The result slot is freed after the code word's last character
 leaves. ``out_valid`` and ``out_char`` (``{error, control, value}``) come from
 the output register, which loads the next character when ``pop`` is high or the
 register is empty.
