@@ -300,6 +300,9 @@ a control character arrives before its payload is complete, its buffer or its
 descriptor queue has no room for it when its header arrives, or the alignment
 is lost before it is complete. A PKT that arrives inside a packet starts a new
 packet, so a PKT where a header is due drops one packet and starts the next.
+``PKT_DROP`` counts every drop, one a cycle, from a backlog of up to 255 drops;
+only a long run of PKT characters without headers, which drops up to four
+packets a cycle, can overfill it and be undercounted.
 Data characters outside a packet are
 discarded without a count.
 

@@ -28,10 +28,14 @@ module frla_repack
   localparam logic [1:0] PARSE_HEADER  = 2'd1;
   localparam logic [1:0] PARSE_PAYLOAD = 2'd2;
 
-  // A header is accepted only while the island write queue and the descriptor queue
-  // hold at most two entries. A group adds at most two and one leaves every cycle, so
-  // their four entries cannot overflow.
-  localparam int PENDING_LIMIT = 2;
+  // Island entries and video descriptors wait for their single-port macros in queues
+  // that drain one a cycle, and the room check does not look at them. While a queue is
+  // not empty it writes its macro every cycle, which stalls the reader on that kind, so
+  // at most 66 packets of that kind can end meanwhile (64 queue entries and two held by
+  // the reader). A packet adds at most a quarter entry more than the cycles that its
+  // characters take to arrive at four a cycle, so a queue never holds more than 19.
+  localparam int PENDING_DEPTH    = 20;
+  localparam int DESCRIPTOR_DEPTH = 20;
 
   // Input FIFO
 
@@ -641,8 +645,11 @@ module frla_repack
   logic [7:0][15:0] video_stage;
   logic [3:0][15:0] island_stage;
 
-  logic [2:0] descriptor_count;
-  logic [2:0] pending_count;
+  logic [4:0] pending_count;
+  logic [4:0] island_descriptor_count;
+  logic [4:0] video_descriptor_count;
+  logic       video_queue_write;
+  logic       island_queue_write;
 
   // Reader releases
   logic [9:0] reader_video_release;
@@ -665,15 +672,10 @@ module frla_repack
   always_comb begin
     logic first_queue_room;
     logic second_queue_room;
-    logic descriptor_ok;
-    logic island_ok;
-
-    descriptor_ok = (descriptor_count <= 3'(PENDING_LIMIT));
-    island_ok     = (pending_count <= 3'(PENDING_LIMIT));
 
     if (event_first_island) begin
       first_queue_room = (island_queue_room != 7'd0);
-      first_fits       = (event_first_units <= island_room) & first_queue_room & island_ok;
+      first_fits       = (event_first_units <= island_room) & first_queue_room;
     end else begin
       first_queue_room = (video_queue_room != 7'd0);
       first_fits       = ({2'b00, event_first_units} <= video_room) & first_queue_room;
@@ -681,14 +683,14 @@ module frla_repack
 
     if (event_second_island) begin
       second_queue_room = event_same_kind ? (island_queue_room > 7'd1) : (island_queue_room != 7'd0);
-      second_fits       = (event_second_need <= {1'b0, island_room}) & second_queue_room & island_ok;
+      second_fits       = (event_second_need <= {1'b0, island_room}) & second_queue_room;
     end else begin
       second_queue_room = event_same_kind ? (video_queue_room > 7'd1) : (video_queue_room != 7'd0);
       second_fits       = ({1'b0, event_second_need} <= video_room) & second_queue_room;
     end
 
-    first_accept  = event_first_active & event_first_header & first_fits & descriptor_ok;
-    second_accept = event_second_active & second_fits & descriptor_ok;
+    first_accept  = event_first_active & event_first_header & first_fits;
+    second_accept = event_second_active & second_fits;
 
     first_ok        = event_first_active & (event_first_header ? first_accept : current_accepted);
     first_is_island = event_first_header ? event_first_island : current_island;
@@ -811,15 +813,54 @@ module frla_repack
     assign channel_data[channel]    = held_data;
   end
 
-  // Island entries wait in a short queue, because the island buffer has one port
-  logic [3:0][71:0] pending_entry;
-  logic [1:0]       pending_write;
-  logic [1:0]       pending_read;
-  logic             pending_push_first;
-  logic             pending_push_second;
-  logic [71:0]      pending_first;
-  logic [71:0]      pending_second;
-  logic             pending_pop;
+  // Descriptors of the packets that end in this cycle: switch, error, start and last
+  logic [22:0] descriptor_first;
+  logic [22:0] descriptor_second;
+  logic [17:0] island_descriptor_first;
+  logic [17:0] island_descriptor_second;
+
+  always_comb begin
+    logic       first_switch;
+    logic       second_switch;
+    logic [9:0] first_start;
+    logic [9:0] second_start_address;
+    logic       first_err_all;
+
+    first_switch  = (first_is_island != last_written_island);
+    second_switch = (event_second_island != (first_push ? first_is_island : last_written_island));
+    first_start   = event_first_header ? (first_is_island ? {2'b00, island_next} : video_next) : current_start;
+    first_err_all = event_first_err | (~event_first_header & current_err);
+    second_start_address = event_second_island ? {2'b00, second_island_address} : second_video_address;
+
+    descriptor_first  = {first_switch, first_err_all, first_start,
+                         event_first_header ? event_first_last : current_last};
+    descriptor_second = {second_switch, event_second_err, second_start_address, event_second_last};
+
+    // An island starts below entry 256 and is at most 256 characters long
+    island_descriptor_first  = {descriptor_first[22:21], descriptor_first[18:11], descriptor_first[7:0]};
+    island_descriptor_second = {descriptor_second[22:21], descriptor_second[18:11], descriptor_second[7:0]};
+  end
+
+  // Ring pointer advanced by up to two entries
+  function automatic logic [4:0] advance(logic [4:0] pointer, logic [1:0] count, logic [5:0] depth);
+    logic [5:0] sum;
+    sum = {1'b0, pointer} + {4'd0, count};
+    return (sum >= depth) ? 5'(sum - depth) : sum[4:0];
+  endfunction
+
+  // Island entries wait in a queue, because the island buffer has one port. An entry
+  // holds the descriptor flag, the island descriptor, the entry address and four
+  // characters, and the descriptor is written to the island queue with its last entry.
+  logic [PENDING_DEPTH-1:0][90:0] pending_entry;
+  logic [4:0]  pending_write;
+  logic [4:0]  pending_write_next;
+  logic [4:0]  pending_read;
+  logic        pending_push_first;
+  logic        pending_push_second;
+  logic [90:0] pending_first;
+  logic [90:0] pending_second;
+  logic        pending_pop;
+  logic [90:0] pending_head;
 
   // The entries are steered before the room check is known, and slot two's entry moves
   // to the second port when slot one would also write, so that no data mux waits on it
@@ -830,19 +871,36 @@ module frla_repack
   assign island_later_candidate = event_first_active & first_is_island & ~event_first_kill & event_island_later_done;
   assign pending_push_first     = island_now_write | (island_second_write & ~island_now_candidate);
   assign pending_push_second    = island_later_write | (island_second_write & island_now_candidate);
-  assign pending_first          = island_now_candidate ? {first_island_address, island_now_entry} :
-                                                         {second_island_address, island_second_entry};
-  assign pending_second         = island_later_candidate ? {first_island_address + 8'd1, island_later_entry} :
-                                                           {second_island_address, island_second_entry};
-  assign pending_pop         = (pending_count != 3'd0);
+  assign pending_first          = island_now_candidate ?
+                                  {event_first_end & ~event_island_later_done, island_descriptor_first,
+                                   first_island_address, island_now_entry} :
+                                  {1'b1, island_descriptor_second, second_island_address, island_second_entry};
+  assign pending_second         = island_later_candidate ?
+                                  {1'b1, island_descriptor_first, first_island_address + 8'd1,
+                                   island_later_entry} :
+                                  {1'b1, island_descriptor_second, second_island_address, island_second_entry};
+  assign pending_write_next     = advance(pending_write, 2'd1, 6'(PENDING_DEPTH));
+  assign pending_head           = pending_entry[pending_read];
+  assign pending_pop            = (pending_count != 5'd0);
 
-  for (genvar entry = 0; entry < 4; entry++) begin : g_pending
+  // Two pushes land on neighbouring entries, which have opposite parity because the depth
+  // is even, so the even and the odd entries each share one data mux
+  logic [90:0]      pending_at_write;
+  logic [1:0][90:0] pending_parity_data;
+
+  assign pending_at_write       = pending_push_first ? pending_first : pending_second;
+  assign pending_parity_data[0] = pending_write[0] ? pending_second : pending_at_write;
+  assign pending_parity_data[1] = pending_write[0] ? pending_at_write : pending_second;
+
+  for (genvar entry = 0; entry < PENDING_DEPTH; entry++) begin : g_pending
     logic load_first;
     logic load_second;
     logic entry_clk;
 
-    assign load_first  = pending_push_first & (pending_write == entry);
-    assign load_second = pending_push_second & (2'(pending_write + 2'(pending_push_first)) == 2'(entry));
+    assign load_first  = pending_push_first & (pending_write == 5'(entry));
+    assign load_second = pending_push_second &
+                         (pending_push_first ? (pending_write_next == 5'(entry)) :
+                                               (pending_write == 5'(entry)));
 
     frla_clock_gate u_gate (
       .clk         (clk),
@@ -851,10 +909,10 @@ module frla_repack
       .gated_clk   (entry_clk)
     );
 
-    logic [71:0] data;
+    logic [90:0] data;
 
     always_ff @(posedge entry_clk) begin
-      data <= load_first ? pending_first : pending_second;
+      data <= pending_parity_data[entry % 2];
     end
 
     assign pending_entry[entry] = data;
@@ -862,54 +920,56 @@ module frla_repack
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending_write <= '0;
-      pending_read  <= '0;
-      pending_count <= '0;
+      pending_write           <= '0;
+      pending_read            <= '0;
+      pending_count           <= '0;
+      island_descriptor_count <= '0;
     end else begin
-      pending_write <= pending_write + 2'(pending_push_first) + 2'(pending_push_second);
-      pending_read  <= pending_read + 2'(pending_pop);
-      pending_count <= pending_count + 3'(pending_push_first) + 3'(pending_push_second) - 3'(pending_pop);
+      pending_write           <= advance(pending_write, 2'(pending_push_first) + 2'(pending_push_second),
+                                         6'(PENDING_DEPTH));
+      pending_read            <= advance(pending_read, 2'(pending_pop), 6'(PENDING_DEPTH));
+      pending_count           <= pending_count + 5'(pending_push_first) + 5'(pending_push_second) -
+                                 5'(pending_pop);
+      island_descriptor_count <= island_descriptor_count + 5'(first_push & first_is_island) +
+                                 5'(second_push & event_second_island) - 5'(island_queue_write);
     end
   end
 
-  // Descriptors wait in a short queue too, since two packets can end in one group
-  logic [3:0][28:0] descriptor_entry;
-  logic [1:0]       descriptor_write;
-  logic [1:0]       descriptor_read;
-  logic [28:0]      descriptor_first;
-  logic [28:0]      descriptor_second;
-  logic             descriptor_pop;
-  logic [28:0]      descriptor_head;
+  // Video descriptors wait in a queue too, since two packets can end in one group
+  logic [DESCRIPTOR_DEPTH-1:0][22:0] video_descriptor_entry;
+  logic [4:0]  video_descriptor_write;
+  logic [4:0]  video_descriptor_write_next;
+  logic [4:0]  video_descriptor_read;
+  logic        video_descriptor_push_first;
+  logic        video_descriptor_push_second;
+  logic        video_descriptor_pop;
+  logic [22:0] video_descriptor_head;
 
-  always_comb begin
-    logic        first_switch;
-    logic        second_switch;
-    logic [9:0]  first_start;
-    logic [9:0]  second_start_address;
-    logic        first_err_all;
+  assign video_descriptor_push_first  = first_push & ~first_is_island;
+  assign video_descriptor_push_second = second_push & ~event_second_island;
+  assign video_descriptor_write_next  = advance(video_descriptor_write, 2'd1, 6'(DESCRIPTOR_DEPTH));
+  assign video_descriptor_head        = video_descriptor_entry[video_descriptor_read];
+  assign video_descriptor_pop         = (video_descriptor_count != 5'd0);
 
-    first_switch  = (first_is_island != last_written_island);
-    second_switch = (event_second_island != (first_push ? first_is_island : last_written_island));
-    first_start   = event_first_header ? (first_is_island ? {2'b00, island_next} : video_next) : current_start;
-    first_err_all = event_first_err | (~event_first_header & current_err);
-    second_start_address = event_second_island ? {2'b00, second_island_address} : second_video_address;
+  // Even and odd entries share a data mux, as in the island queue
+  logic [22:0]      video_descriptor_at_write;
+  logic [1:0][22:0] video_descriptor_parity_data;
 
-    descriptor_first  = {first_is_island, first_switch, first_err_all, first_start,
-                         event_first_header ? event_first_last : current_last, 5'd0};
-    descriptor_second = {event_second_island, second_switch, event_second_err, second_start_address,
-                         event_second_last, 5'd0};
-  end
+  assign video_descriptor_at_write       = video_descriptor_push_first ? descriptor_first : descriptor_second;
+  assign video_descriptor_parity_data[0] = video_descriptor_write[0] ? descriptor_second :
+                                                                       video_descriptor_at_write;
+  assign video_descriptor_parity_data[1] = video_descriptor_write[0] ? video_descriptor_at_write :
+                                                                       descriptor_second;
 
-  assign descriptor_head = descriptor_entry[descriptor_read];
-  assign descriptor_pop  = (descriptor_count != 3'd0);
-
-  for (genvar entry = 0; entry < 4; entry++) begin : g_descriptor
+  for (genvar entry = 0; entry < DESCRIPTOR_DEPTH; entry++) begin : g_video_descriptor
     logic load_first;
     logic load_second;
     logic entry_clk;
 
-    assign load_first  = first_push & (descriptor_write == entry);
-    assign load_second = second_push & (2'(descriptor_write + 2'(first_push)) == 2'(entry));
+    assign load_first  = video_descriptor_push_first & (video_descriptor_write == 5'(entry));
+    assign load_second = video_descriptor_push_second &
+                         (video_descriptor_push_first ? (video_descriptor_write_next == 5'(entry)) :
+                                                        (video_descriptor_write == 5'(entry)));
 
     frla_clock_gate u_gate (
       .clk         (clk),
@@ -918,24 +978,27 @@ module frla_repack
       .gated_clk   (entry_clk)
     );
 
-    logic [28:0] data;
+    logic [22:0] data;
 
     always_ff @(posedge entry_clk) begin
-      data <= load_first ? descriptor_first : descriptor_second;
+      data <= video_descriptor_parity_data[entry % 2];
     end
 
-    assign descriptor_entry[entry] = data;
+    assign video_descriptor_entry[entry] = data;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      descriptor_write <= '0;
-      descriptor_read  <= '0;
-      descriptor_count <= '0;
+      video_descriptor_write <= '0;
+      video_descriptor_read  <= '0;
+      video_descriptor_count <= '0;
     end else begin
-      descriptor_write <= descriptor_write + 2'(first_push) + 2'(second_push);
-      descriptor_read  <= descriptor_read + 2'(descriptor_pop);
-      descriptor_count <= descriptor_count + 3'(first_push) + 3'(second_push) - 3'(descriptor_pop);
+      video_descriptor_write <= advance(video_descriptor_write,
+                                        2'(video_descriptor_push_first) + 2'(video_descriptor_push_second),
+                                        6'(DESCRIPTOR_DEPTH));
+      video_descriptor_read  <= advance(video_descriptor_read, 2'(video_descriptor_pop), 6'(DESCRIPTOR_DEPTH));
+      video_descriptor_count <= video_descriptor_count + 5'(video_descriptor_push_first) +
+                                5'(video_descriptor_push_second) - 5'(video_descriptor_pop);
     end
   end
 
@@ -1107,9 +1170,11 @@ module frla_repack
     end
   end
 
-  // Drop pulses, one a cycle. The backlog saturates at 15, which only a run of PKT
-  // characters without headers can reach.
-  logic [3:0] drop_backlog;
+  // Drop pulses, one a cycle. Legal one-character packets dropped for room come
+  // at up to 4/3 a cycle, so the backlog is deep enough for any burst that the
+  // merge can deliver. It saturates at 255, which only a flood of PKT
+  // characters without headers reaches.
+  logic [7:0] drop_backlog;
   logic [2:0] drop_events;
 
   always_comb begin
@@ -1120,17 +1185,17 @@ module frla_repack
   end
 
   always_ff @(posedge clk) begin
-    logic [4:0] backlog;
+    logic [8:0] backlog;
 
     if (!rst_n) begin
       drop_backlog <= '0;
     end else begin
-      backlog = {1'b0, drop_backlog} + {2'b00, drop_events} - {4'd0, drop_backlog != 4'd0};
-      drop_backlog <= backlog[4] ? 4'hF : backlog[3:0];
+      backlog = {1'b0, drop_backlog} + {6'd0, drop_events} - {8'd0, drop_backlog != 8'd0};
+      drop_backlog <= backlog[8] ? 8'hFF : backlog[7:0];
     end
   end
 
-  assign pkt_dropped = (drop_backlog != 4'd0);
+  assign pkt_dropped = (drop_backlog != 8'd0);
 
   // Buffers
 
@@ -1187,10 +1252,8 @@ module frla_repack
   end
 
   // Island buffer
-  logic [71:0] pending_head;
-  logic [7:0]  island_address;
+  logic [7:0] island_address;
 
-  assign pending_head   = pending_entry[pending_read];
   assign island_address = pending_pop ? pending_head[71:64] : reader_island_address;
 
   frla_sram_256x32 u_island_lo (
@@ -1212,18 +1275,15 @@ module frla_repack
   );
 
   // Descriptor queues
-  logic video_queue_write;
-  logic island_queue_write;
-
-  assign video_queue_write  = descriptor_pop & ~descriptor_head[28];
-  assign island_queue_write = descriptor_pop & descriptor_head[28];
+  assign video_queue_write  = video_descriptor_pop;
+  assign island_queue_write = pending_pop & pending_head[90];
 
   frla_sram_64x28 u_video_queue (
     .clk   (clk),
     .ce    (video_queue_write | (fetch_read & ~fetch_island)),
     .we    (video_queue_write),
     .addr  (video_queue_write ? video_queue_tail : video_queue_head),
-    .wdata (descriptor_head[27:0]),
+    .wdata ({video_descriptor_head, 5'd0}),
     .rdata (video_queue_rdata)
   );
 
@@ -1232,14 +1292,16 @@ module frla_repack
     .ce    (island_queue_write | (fetch_read & fetch_island)),
     .we    (island_queue_write),
     .addr  (island_queue_write ? island_queue_tail : island_queue_head),
-    .wdata (descriptor_head[27:0]),
+    .wdata ({pending_head[89:88], 2'b00, pending_head[87:80], 3'b000, pending_head[79:72], 5'd0}),
     .rdata (island_queue_rdata)
   );
 
   // Reader
 
   // Descriptor fetch. The head of the queue read last is next unless its switch bit is
-  // set, in which case the other queue holds the next packet.
+  // set, in which case the other queue holds the next packet. Descriptors still waiting
+  // in front of a queue count as present, and the fetch waits until they are written,
+  // so that a later packet of the other kind cannot overtake them.
   logic [6:0]  video_queue_count;
   logic [6:0]  island_queue_count;
   logic        fetch_busy;
@@ -1255,20 +1317,23 @@ module frla_repack
   logic [27:5] fetched;
 
   always_comb begin
+    logic video_has;
+    logic island_has;
     logic last_has;
-    logic other_has;
+    logic written;
     logic write_blocks;
 
-    last_has  = last_read_island ? (island_queue_count != 7'd0) : (video_queue_count != 7'd0);
-    other_has = last_read_island ? (video_queue_count != 7'd0) : (island_queue_count != 7'd0);
+    video_has  = (video_queue_count != 7'd0) | (video_descriptor_count != 5'd0);
+    island_has = (island_queue_count != 7'd0) | (island_descriptor_count != 5'd0);
+    last_has   = last_read_island ? island_has : video_has;
     if (try_other || !last_has) begin
       fetch_island = ~last_read_island;
     end else begin
       fetch_island = last_read_island;
     end
+    written      = fetch_island ? (island_queue_count != 7'd0) : (video_queue_count != 7'd0);
     write_blocks = fetch_island ? island_queue_write : video_queue_write;
-    fetch_read   = (~next_valid | sender_take) & ~fetch_busy & ~write_blocks &
-                   ((try_other | ~last_has) ? other_has : 1'b1);
+    fetch_read   = (~next_valid | sender_take) & ~fetch_busy & ~write_blocks & written;
 
     fetched     = fetch_from_island ? island_queue_rdata[27:5] : video_queue_rdata[27:5];
     fetch_retry = fetch_busy & (fetch_from_island == last_read_island) & fetched[27];
