@@ -64,6 +64,18 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 3.0]
 
+# In func the chains still load from scan_in and drive scan_out: 30% of the
+# chain clock's period, the core clock's being the tightest
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2823]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2823]
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
