@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 SETTINGS = $(NUM_LOCATORS) $(DONT_USE_CELLS) $(FRLA_SDC) $(CORE_UTILIZATION)
 
-.PHONY: all synth floorplan macros tapcell pdn global_place resize detail_place place check check-floorplan check-floorplan-bad ci clean FORCE
+.PHONY: all synth floorplan macros tapcell pdn global_place resize detail_place place check check-floorplan check-floorplan-bad function-check early-check ci clean FORCE
 all: place
 
 # Stages
@@ -115,7 +115,15 @@ check-floorplan-bad: $(RESULTS)/$(detail_place_result)
 
 check: check-floorplan check-floorplan-bad
 
-ci: place check
+# Sign-off checks that need only the sources, and the constraints on the placed database
+SIGNOFF_OUT = build/signoff_ci
+function-check:
+	signoff run signoff/frla.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+early-check: $(RESULTS)/$(detail_place_result)
+	signoff run signoff/frla.toml --early $< --out $(SIGNOFF_OUT)/early
+
+ci: function-check place early-check check
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(WORK_HOME)/keys

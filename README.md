@@ -12,7 +12,7 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Placed layout](runs/layout_placed.png)
 
-Placed layout (run base-5, commit a99ac34): video macros in the north row,
+Placed layout (run base-6, commit a99ac34): video macros in the north row,
 island and descriptor macros under the repacker, one deskew macro per lane on
 the south edge, the lanes' rx logic (green, south) beside their pins and the
 pass-through stages (green) at the west and east edges.
@@ -25,14 +25,14 @@ sign-off: the block has not yet been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup slack at SS (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | no worse than -47 ps before the first full pass | +0.2 ps (TNS 0) | `make place`, run base-5, `runs/placement.rst` |
-| Placed hold slack at SS, ideal clocks | | +9.4 ps | run base-5 |
+| Core clock, placed setup slack at SS (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | no worse than -47 ps before the first full pass | -0.8 ps (TNS -0.8 ps, one endpoint) | `make place`, run base-6, `runs/placement.rst` |
+| Placed hold slack at SS, ideal clocks | | +9.4 ps | run base-6 |
 | Lane characters per 1,000 core cycles, full-rate workload | at least 2,490 | 2,509 | `signoff run --only lock,design,bench`, run `test=workload` |
 | Bench runs | all pass | 10 of 10 | same |
 | Cells, synthesized, `NUM_LOCATORS` = 2 | about 48,000 (estimate) | 56,998 | `make synth`, `runs/cell_count.rst`, `runs/placement.rst` |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 218.96 x 147.42 um, core 214.60 x 143.10 um; 56% after placement | run base-5 |
-| Macro area | all 16 macros, at least 7,995 um2 | 7,996 um2 | floorplan of run base-5 |
-| SLVT share of cells | at most 25% | 1 cell (0.0%), placed | run base-5 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 218.96 x 147.42 um, core 214.60 x 143.10 um; 56% after placement | run base-6 |
+| Macro area | all 16 macros, at least 7,995 um2 | 7,996 um2 | floorplan of run base-6 |
+| SLVT share of cells | at most 25% | 1 cell (0.0%), placed | run base-6 |
 | Constraints before routing | `signoff run --early` passes | lock, placement (taps), exceptions, constrained, sdc pass; SIGNOFF PARTIAL | `signoff run --early` on `3_place.odb` of run base-5 |
 | Clock skew, insertion, Gray buses, IR drop, routed timing, DRC, LVS | see the specification | not yet measured | first full pass |
 
@@ -43,8 +43,8 @@ Closed: the specification (`doc/specification.rst`, `doc/interface.rst`,
 model and the top-level testbench (ten runs, all passing on the RTL), the full
 RTL at `NUM_LOCATORS` = 2, constraints for the `func` and `shift` modes and for
 the flow (`doc/constraints.rst`), and the flow through detailed placement on
-the designed floorplan with 16 scan chains, with placed setup and hold met at
-the slow corner.
+the designed floorplan with 16 scan chains, with placed setup slack within the 47 ps budget
+(-0.8 ps) at the slow corner.
 
 Open:
 
@@ -58,6 +58,10 @@ Open:
   Gray-bus report, the SLVT share at sign-off, static IR drop, the scan shift
   simulation and the four-state simulation do not exist yet. Each such target
   is listed in `signoff/pending`.
+- The worst placed path runs from lane 2's deskew output register through the
+  merge's common pop into lane 0's prefetch FIFO write (12 cells, -0.8 ps with
+  ideal clocks). It has no room for clock skew and will be cut in the RTL in
+  the first full pass.
 - Items listed in `tb/pending` and `signoff/pending` stand with their figures.
 - RTL is not frozen.
 
