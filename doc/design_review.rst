@@ -30,7 +30,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        Correction, class decision and removal of SSB and check characters are
        done per character at the prefetch output.
      - ``test=fec``
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 2
      - A lane whose valid or clock stops misses no SSB and stays locked. The
        merge stalls and the other deskew buffers overflow in about 360 core
@@ -40,7 +40,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        position. A write that would overtake the read position breaks the
        alignment of all lanes. Both are counted.
      - ``test=lane_stop``
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 3
      - With two-word configuration requests, the data word held on
        ``cfg_data`` through a core reset is taken as a header afterwards, and
@@ -49,7 +49,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - Single-word requests. Requests taken before a core reset get no
        response.
      - ``test=core_reset``, ``test=config``
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 4
      - After a loss of alignment, the merge accumulator and the repacker are
        left mid-packet. The packet in flight is completed with a later part of
@@ -59,7 +59,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        empties its accumulator, and the repacker drops the packet in
        progress, counts it and waits for the next PKT.
      - ``test=lane_reset``
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 5
      - The synchronous reset reaches the port flops a buffer tree late, so a
        transfer can be shown a cycle into reset. Registers behind a closed
@@ -69,7 +69,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        clock gate is forced open during its domain's reset.
      - Reset checks in every bench run, counters read after
        ``test=core_reset``
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 6
      - The merge emits only full 8-character words, so the last 1 to 7
        characters of a packet wait behind GAPs forever and the packet never
@@ -79,7 +79,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        two idle cycles. The SSB is removed with the check characters.
      - Every bench run ends on GAPs and checks the last packet
        (``test=workload`` first)
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 7
      - In three-lane mode lane 3 may be held in reset with its clock absent,
        and the reset and realign rules then stop the tunnel or drop lanes 0 to
@@ -88,7 +88,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - With the lane count at 3, lane 3's reset or stopped clock touches only
        lane 3. ``rx_clk3`` may be absent.
      - ``test=three_lane``
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 8
      - The two single-port island macros give 64 bits a cycle for writes and
        reads together, and back-to-back islands at full rate need 78.7.
@@ -96,7 +96,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - Island payload is bounded at 1,024 characters in any 2,048-character
        window, and the 1,024-character buffer absorbs such a burst.
      - ``test=island``
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 9
      - The platform's SRAM models OR new data into the old word and the 64x28
        has no model, so every buffer is corrupted once it wraps.
@@ -105,7 +105,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        named as the macros' models.
      - ``test=workload``, long enough to wrap every deskew buffer and the
        video buffer
-     - planned: first bench pass
+     - passes (bench, commit 6891e09)
    * - 10
      - ``core_clk`` reaches the south lanes 216 um from a north-centre pin. An
        RVT tree of that reach is about 380 ps at SS, over 350, and a separate
@@ -139,9 +139,10 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - moderate
      - Queues placed R0 or MY only, with about 5 um kept clear in front of the
        pin face.
-     - Floorplan check (``flow/check_floorplan``), and global route of the
+     - Floorplan check (``flow/check_floorplan.tcl``), and global route of the
        placed design with no overflow at the queues
-     - planned: first placed run
+     - floorplan check passes on the placed design (run base-6); global
+       route planned: first full pass
 
 Checked and found sound
 -----------------------
