@@ -44,3 +44,12 @@ and two engines come nearest it by either count (47,474 without buffers and
 ties, 51,298 in all), so ``NUM_LOCATORS`` is set to 2. Two engines are busy at
 most 64 of the 78.9 cycles that full rate allows each of them a code word, so
 full rate holds (the workload bench run measures it).
+
+The repacker fix of commit a99ac34 (descriptor queues of 20 entries in front
+of the queue macros, so that packets are dropped only for the reasons the
+interface gives) raised the count with two engines to 56,998 cells (13,165
+flops), in run base-6 of ``runs/placement.rst``. Three and four engines were
+not synthesized again; each adds about 2,450 cells, so two engines remain the
+nearest value. No value of the parameter comes near the estimate of 48,000:
+the design is about 19% over it with the smallest engine count. Nothing was
+cut to close the gap.
