@@ -10,3 +10,4 @@ gp-channels-soft,a99ac34,global placement without pins (failed),,,,,,,regions_an
 gp-channels-hard,a99ac34,global placement without pins (failed),,,,,,,regions_and_channels.rst,hard channel blockages (GPL-0305)
 gp-channels-halo,a99ac34,global placement without pins,,,,,,,regions_and_channels.rst,halos kept no cells out of the channels
 base-6,a99ac34,detailed placement,-0.8,-0.8,9.4,0.099,0,17093,placement.rst,make ci from the committed flow files; check-floorplan passed and rejected the bad case
+ci-6891e09,a99ac34,detailed placement,0.1,0,9.6,,0,,,make ci on a clean checkout with an empty HOME: 12.5 minutes in all, every step passed

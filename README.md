@@ -19,16 +19,17 @@ pass-through stages (green) at the west and east edges.
 
 ## Targets and results
 
-Figures come from runs on commit a99ac34 (RTL) with the flow and
-configuration of the commit that carries this README. No figure below is
+Figures come from runs on the RTL of commit a99ac34, with the flow,
+testbench and configuration of commit 6891e09. No figure below is
 sign-off: the block has not yet been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed setup slack at SS (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | no worse than -47 ps before the first full pass | -0.8 ps (TNS -0.8 ps, one endpoint) | `make place`, run base-6, `runs/placement.rst` |
-| Placed hold slack at SS, ideal clocks | | +9.4 ps | run base-6 |
+| Core clock, placed setup slack at SS (scan flops, clock gates, 5% OCV, 30 ps uncertainty, ideal clocks) | no worse than -47 ps before the first full pass | -0.8 ps (TNS -0.8 ps, one endpoint); +0.1 ps in the CI run | `make place`, run base-6, `runs/placement.rst`; `make ci` on a clean checkout of commit 6891e09 |
+| Placed hold slack at SS, ideal clocks | | +9.4 ps (+9.6 ps in the CI run) | run base-6 |
 | Lane characters per 1,000 core cycles, full-rate workload | at least 2,490 | 2,509 | `signoff run --only lock,design,bench`, run `test=workload` |
 | Bench runs | all pass | 10 of 10 | same |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 28 of 30, 17 of 20 | `signoff run --only lock,design,bench,mutants`, commit 6891e09 |
 | Cells, synthesized, `NUM_LOCATORS` = 2 | about 48,000 (estimate) | 56,998 | `make synth`, `runs/cell_count.rst`, `runs/placement.rst` |
 | Outline | rectangle 1.5:1, 52% starting utilization | die 218.96 x 147.42 um, core 214.60 x 143.10 um; 56% after placement | run base-6 |
 | Macro area | all 16 macros, at least 7,995 um2 | 7,996 um2 | floorplan of run base-6 |
