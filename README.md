@@ -64,6 +64,18 @@ Open:
   ideal clocks). It has no room for clock skew and will be cut in the RTL in
   the first full pass.
 - Items listed in `tb/pending` and `signoff/pending` stand with their figures.
+- Known gaps of the testbench: the mutant check's survivors (a reset
+  synchronizer's second stage never reset, a repacker video-completion term,
+  the top bit of a deskew search counter, a locator state bit, a locator-pool
+  entry gate enable); the residual class decision (a violated data character
+  whose corrected value is a control code) is modelled but not stimulated;
+  the write-meets-increment check assumes that requests taken in consecutive
+  cycles execute in consecutive cycles, which the interface does not yet
+  state. The interface also leaves open whether `tun_data` holds while
+  `tun_ready` is low, the header of check characters, and whether violations
+  count while FEC is off.
+- The flow's unconstrained-endpoint gate was seen to fire on a stand-in
+  netlist, not yet on a broken copy of the real one.
 - RTL is not frozen.
 
 ## Layout of the repository
