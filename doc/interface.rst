@@ -95,11 +95,14 @@ low until the chains are stitched in the layout.
 Clocks and resets
 -----------------
 
-The five clocks are asynchronous to each other. Each reset is asserted
-asynchronously and released through a two-flop synchronizer in its own clock,
-so logic leaves reset two or three cycles after the port is released. A reset
-must be held for at least four cycles of each clock of the logic that it
-resets. ``rx_clkN`` may be stopped while ``rx_rst_nN`` is low.
+The five clocks are asynchronous to each other. Each reset port is taken
+through a reset synchronizer in each clock of the logic that it resets. The
+logic enters reset at the second rising edge of its clock after the port falls,
+and leaves it at the fourth or fifth edge after the port rises, so both edges of
+the reset reach the logic, and the ports, on a clock edge. A reset must be held
+for at least four cycles of each clock of the logic that it resets, with that
+clock running. ``rx_clkN`` may be stopped while ``rx_rst_nN`` is low, but must
+then run for those four cycles before the reset is released.
 
 .. list-table::
    :header-rows: 1

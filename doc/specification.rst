@@ -196,9 +196,13 @@ to each other. The 3.0 ns period is the 12 Gb/s rate (36 bits per cycle).
 Lower rates give slower rx clocks and change nothing in the core except the
 lane timeout.
 
-Each domain has its own active-low reset, asserted asynchronously and released
-through ``frla_reset_sync`` in its own clock. Only the reset synchronizer flops
-have an asynchronous clear, because the ASAP7 scan flops have no reset pin, and
+Each domain has its own active-low reset, taken through ``frla_reset_sync`` in
+its own clock. Its first two flops are cleared at once by the port and released
+on the clock, and two more flops without a clear retime the assertion too, so
+the logic and the port gates see both edges of the reset on a clock edge. The
+logic resets synchronously, and a reset that reached it between clock edges
+would change some flops of a running neighbour's path and not others. Only the
+first two flops of each reset synchronizer have an asynchronous clear, because the ASAP7 scan flops have no reset pin, and
 every other flop with a reset uses it synchronously. Each clock gate is forced
 open while its domain is in reset so that the synchronous reset reaches the
 registers behind it. An elastic buffer stays in reset while either of its two
@@ -213,9 +217,9 @@ count at 3, lane 3 is outside these rules: its reset, or a stopped
 
 While the logic behind a port is in reset, that port neither presents nor
 accepts a transfer. ``tun_valid``, ``cfg_ready`` and ``pt_out_valid`` are gated
-at the port by the output of the core reset synchronizer, which asserts
-together with ``core_rst_n``. The synchronous reset itself takes a buffer tree's
-delay to reach the port flops, which is why the gate is needed.
+at the port by the output of the core reset synchronizer, which falls on the
+same clock edge at which the core logic enters reset. The port flops themselves
+clear one edge later, which is why the gate is needed.
 
 Crossings
 ~~~~~~~~~
@@ -246,12 +250,17 @@ clock gate whose test enable is held at 1, so with the shift SDC in the flow
 the scan-shift paths would be untimed and their hold misses would first show
 at sign-off. The case analysis appears only in the sign-off modes.
 
-Scan is full. Every flop is a scan flop except those of the reset synchronizers
+Scan is full. Every flop is a scan flop except the first two of each reset synchronizer
 and the first stage of each data synchronizer. There are 16 chains. Chains 0
 to 3 are the rx domains of lanes 0 to 3 and chains 4 to 15 the core domain.
 No chain crosses a clock domain and none ends on a synchronizer's first stage.
 The scan ports are declared in the RTL with ``scan_out`` tied low, and the
-chains are stitched after placement.
+chains are stitched after placement. The ASAP7 scan flop has only an inverted
+output and the stitcher adds no inverters, so every flop of a chain inverts.
+``scan_out[k]`` is ``scan_in[k]`` delayed by the chain's length, and inverted
+when that length is odd. The shift test (``tests/scan_shift.py``) finds each
+chain's length from the netlist and checks it by flushing a pattern through
+every chain at 100 MHz.
 
 Sizes and margins
 -----------------

@@ -14,14 +14,19 @@ Wrappers
 
 ``frla_reset_sync`` (``clk``, ``rst_n_in``, ``test_mode``, ``rst_n_out``): two flops
 (``stage1``, ``stage2``) with asynchronous clear, set to one in turn after
-release; ``rst_n_out`` is
-``rst_n_in`` while ``test_mode`` is high.
+release, followed by two flops without a clear (``retime1``, ``retime2``) that
+retime both edges; ``rst_n_out`` is ``retime2``, or ``rst_n_in`` while
+``test_mode`` is high. The logic therefore enters reset at the second clock edge
+after ``rst_n_in`` falls and leaves it at the fourth or fifth after it rises.
 
 ``frla_sync #(WIDTH)`` (``clk``, ``d``, ``q``): two flops per bit (``stage1``,
 ``stage2``), no reset.
 
 ``frla_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``): one
-``ICGx1_ASAP7_75t_L``, enable on ``ENA``, ``test_enable`` on ``SE``.
+``ICGx1_ASAP7_75t_L``, enable on ``ENA``, ``test_enable`` on ``SE``. A gate is
+never placed behind another one. Synthesis adds its own gates for registers
+that load on an enable, so a unit gates a stage as a whole only where the
+registers behind it have no enables of their own.
 
 ``frla_sram_256x34``, ``frla_sram_256x64``, ``frla_sram_256x32``,
 ``frla_sram_64x28`` (``clk``, ``ce``, ``we``, ``addr``, ``wdata``, ``rdata``): one

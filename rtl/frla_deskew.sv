@@ -600,26 +600,40 @@ module frla_deskew
   fifo_char_t [7:0] fifo;
   logic             fifo_take;
   logic [3:0]       fifo_kept;
-  logic             fifo_clock;
 
   assign fifo_kept = fifo_count - {3'd0, fifo_take};
 
-  frla_clock_gate u_fifo_gate (
-    .clk         (clk),
-    .enable      (read_inflight || fifo_count != 4'd0 || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (fifo_clock)
-  );
+  // Both outcomes of a take are built from the count alone. The take waits for the
+  // merge's pop, which comes from every lane across the die, so it only selects.
+  fifo_char_t [7:0] fifo_stay;
+  fifo_char_t [7:0] fifo_shift;
+  logic [3:0]       fifo_last;
 
-  always_ff @(posedge fifo_clock) begin
+  assign fifo_last = fifo_count - 4'd1;
+
+  always_comb begin
     for (int l = 0; l < 8; l++) begin
-      if (insert_count != 2'd0 && fifo_kept == 4'(l)) begin
-        fifo[l] <= insert0;
-      end else if (insert_count == 2'd2 && fifo_kept + 4'd1 == 4'(l)) begin
-        fifo[l] <= insert1;
-      end else if (fifo_take && l < 7) begin
-        fifo[l] <= fifo[l + 1];
+      fifo_stay[l] = fifo[l];
+      if (insert_count != 2'd0 && fifo_count == 4'(l)) begin
+        fifo_stay[l] = insert0;
+      end else if (insert_count == 2'd2 && fifo_count + 4'd1 == 4'(l)) begin
+        fifo_stay[l] = insert1;
       end
+
+      fifo_shift[l] = (l < 7) ? fifo[(l + 1) % 8] : fifo[l];
+      if (insert_count != 2'd0 && fifo_last == 4'(l)) begin
+        fifo_shift[l] = insert0;
+      end else if (insert_count == 2'd2 && fifo_count == 4'(l)) begin
+        fifo_shift[l] = insert1;
+      end
+    end
+  end
+
+  // Synthesis gates each entry on its own load, straight from the clock, so
+  // there is no gate for the FIFO as a whole in front of those.
+  always_ff @(posedge clk) begin
+    if (read_inflight || fifo_count != 4'd0 || !rst_n) begin
+      fifo <= fifo_take ? fifo_shift : fifo_stay;
     end
   end
 
@@ -645,7 +659,6 @@ module frla_deskew
   logic [15:0] head_mask;
   logic [7:0]  head_symbol;
   logic        head_corrects;
-  logic        correct_clock;
   logic [16:0] fixed_char;
 
   assign output_load  = !out_valid || pop;
@@ -683,14 +696,7 @@ module frla_deskew
     end
   end
 
-  frla_clock_gate u_correct_gate (
-    .clk         (clk),
-    .enable      (fifo_count != 4'd0 || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (correct_clock)
-  );
-
-  always_ff @(posedge correct_clock) begin
+  always_ff @(posedge clk) begin
     if (fifo_take) begin
       correct_char  <= fifo[0].value;
       correct_mask  <= head_mask;

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases after two clock edges
+// Reset synchronizer with a retimed output
 module frla_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
@@ -8,6 +8,8 @@ module frla_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic retime1;
+  logic retime2;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +21,15 @@ module frla_reset_sync (
     end
   end
 
+  // Two flops without a clear retime the assertion as well. The logic behind this
+  // synchronizer resets synchronously, and a running neighbour must never see its
+  // state or a port gate change between clock edges.
+  always_ff @(posedge clk) begin
+    retime1 <= stage2;
+    retime2 <= retime1;
+  end
+
   // Scan capture takes the reset straight from its port
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  assign rst_n_out = test_mode ? rst_n_in : retime2;
 
 endmodule

@@ -204,44 +204,39 @@ module frla_rs_locator
   assign inverse_output = INVERSE[inverse_input];
 
   // Setup registers
-  logic setup_clock;
-
-  frla_clock_gate u_setup_gate (
-    .clk         (clk),
-    .enable      ((state == RUN && step < STEP_LOAD) || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (setup_clock)
-  );
-
-  always_ff @(posedge setup_clock) begin
-    case (step)
-      6'd1: begin
-        p02        <= product1;
-        p12        <= product2;
-        inverse_s0 <= inverse_output;
-      end
-      6'd2: begin
-        p03       <= product1;
-        p13       <= product2;
-        inverse_d <= inverse_output;
-        d_zero    <= (determinant == 8'd0);
-      end
-      6'd3: begin
-        sigma1  <= product1;
-        sigma2  <= product2;
-        n1_zero <= (numerator1 == 8'd0);
-      end
-      6'd4: begin
-        x_single       <= product1;
-        inverse_sigma1 <= inverse_output;
-      end
-      6'd5: begin
-        p_term <= product1;
-        q_term <= product2;
-      end
-      default: begin
-      end
-    endcase
+  // Synthesis gates each group on its own step, straight from the clock. A
+  // gate for the whole stage in front would put a second gate on every branch.
+  always_ff @(posedge clk) begin
+    if ((state == RUN && step < STEP_LOAD) || !rst_n) begin
+      case (step)
+        6'd1: begin
+          p02        <= product1;
+          p12        <= product2;
+          inverse_s0 <= inverse_output;
+        end
+        6'd2: begin
+          p03       <= product1;
+          p13       <= product2;
+          inverse_d <= inverse_output;
+          d_zero    <= (determinant == 8'd0);
+        end
+        6'd3: begin
+          sigma1  <= product1;
+          sigma2  <= product2;
+          n1_zero <= (numerator1 == 8'd0);
+        end
+        6'd4: begin
+          x_single       <= product1;
+          inverse_sigma1 <= inverse_output;
+        end
+        6'd5: begin
+          p_term <= product1;
+          q_term <= product2;
+        end
+        default: begin
+        end
+      endcase
+    end
   end
 
   // Case decision
@@ -261,17 +256,12 @@ module frla_rs_locator
   logic [7:0]      value_base;
   logic            square_enable;
   logic [1:0]      degree;
-  logic            scan_clock;
+  logic            scan_enable;
 
-  frla_clock_gate u_scan_gate (
-    .clk         (clk),
-    .enable      ((state == RUN && step >= STEP_LOAD && step <= STEP_SCAN_LAST) || !rst_n),
-    .test_enable (test_enable),
-    .gated_clk   (scan_clock)
-  );
+  assign scan_enable = (state == RUN && step >= STEP_LOAD && step <= STEP_SCAN_LAST) || !rst_n;
 
-  always_ff @(posedge scan_clock) begin
-    if (step == STEP_LOAD) begin
+  always_ff @(posedge clk) begin
+    if (scan_enable && step == STEP_LOAD) begin
       for (int j = 0; j < 4; j++) begin
         locator_term[j] <= two_errors ? gf_multiply(sigma1, POWER[197 - j]) : POWER[197 - j];
         square_term[j]  <= POWER[(2 * (197 - j)) % 255];
@@ -281,7 +271,7 @@ module frla_rs_locator
       value_base    <= two_errors ? (p_term ^ s0) : s0;
       square_enable <= two_errors;
       degree        <= two_errors ? FEC_TWO : FEC_ONE;
-    end else begin
+    end else if (scan_enable) begin
       for (int j = 0; j < 4; j++) begin
         locator_term[j] <= gf_multiply(locator_term[j], STEP_LOCATOR);
         square_term[j]  <= gf_multiply(square_term[j], STEP_SQUARE);
