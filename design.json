@@ -46,7 +46,7 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=skew", "+test=three_lane", "+test=fec", "+test=core_reset", "+test=lane_reset", "+test=lane_stop", "+test=backpressure", "+test=config", "+test=island"]
+    "plusargs": ["+test=workload", "+test=skew", "+test=three_lane", "+test=fec", "+test=core_reset", "+test=lane_reset", "+test=lane_stop", "+test=backpressure", "+test=config", "+test=island", "+test=framing", "+test=reset_edges"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/frla_model.sv",

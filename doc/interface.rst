@@ -115,8 +115,11 @@ then run for those four cycles before the reset is released.
        of every elastic buffer, every lock and the alignment. Registers return to
        their reset values and counters to zero. Packets in the buffers and
        requests taken before the reset are lost, and get no tunnel packet or
-       response. While it is asserted ``tun_valid``, ``cfg_ready`` and
-       ``pt_out_valid`` are low, and the pass-through stages are emptied.
+       response. From the second rising edge of ``core_clk`` after it falls
+       until the core leaves reset, ``tun_valid``, ``cfg_ready`` and
+       ``pt_out_valid`` are low and the pass-through stages are emptied.
+       Transfers at the first two edges are real: a word shown there has been
+       sent, and a request taken there is lost.
    * - ``rx_rst_nN``
      - Resets lane N: its input register, both sides of its elastic buffer, its
        decoder and its deskew buffer state. The lane unlocks. If lane N is
@@ -309,6 +312,16 @@ packets a cycle, can overfill it and be undercounted.
 Data characters outside a packet are
 discarded without a count.
 
+The repacker sees each character only as control or data, with its error
+mark, so errors that an uncorrectable code word leaves in the stream are
+handled by the rules above. A header whose length was read wrong ends the
+packet early, or lets a control character or the next PKT arrive inside it, so
+framing recovers at the next PKT. A PKT that became a data character leaves
+its packet outside any packet, and it is discarded without a count. An SSB
+value in a payload slot is removed by position only, so it reaches the
+repacker as a control character and drops the packet in progress. Such a
+packet, if forwarded, carries the error mark in its status.
+
 Tunnel packets
 --------------
 
@@ -328,8 +341,8 @@ ceil(length / 8) payload words, the last one with ``tun_eop``:
    * - 127:120
      - Type: ``01`` video, ``02`` data island
    * - 119:112
-     - Status: bit 0 set when any character of the packet came from an
-       uncorrectable code word; other bits zero
+     - Status: bit 0 set when any character of the packet, its PKT and
+       header included, came from an uncorrectable code word; other bits zero
    * - 111:96
      - Length in characters, 1 to 2,048
    * - 95:0

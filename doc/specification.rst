@@ -115,7 +115,11 @@ characters per entry. A locked lane writes every character from its locking
 SSB on. Syndromes are accumulated as each 99-character code word is written.
 When a code word ends, a clean one completes at once and any other is queued to
 the locator pool. No character of a code word leaves the prefetch FIFO until
-the result of its code word is back, the first character included.
+the result of its code word is back, the first character included. Each lane
+holds one request. A code word that ends while the lane's earlier request is
+still waiting for an engine is given up as uncorrectable and counted so. At
+the specified rates this never happens with two or more engines, because a
+lane asks at most once in 158 core cycles and an engine takes at most 64.
 
 Because a code word has an odd number of characters, every second code word
 boundary falls inside an entry. We therefore apply the correction and the
@@ -717,10 +721,19 @@ cells add the power of the sustained workload.
 
 The static drop is at most 3% of the supply on each rail. Fed over every strap
 of the block, the analysis would read a drop under 1% and hide the north row.
-We therefore feed the grid only at points on the top straps spaced at the
-router's strap pitch, which is how the router will actually connect to us,
-and give them to the sign-off analysis as its power sources. M7 straps run
-over the north row to carry the video macros' current to those points.
+We therefore feed the grid only where the router's straps meet ours, and give
+those points to the sign-off analysis as its power sources.
+
+Signals are routed up to M7, so the router cannot reach a strap below M7. The
+block's supply pins are therefore M7 straps across the whole core, a VDD and
+VSS pair every 10.8 um, tied down to the M6 straps of the core grid. Over the
+north row the M7 pairs are twice as dense to carry the video macros' current.
+The router's M8 straps cross the block horizontally, VDD and VSS in turn, each
+net every 21.6 um, and drop onto our M7 straps at every crossing. No document
+of the router gives its pitch, so 21.6 um (four core-grid pitches) is our
+assumption, stated in *Integration*, section Power. ``flow/power_sources.tcl``
+writes those crossings from the routed database into
+``signoff/frla.power.toml``.
 
 Verification
 ------------
@@ -772,8 +785,8 @@ per clock, SRAM clock pins included) and the Gray-bus report at SS and FF.
 Open points
 -----------
 
-* The router's strap pitch is not yet known. The IR drop cannot be judged
-  until the feed points are set from it.
+* The router's strap pitch is not yet known. The feed points assume its M8
+  straps every 21.6 um for each net.
 * The cell area, and so the outline, is an estimate until RTL freeze.
 * The platform has one typical Liberty view per SRAM macro. Macro delays are
   derated by 10% in place of the 5% OCV, and every figure that includes a
