@@ -30,15 +30,19 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   FRLA_VERILOG_FILES="$(abspath $(FRLA_VERILOG_FILES))" FRLA_SDC=$(FRLA_SDC)
 
-SETTINGS = $(NUM_LOCATORS) $(DONT_USE_CELLS) $(FRLA_SDC) $(CORE_UTILIZATION)
+SETTINGS = $(NUM_LOCATORS) $(DONT_USE_CELLS) $(FRLA_SDC) $(CORE_UTILIZATION) $(FRLA_VERILOG_FILES)
 
-.PHONY: all synth floorplan macros tapcell pdn global_place resize detail_place place check check-floorplan check-floorplan-bad function-check early-check ci clean FORCE
+# From the clock tree on, both corners and the late settings
+ORFS_LATE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config_late.mk CORNERS="slow fast"
+
+.PHONY: all synth floorplan macros tapcell pdn global_place resize detail_place place cts global_route detail_route route final gds check check-floorplan check-floorplan-bad function-check early-check ci clean FORCE
 all: place
 
 # Stages
 # Each stage has a key: the hash of the previous key and of its own inputs'
 # contents. The key file is rewritten only when the hash changes, so a stage
-# reruns on a change of content and never on a date alone.
+# reruns on a change of content and never on a date alone. design.json is not
+# hashed, because it also holds the testbench's runs; its file list is.
 # $(call stage,NAME,PREVIOUS,INPUTS,RESULT,ORFS STEPS)
 define stage
 $(KEYS)/$(1).key: $(if $(2),$(KEYS)/$(2).key) FORCE
@@ -48,7 +52,7 @@ $(KEYS)/$(1).key: $(if $(2),$(KEYS)/$(2).key) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(RESULTS)/$(4): $(KEYS)/$(1).key $(if $(2),$(RESULTS)/$(value $(2)_result))
-	$(ORFS) $(5)
+	$(if $(filter LATE,$(5)),$(ORFS_LATE) $(filter-out LATE,$(5)),$(ORFS) $(5))
 	@touch $$@
 endef
 
@@ -60,8 +64,14 @@ pdn_result             = 2_floorplan.odb
 global_place_result    = 3_3_place_gp.odb
 resize_result          = 3_4_place_resized.odb
 detail_place_result    = 3_place.odb
+cts_result             = 4_cts.odb
+global_route_result    = 5_1_grt.odb
+detail_route_result    = 5_2_route.odb
+fill_result            = 5_route.odb
+final_result           = 6_final.odb
+gds_result             = 6_final.gds
 
-$(eval $(call stage,synth,,$(DESIGN_JSON) $(FRLA_VERILOG_FILES) $(FRLA_SDC) $(wildcard constraints/*.tcl) flow/config.mk flow/synth.tcl,$(synth_result),do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,synth,,$(FRLA_VERILOG_FILES) $(FRLA_SDC) $(wildcard constraints/*.tcl) flow/config.mk flow/synth.tcl,$(synth_result),do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage,floorplan,synth,flow/scan_swap.tcl flow/scan_common.tcl,$(floorplan_result),do-2_1_floorplan))
 $(eval $(call stage,macros,floorplan,flow/macros.tcl flow/regions.tcl,$(macros_result),do-2_2_floorplan_macro))
 $(eval $(call stage,tapcell,macros,flow/keepouts.tcl,$(tapcell_result),do-2_3_floorplan_tapcell))
@@ -69,6 +79,12 @@ $(eval $(call stage,pdn,tapcell,flow/pdn.tcl,$(pdn_result),do-2_4_floorplan_pdn 
 $(eval $(call stage,global_place,pdn,flow/scan_stitch.tcl flow/scan_common.tcl flow/pins.tcl flow/place_settings.tcl flow/flow_checks.tcl,$(global_place_result),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp))
 $(eval $(call stage,resize,global_place,flow/place_repair.tcl,$(resize_result),do-3_4_place_resized))
 $(eval $(call stage,detail_place,resize,,$(detail_place_result),do-3_5_place_dp do-3_place do-3_place.sdc))
+$(eval $(call stage,cts,detail_place,flow/config_late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_gates.tcl flow/scan_common.tcl,$(cts_result),LATE do-4_1_cts do-4_cts))
+$(eval $(call stage,global_route,cts,flow/grt_pre.tcl,$(global_route_result),LATE do-5_1_grt))
+$(eval $(call stage,detail_route,global_route,,$(detail_route_result),LATE do-5_2_route))
+$(eval $(call stage,fill,detail_route,,$(fill_result),LATE do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call stage,final,fill,,$(final_result),LATE do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+$(eval $(call stage,gds,final,,$(gds_result),LATE do-gds))
 
 synth: $(RESULTS)/$(synth_result)
 	@cat $(REPORTS)/synth_cells.txt
@@ -79,6 +95,12 @@ pdn: $(RESULTS)/$(pdn_result)
 global_place: $(RESULTS)/$(global_place_result)
 resize: $(RESULTS)/$(resize_result)
 detail_place: $(RESULTS)/$(detail_place_result)
+cts: $(RESULTS)/$(cts_result)
+global_route: $(RESULTS)/$(global_route_result)
+detail_route: $(RESULTS)/$(detail_route_result)
+route: $(RESULTS)/$(fill_result)
+final: $(RESULTS)/$(final_result)
+gds: $(RESULTS)/$(gds_result)
 place: $(RESULTS)/$(detail_place_result) $(REPORTS)/layout_placed.png $(REPORTS)/placed_timing.txt
 
 # Placed picture
@@ -115,10 +137,100 @@ check-floorplan-bad: $(RESULTS)/$(detail_place_result)
 
 check: check-floorplan check-floorplan-bad
 
+# Own reports of the final database: clock trees, Gray buses, cells
+# Each corner runs in a session of its own, with the parasitics that sign-off extracted.
+SIGNOFF_RUN  = build/signoff/frla
+REPORT_ODB  ?= $(RESULTS)/$(final_result)
+REPORT_SDC  ?= $(CURDIR)/constraints/frla_func.sdc
+REPORT_SPEF_slow ?= $(wildcard $(SIGNOFF_RUN)/parasitics/*slow*.spef)
+REPORT_SPEF_fast ?= $(wildcard $(SIGNOFF_RUN)/parasitics/*fast*.spef)
+REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRLA_ODB=$(REPORT_ODB) FRLA_SDC=$(REPORT_SDC) \
+  openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: clock-report gray-report cell-report reports reports-bad
+clock-report gray-report: %-report: $(REPORT_ODB)
+	@status=0; \
+	for corner in slow fast; do \
+	  spef=$$( [ $$corner = slow ] && echo "$(REPORT_SPEF_slow)" || echo "$(REPORT_SPEF_fast)" ); \
+	  FRLA_CORNER=$$corner FRLA_SPEF="$$spef" $(REPORT) flow/report_$(if $(filter clock,$*),clock_tree,gray).tcl \
+	    >$(REPORTS)/$*_$$corner.txt 2>&1 || status=1; \
+	  grep -E "^(pass|FAIL)|^report_" $(REPORTS)/$*_$$corner.txt; \
+	done; exit $$status
+
+cell-report: $(REPORT_ODB)
+	@FRLA_ODB=$(REPORT_ODB) openroad -no_init -no_splash -exit -threads 4 flow/report_cells.tcl \
+	  >$(REPORTS)/cells.txt 2>&1; status=$$?; \
+	grep -E "^(pass|FAIL)|^utilization|^report_" $(REPORTS)/cells.txt; exit $$status
+
+reports: clock-report gray-report cell-report
+
+# Each report must reject its bad input with the expected verdict
+define must_reject
+	@if FRLA_CORNER=slow FRLA_PATCH=tests/cases/$(2).tcl $(REPORT) flow/$(1).tcl >$(LOGS)/$(2).log 2>&1; then \
+	   echo "$(2): the bad input passed"; exit 1; \
+	 elif grep -Eq "^FAIL $(3)" $(LOGS)/$(2).log; then echo "$(2): the bad input was rejected"; \
+	 else echo "$(2): the report failed without the expected verdict, see $(LOGS)/$(2).log"; exit 1; fi
+endef
+
+reports-bad: $(REPORT_ODB)
+	$(call must_reject,report_clock_tree,clock_late_sink,rx_clk2 +skew)
+	$(call must_reject,report_clock_tree,clock_ideal,core_clk is not a propagated clock)
+	$(call must_reject,report_gray,gray_slow_bit,lane 1 write +spread)
+	$(call must_reject,report_gray,gray_missing_bit,lane 2 read pointer has first stages for bits \{0 2 3\})
+	$(call must_reject,report_cells,cells_slvt,SLVT share)
+
+# Scan shift through every chain, and a four-state run on the RTL and the netlist
+SIM_ODB ?= $(REPORT_ODB)
+SIM = FLOW_HOME=$(FLOW_HOME) FRLA_ODB=$(SIM_ODB)
+
+.PHONY: scan-shift scan-shift-bad four-state four-state-bad simulations
+scan-shift: $(SIM_ODB)
+	$(SIM) python3 tests/scan_shift.py
+
+# A chain with a cut link and one with a flop that does not shift must both fail
+scan-shift-bad: $(SIM_ODB)
+	@for patch in scan_cut scan_enable_low; do \
+	   $(SIM) FRLA_PATCH=tests/cases/$$patch.tcl python3 tests/scan_shift.py > $(LOGS)/$$patch.log 2>&1; status=$$?; \
+	   tail -3 $(LOGS)/$$patch.log; \
+	   if [ $$status -ne 1 ] || ! grep -q "chains traced, [1-9]" $(LOGS)/$$patch.log; then \
+	     echo "scan-shift-bad: $$patch was not rejected"; exit 1; fi; \
+	   echo "scan-shift-bad: $$patch was rejected"; \
+	 done
+
+four-state: $(SIM_ODB)
+	python3 tests/four_state.py rtl
+	$(SIM) python3 tests/four_state.py netlist
+
+# A register that lost its reset must show as an unknown output, in the RTL and in the netlist
+four-state-bad: $(SIM_ODB)
+	@FRLA_UNIT=tests/cases/frla_tunnel_out_no_reset.sv python3 tests/four_state.py rtl \
+	   > $(LOGS)/four_state_rtl_bad.log 2>&1; status=$$?; tail -3 $(LOGS)/four_state_rtl_bad.log; \
+	 if [ $$status -ne 1 ] || ! grep -q "^UNKNOWN " $(LOGS)/four_state_rtl_bad.log; then \
+	   echo "four-state-bad: the RTL with a lost reset passed"; exit 1; fi
+	@$(SIM) FRLA_PATCH=tests/cases/in_packet_no_reset.tcl python3 tests/four_state.py netlist \
+	   > $(LOGS)/four_state_netlist_bad.log 2>&1; status=$$?; tail -3 $(LOGS)/four_state_netlist_bad.log; \
+	 if [ $$status -ne 1 ] || ! grep -q "^UNKNOWN " $(LOGS)/four_state_netlist_bad.log; then \
+	   echo "four-state-bad: the netlist with a lost reset passed"; exit 1; fi
+	@echo "four-state-bad: both were rejected"
+
+simulations: scan-shift scan-shift-bad four-state four-state-bad
+
+# Sign-off of the final design in both modes, then the own reports and simulations
+.PHONY: signoff signoff-run
+signoff-run: $(RESULTS)/$(gds_result) signoff/frla.power.toml
+	signoff run signoff/frla.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN)
+
+# Feed points for the drop analysis, at the router's strap crossings (generated, committed)
+signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
+	FRLA_ODB=$< FRLA_OUT=$@ openroad -no_init -no_splash -exit flow/power_sources.tcl >$(LOGS)/power_sources.log 2>&1
+
+signoff: signoff-run
+	$(MAKE) -k reports reports-bad simulations
+
 # Sign-off checks that need only the sources, and the constraints on the placed database
 SIGNOFF_OUT = build/signoff_ci
 function-check:
-	signoff run signoff/frla.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/frla.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early-check: $(RESULTS)/$(detail_place_result)
 	signoff run signoff/frla.toml --early $< --out $(SIGNOFF_OUT)/early

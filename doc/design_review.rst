@@ -144,6 +144,78 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - floorplan check passes on the placed design (run base-6); global
        route planned: first full pass
 
+Second review of the plan
+-------------------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each got a directed test or a check, and each was run on the design of commit
+84dae7f.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 29 14 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Rule or fix
+     - Covered by
+     - Status
+   * - 14
+     - A lane whose timer restarts only on a good SSB unlocks after one or
+       two SSBs that symbol errors hide from the search, although the lock
+       rule allows three misses.
+     - serious
+     - The timer restarts at every expected SSB position, good or not, and
+       missing SSBs are left to the four-miss rule. The design already did
+       this.
+     - ``test=framing`` (correctable errors on the next two SSBs, then three
+       in a row)
+     - passes (bench, commit 84dae7f)
+   * - 15
+     - With ``tun_ready`` low, the buffers fill. If the repacker then stalled
+       the merge, the deskew buffers would overrun and every lane would lose
+       alignment.
+     - serious
+     - The repacker never stalls the merge. A packet that finds no room in its
+       buffer or queue at its header is dropped whole and counted. The design
+       already did this.
+     - ``test=backpressure`` (``tun_ready`` low for 6,000 cycles at full rate)
+     - passes (bench, commit 84dae7f)
+   * - 16
+     - A reset that asserts between clock edges reaches synchronous resets and
+       the port gates at once, so flops of a running neighbour's path and the
+       router's flops see their inputs change inside the setup window.
+     - serious
+     - Each reset synchronizer retimes the assertion through two more flops
+       without a clear, so the logic and the port gates see both edges on a
+       clock edge.
+     - ``test=reset_edges`` (every reset falls between clock edges in
+       mid-traffic; outputs may change only at ``core_clk`` edges)
+     - fixed in commit 84dae7f; passes (bench)
+   * - 17
+     - An uncorrectable code word can carry a wrong packet length, and the
+       repacker could then take the next packets in or forward a bad packet
+       as good.
+     - moderate
+     - Every character carries its error mark through the merge, and a
+       packet with a marked character is forwarded with status bit 0 set. A
+       PKT or control character inside a payload drops the packet, so framing
+       recovers at the next PKT. The design already did this; the interface
+       now states it.
+     - ``test=framing`` (headers read longer, shorter, as a reserved kind and
+       as an oversize island)
+     - passes (bench, commit 84dae7f)
+   * - 18
+     - A length kept in words cannot tell padding from payload, so the
+       receiver would take the unused characters of the last word as data.
+     - moderate
+     - The descriptor keeps the last character's address, and the tunnel
+       header gives the length in characters with unused characters zero.
+       The design already did this.
+     - ``test=framing`` (lengths 1 to 249 of both kinds)
+     - passes (bench, commit 84dae7f)
+
 Checked and found sound
 -----------------------
 

@@ -167,9 +167,12 @@ so ``pt_out_data`` holds the last valid word while ``pt_out_valid`` is low.
 Power
 -----
 
-The block has one supply pair. Its static drop is at most 3% of the supply,
-judged from feed points on its M7 straps at the router's strap pitch. The
-router must connect to those straps at that pitch, and M7 straps run over the
-north row, where the video macros draw 1.6 W/mm2. The router's own grid drop
-adds to ours, so the router's share of the chip-level drop budget must leave
-the 3% to this block.
+The block has one supply pair, VDD and VSS. Its supply pins are M7 straps
+across the whole core, a VDD and VSS pair every 10.8 um, and every 5.4 um over
+the north row, where the video macros draw 1.6 W/mm2. The router must run M8
+straps across the block, VDD and VSS in turn, each net at most every 21.6 um
+(VDD at y = 5.4 um + 21.6 k and VSS at 16.2 um + 21.6 k from the die's lower
+edge), and drop vias onto every M7 strap of the same net that they cross. The
+block's static drop is at most 3% of the supply when fed only at those
+crossings. The router's own grid drop adds to ours, so the router's share of
+the chip-level drop budget must leave the 3% to this block.

@@ -1,5 +1,13 @@
-include = "signoff/frla.limits.toml"
+include = ["signoff/frla.limits.toml", "signoff/frla.power.toml"]
 design = "design.json"
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/results/asap7/frla/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/frla/$variant/6_final.odb"
+gds = "build/flow/results/asap7/frla/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x34"
