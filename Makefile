@@ -110,6 +110,13 @@ $(REPORTS)/layout_placed.png: $(RESULTS)/$(detail_place_result) flow/picture.tcl
 	klayout -b -r flow/picture.py -rd boxes=$(REPORTS)/layout_placed.boxes -rd png=$@ \
 	  -rd width=900 >>$(LOGS)/picture.log 2>&1
 
+# Final picture
+$(REPORTS)/layout_final.png: $(RESULTS)/$(final_result) flow/picture.tcl flow/picture.py
+	FRLA_ODB=$< FRLA_BOXES=$(REPORTS)/layout_final.boxes openroad -no_init -no_splash -exit \
+	  flow/picture.tcl >$(LOGS)/picture_final.log 2>&1
+	klayout -b -r flow/picture.py -rd boxes=$(REPORTS)/layout_final.boxes -rd png=$@ \
+	  -rd width=900 >>$(LOGS)/picture_final.log 2>&1
+
 # Timing and worst paths of the placed design, at the slow corner
 PLATFORM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS = $(foreach vt,LVT SLVT RVT,$(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
@@ -142,8 +149,8 @@ check: check-floorplan check-floorplan-bad
 SIGNOFF_RUN  = build/signoff/frla
 REPORT_ODB  ?= $(RESULTS)/$(final_result)
 REPORT_SDC  ?= $(CURDIR)/constraints/frla_func.sdc
-REPORT_SPEF_slow ?= $(wildcard $(SIGNOFF_RUN)/parasitics/*slow*.spef)
-REPORT_SPEF_fast ?= $(wildcard $(SIGNOFF_RUN)/parasitics/*fast*.spef)
+REPORT_SPEF_slow ?= $(wildcard $(SIGNOFF_RUN)/parasitics/SS.spef)
+REPORT_SPEF_fast ?= $(wildcard $(SIGNOFF_RUN)/parasitics/FF.spef)
 REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRLA_ODB=$(REPORT_ODB) FRLA_SDC=$(REPORT_SDC) \
   openroad -no_init -no_splash -exit -threads 4
 
@@ -217,7 +224,7 @@ simulations: scan-shift scan-shift-bad four-state four-state-bad
 
 # Sign-off of the final design in both modes, then the own reports and simulations
 .PHONY: signoff signoff-run
-signoff-run: $(RESULTS)/$(gds_result) signoff/frla.power.toml
+signoff-run: $(RESULTS)/$(gds_result) signoff/frla.power.toml $(REPORTS)/layout_final.png
 	signoff run signoff/frla.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN)
 
 # Feed points for the drop analysis, at the router's strap crossings (generated, committed)

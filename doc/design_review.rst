@@ -114,8 +114,10 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - LVT first for flops and clock cells, SLVT from repair only. Trunk to
        the centre (120 ps) plus distribution (180 ps). SRAM clock pins hung on
        the register tree after clock tree synthesis.
-     - Clock-tree report (``flow/clock_report``) on the clock tree run
-     - planned: first clock tree run
+     - Clock-tree report (``flow/report_clock_tree.tcl``) on the final
+       database with extracted parasitics
+     - open: SRAM pins at 361 to 392 ps, within the registers' 283 to 439 ps,
+       but insertion 439.4 ps and skew 115.9 ps at SS miss (run v2-final)
    * - 11
      - With the shift SDC in the flow, OpenSTA passes no edge through a clock
        gate whose test enable is held at 1. Scan-shift hold is never repaired
@@ -124,7 +126,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - The flow reads one SDC with ``scan_en`` and ``test_mode`` free. Case
        analysis is used only in the sign-off modes.
      - Sign-off timing (check slack) of mode ``shift`` at FF
-     - planned: first routed run
+     - open: one scan hop misses hold by 0.8 ps at FF (run v2-final)
    * - 12
      - Fed over every top strap, the block's drop reads under 1% and hides the
        real drop over the north row (1.6 W/mm2 from the video macros).
@@ -132,7 +134,8 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - Feed points at the router's strap pitch as the power sources, and M7
        straps over the north row. The 3% limit stands.
      - Sign-off ir with those feed points
-     - planned: first full pass, needs the router's strap pitch
+     - passes: 2.53% (17.7 mV), with the router's M8 straps assumed every
+       21.6 um (run v2-final)
    * - 13
      - The 64x28 queues have all 65 pins on their 6 um short edge at a 0.09 um
        pitch, not on a long edge.
@@ -141,8 +144,8 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        pin face.
      - Floorplan check (``flow/check_floorplan.tcl``), and global route of the
        placed design with no overflow at the queues
-     - floorplan check passes on the placed design (run base-6); global
-       route planned: first full pass
+     - passes: floorplan check on the placed design, and global route with
+       no overflow at the queues (run v2-grt-3)
 
 Second review of the plan
 -------------------------

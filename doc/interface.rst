@@ -449,7 +449,7 @@ is answered by one response, in request order.
      - 0
      - Unlocks of lane N by time
 
-Unused bits read zero. A write to STATUS is ignored. Counters are 32 bits and
+Unused bits read zero and are ignored on a write. A write to STATUS is ignored. Counters are 32 bits and
 saturate at ``FFFFFFFF``. A write of any data clears a counter. A write and an
 increment of the same counter in the same cycle leave the counter at zero: the
 write wins and that increment is lost. A read returns the value before the

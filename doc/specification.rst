@@ -649,6 +649,16 @@ tree after clock tree synthesis. A separate macro tree, which the builder
 makes by default, spreads macro arrivals against the registers well past the
 80 ps skew limit.
 
+The tree builder also puts every clock gate on a tree of its own, apart from
+the free registers, and balances the free registers to the deepest gated
+branch with delay buffers at their root. A gate is therefore never placed
+behind another gate, and the flow clones each gate before the tree is built
+(``flow/clock_gates.tcl``), so that every clone drives one cluster of at most
+20 flops next to it. Each SRAM clock pin then hangs on the nearest leaf of the
+core clock's tree through a chain of BUFx12 beside the pin, as long as it
+takes to meet the median register latency (``flow/cts_post.tcl``). The
+variants that were tried and their latencies are in ``runs/clock_tree.rst``.
+
 Lane clock trees
 ~~~~~~~~~~~~~~~~
 

@@ -11,3 +11,10 @@ gp-channels-hard,a99ac34,global placement without pins (failed),,,,,,,regions_an
 gp-channels-halo,a99ac34,global placement without pins,,,,,,,regions_and_channels.rst,halos kept no cells out of the channels
 base-6,a99ac34,detailed placement,-0.8,-0.8,9.4,0.099,0,17093,placement.rst,make ci from the committed flow files; check-floorplan passed and rejected the bad case
 ci-6891e09,a99ac34,detailed placement,0.1,0,9.6,,0,,,make ci on a clean checkout with an empty HOME: 12.5 minutes in all, every step passed
+trial-cts,a77f296,clock tree,0.4,0,5.4,,,,clock_tree.rst,stock tree on the placed base-6 database; core_clk insertion 462 ps and skew 264 ps at SS before repair
+base-7,84dae7f,detailed placement,1.8,0,19.4,,0,,placement.rst,deskew FIFO select off the merge pop: core_clk paths from -0.8 to +79.1 ps (ideal clocks); worst is a flow-only test_mode path to tun_valid
+base-cts-1,before 84dae7f,clock tree (failed),,,,,,,clock_tree.rst,gates cloned and SRAMs on far register leaves: hold repair stopped at 13717 buffers (RSZ-0060)
+v2-cts,84dae7f,clock tree,-5.4,-303.9,8.3,,,,clock_tree.rst,M7 supply pins; SRAM chains; 8960 hold buffers; core_clk insertion 393.8 ps and skew 85.8 ps at SS (227.9 and 50.2 at FF); scan_en paths into the lanes are the setup misses
+v2-grt-1,84dae7f,global route (stopped),,,,25,,,clock_tree.rst,overflow fell from 49 to 22 in 25 rounds and then swung between 10 and 49 while the router freed clock trunk spacing rules; stopped
+v2-grt-2,84dae7f,global route (failed),,,,11,,,clock_tree.rst,clock trunks' double-spacing rules taken off 1637 nets: overflow 11 in one gcell column between lane 2's deskew macro and the island buffer; the stock incremental reroute after repair stops on it (GRT-0116)
+v2-grt-3,84dae7f,global route,-18.1,-1142.0,7.2,0,,19017,routing.rst,layer adjustment 0.20 as the router advised: no overflow; 1065 hold and 68 setup buffers at global route; 78987 standard cells

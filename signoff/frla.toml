@@ -1,6 +1,10 @@
 include = ["signoff/frla.limits.toml", "signoff/frla.power.toml"]
 design = "design.json"
 
+# The flat design has about 60,000 cells, and gate-level runs and proofs take
+# several times the default time-outs.
+patience = 3
+
 [vars]
 variant = "base"
 
@@ -85,16 +89,19 @@ modes = ["func"]
 output_ns = [0.0, 0.2823]
 
 # Crossings
+# The top bit of a Gray count equals the top bit of its binary count, and
+# synthesis keeps one flop for both in lane 0.
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane*.u_elastic.wr_ptr_gray", "g_lane*.u_elastic.rd_ptr_gray"]
+from = ["g_lane*.u_elastic.wr_ptr_gray", "g_lane*.u_elastic.rd_ptr_gray",
+        "g_lane[0].u_elastic.wr_ptr_bin[3]", "g_lane[0].u_elastic.rd_ptr_bin[3]"]
 to = ["g_lane*.u_elastic.u_wr_ptr_sync.stage1", "g_lane*.u_elastic.u_rd_ptr_sync.stage1"]
 reason = "Gray-coded elastic-buffer pointers into two-flop synchronizers, bounded at 800 ps"
 
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane*.u_elastic.g_entry*.entry_data"]
-to = ["g_lane*.u_elastic.rd_data_reg"]
+to = ["g_lane*.u_elastic.rd_data"]
 reason = "an entry is read only once the synchronized write pointer shows it written, through the clock gate of rd_data_reg"
 
 [[crossing]]
@@ -115,3 +122,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the 16 chains are stitched by location after global placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_data[3]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]",
+         "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
+reason = "write data bits that no register holds: CTRL keeps bits 6:4 and 2:0 and every other register is read-only, as the interface states"
