@@ -18,3 +18,4 @@ v2-cts,84dae7f,clock tree,-5.4,-303.9,8.3,,,,clock_tree.rst,M7 supply pins; SRAM
 v2-grt-1,84dae7f,global route (stopped),,,,25,,,clock_tree.rst,overflow fell from 49 to 22 in 25 rounds and then swung between 10 and 49 while the router freed clock trunk spacing rules; stopped
 v2-grt-2,84dae7f,global route (failed),,,,11,,,clock_tree.rst,clock trunks' double-spacing rules taken off 1637 nets: overflow 11 in one gcell column between lane 2's deskew macro and the island buffer; the stock incremental reroute after repair stops on it (GRT-0116)
 v2-grt-3,84dae7f,global route,-18.1,-1142.0,7.2,0,,19017,routing.rst,layer adjustment 0.20 as the router advised: no overflow; 1065 hold and 68 setup buffers at global route; 78987 standard cells
+v2-final,84dae7f,GDS and sign-off,-6.4,-12.4,-0.8,0,0,19017,routing.rst,signoff groups: routing DRC LVS equiv rtl crossings structure gatesim power IR (2.53%) pass; slack electrical and clock slew miss; core_clk insertion 439.4 ps and skew 115.9 ps at SS

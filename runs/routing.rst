@@ -1,0 +1,85 @@
+First full pass: routing and sign-off
+=====================================
+
+Run v2-final is ``make FLOW_VARIANT=v2 gds`` on the RTL of commit 84dae7f with
+the flow files of commit 41a8b12, 8 threads, followed by ``signoff run`` in
+five groups side by side (function, logic, timing, layout, decks) with
+``-D variant=v2``, and the project's own reports and simulations on the same
+database.
+
+Global route
+------------
+
+The first global route (run v2-grt-1) ended its 30 rounds with about 25
+overflowed edges and then started 30 rounds again for every clock trunk whose
+double-spacing rule it freed, one at a time. The tree builder had given 1,637
+clock nets that rule. With the rules taken off (v2-grt-2), 11 edges still
+overflowed, all in one gcell column at x = 115.7 um between lane 2's deskew
+macro and the island buffer above it, where the CTS hold buffers crowd the gap.
+The router asked for a layer adjustment of 22% in place of the platform's 25%.
+At 20% (v2-grt-3) global route ended with no overflow:
+
+.. code-block:: text
+
+   Layer   Resource   Demand   Usage (%)   Overflow
+   M2        646227   267183     41.35%          0
+   M3        871470   273310     31.36%          0
+   M4        663167   205182     30.94%          0
+   M5        723636    75542     10.44%          0
+   M6        607026   170935     28.16%          0
+   M7        606168    14164      2.34%          0
+
+Detailed routing took five optimization rounds from 28,873 markers to none.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Standard cells
+   * - Placement (flow estimate, ideal clocks)
+     - +5.2
+     - 0
+     - 
+     - 59,442
+   * - Clock tree, after repair
+     - -5.4
+     - -303.9
+     - +8.3
+     - 
+   * - Global route, after repair
+     - -18.1
+     - -1,142.0
+     - +7.2
+     - 78,987
+   * - Sign-off, extracted, func at SS and FF
+     - -6.4
+     - -12.4
+     - -0.8
+     - 73,899 placed, taps and fill left out
+
+The flow's figures from the clock tree on include ``scan_en`` paths into the
+lanes, which the flow SDC bounds at 800 ps like every lane crossing; sign-off
+holds ``scan_en`` at 0 in func and times it at 100 MHz in shift.
+
+What failed
+-----------
+
+* Slack: three setup endpoints at SS miss by 6.4 ps at most (the core reset's
+  retime flop to clock-gate enables), and one scan hop in the repacker misses
+  hold at FF by 0.8 ps in both modes.
+* Electrical: 245 pins over the 0.32 ns slew limit at SS, mostly on the
+  scan-enable net of the cloned clock gates, and two pins over 23.04 fF.
+* Clock tree: ``core_clk`` insertion 439.4 ps and skew 115.9 ps at SS with
+  extracted parasitics (277.0 and 80.0 ps at FF), against 350 and 80. The
+  latest sinks are gated repacker flops. The lane clocks pass.
+
+Each is listed in ``signoff/pending``. The slack and electrical misses are
+small enough for an ECO on the routed database; the clock tree needs the gate
+tree to be balanced against the register tree, which the stock tree builder
+does not do (``runs/clock_tree.rst``).
