@@ -35,7 +35,7 @@ SETTINGS = $(NUM_LOCATORS) $(DONT_USE_CELLS) $(FRLA_SDC) $(CORE_UTILIZATION) $(F
 # From the clock tree on, both corners and the late settings
 ORFS_LATE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config_late.mk CORNERS="slow fast"
 
-.PHONY: all synth floorplan macros tapcell pdn global_place resize detail_place place cts global_route detail_route route final gds check check-floorplan check-floorplan-bad function-check early-check ci clean FORCE
+.PHONY: all synth floorplan macros tapcell pdn global_place resize detail_place place cts global_route detail_route route eco final gds check check-floorplan check-floorplan-bad function-check early-check ci clean FORCE
 all: place
 
 # Stages
@@ -68,6 +68,7 @@ cts_result             = 4_cts.odb
 global_route_result    = 5_1_grt.odb
 detail_route_result    = 5_2_route.odb
 fill_result            = 5_route.odb
+eco_result             = 6_1_fill.odb
 final_result           = 6_final.odb
 gds_result             = 6_final.gds
 
@@ -83,7 +84,10 @@ $(eval $(call stage,cts,detail_place,flow/config_late.mk flow/cts_pre.tcl flow/c
 $(eval $(call stage,global_route,cts,flow/grt_pre.tcl,$(global_route_result),LATE do-5_1_grt))
 $(eval $(call stage,detail_route,global_route,,$(detail_route_result),LATE do-5_2_route))
 $(eval $(call stage,fill,detail_route,,$(fill_result),LATE do-5_3_fillcell do-5_route do-5_route.sdc))
-$(eval $(call stage,final,fill,,$(final_result),LATE do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+# The ECO runs in the fill step's session, whose hook (flow/eco.tcl) needs the
+# variables of the earlier stages, so that session keeps them all.
+$(eval $(call stage,eco,fill,flow/eco.tcl,$(eco_result),LATE KEEP_VARS=1 do-6_1_fill do-6_1_fill.sdc))
+$(eval $(call stage,final,eco,,$(final_result),LATE do-6_final.sdc do-6_report))
 $(eval $(call stage,gds,final,,$(gds_result),LATE do-gds))
 
 synth: $(RESULTS)/$(synth_result)
@@ -99,6 +103,7 @@ cts: $(RESULTS)/$(cts_result)
 global_route: $(RESULTS)/$(global_route_result)
 detail_route: $(RESULTS)/$(detail_route_result)
 route: $(RESULTS)/$(fill_result)
+eco: $(RESULTS)/$(eco_result)
 final: $(RESULTS)/$(final_result)
 gds: $(RESULTS)/$(gds_result)
 place: $(RESULTS)/$(detail_place_result) $(REPORTS)/layout_placed.png $(REPORTS)/placed_timing.txt

@@ -33,7 +33,10 @@ foreach lane {0 1 2 3} {
 
 # Test inputs
 # scan_en and test_mode stay free here, so that every clock gate passes its edge and shift paths get hold repair.
-# They are timed from core_clk like other core inputs, and the lane crossings above bound their paths into the lanes.
+# They are timed from core_clk like other core inputs. Into the lanes they would fall under the 800 ps bound of the
+# lane crossings, which is meant for the read pointer; both are static in operation and in shift, so there they get
+# one lane clock period.
 set test_ports [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_arrival -max 0 $test_ports
 set_input_delay {*}$core_arrival -min 0 $test_ports
+set_max_delay -ignore_clock_latency 3000 -from $test_ports -to [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]

@@ -85,8 +85,10 @@ The flow reads neither mode. OpenSTA passes no edge through an ICG whose
 gates would be unclocked and their shift paths would get no hold repair. The
 flow SDC therefore leaves ``scan_en`` and ``test_mode`` free and times them
 as core inputs from the mean ``core_clk`` arrival, with 0 ps outside. Their
-paths into the lanes fall under the lane crossings below and are bounded at
-800 ps. Sign-off applies the case analysis of each mode.
+paths into the lanes would fall under the 800 ps bound of the lane crossings
+below, which is meant for the read pointer; since both inputs are static in
+operation and in shift, the flow SDC bounds those paths at one lane period,
+3,000 ps (exception 11). Sign-off applies the case analysis of each mode.
 
 Operating conditions and ports
 ------------------------------
@@ -248,9 +250,9 @@ four commands.
        (common, all)
      - Read pointer crosses between asynchronous clocks and must arrive
        within 800 ps
-     - 4 endpoints a lane, all ``u_rd_ptr_sync.stage1/D``. In the flow also
-       24 endpoints a lane from ``scan_en`` and ``test_mode`` (clock gates and
-       reset logic of the rx side)
+     - 4 endpoints a lane, all ``u_rd_ptr_sync.stage1/D``. In the flow the
+       24 endpoints a lane from ``scan_en`` and ``test_mode`` fall under
+       exception 11 instead
      - ``signoff`` crossings (synchroniser entry), slack at SS and FF,
        Gray-bus report
    * - 4
@@ -294,6 +296,14 @@ four commands.
      - No path from ``test_mode``
      - ``signoff`` crossings (test-mode entry of the resets), scan shift
        simulation
+   * - 11
+     - ``set_max_delay -ignore_clock_latency 3000 -from {scan_en test_mode}
+       -to rx_clkN`` (flow only)
+     - Both inputs are static in operation and in shift; the 800 ps of
+       exception 3 is meant for the read pointer
+     - 24 endpoints a lane (clock gates and reset logic of the rx side); the
+       port exception takes precedence over the clock-to-clock bound
+     - Not timed in sign-off, where rows 7 to 10 hold both inputs constant
 
 Review
 ------

@@ -10,7 +10,7 @@
 source [file join [file dirname [info script]] scan_common.tcl]
 
 set gate_sinks 20
-set gate_master ICGx3_ASAP7_75t_L
+set gate_master ICGx5_ASAP7_75t_L
 
 set block [ord::get_db_block]
 set clone_master [[ord::get_db] findMaster $gate_master]

@@ -62,4 +62,10 @@ export PRE_RESIZE_TCL                 = $(FLOW_DIR)/place_settings.tcl
 export POST_RESIZE_TCL                = $(FLOW_DIR)/place_repair.tcl
 export PRE_DETAIL_PLACE_TCL           = $(FLOW_DIR)/place_settings.tcl
 export SETUP_SLACK_MARGIN             = 0
+
+# Repair keeps slew and capacitance 15% under their limits, since extracted
+# wires load the nets more than the placement and global-route estimates do
+# (run v2-final: 245 slew misses at SS after extraction, none before)
+export SLEW_MARGIN                    = 15
+export CAP_MARGIN                     = 15
 export TNS_END_PERCENT                = 100

@@ -19,3 +19,6 @@ export FRLA_SDC
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+
+# ECO on the routed database, in the fill step before the final report
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/eco.tcl

@@ -4,12 +4,78 @@ source [file join [file dirname [info script]] scan_common.tcl]
 
 set block [ord::get_db_block]
 
+# Buffer of the free flops: at SS a BUFx2 clocks them about 10 ps before the
+# gated flops, and a BUFx4f about 20 ps before (runs/clock_tree.rst)
+if { ![info exists ::free_buffer] } {
+  set ::free_buffer BUFx2_ASAP7_75t_L
+}
+
 proc distance { object_a object_b } {
   set box_a [$object_a getBBox]
   set box_b [$object_b getBBox]
   return [expr {abs([$box_a xMin] + [$box_a xMax] - [$box_b xMin] - [$box_b xMax]) / 2
                + abs([$box_a yMin] + [$box_a yMax] - [$box_b yMin] - [$box_b yMax]) / 2}]
 }
+
+# Clock gates on the tree
+# Each gate takes the place of the flop that represented it (cts_pre.tcl), and
+# the flop goes back behind its gate. A gated flop is then clocked one gate
+# delay after the tree's leaf.
+foreach entry $::gate_representatives {
+  lassign $entry gate_name flop_name pin_name gated_name
+  set sink [[$block findInst $flop_name] findITerm $pin_name]
+  set leaf_net [$sink getNet]
+  $sink disconnect
+  $sink connect [$block findNet $gated_name]
+  [[$block findInst $gate_name] findITerm CLK] connect $leaf_net
+}
+utl::info FLW 979 "[llength $::gate_representatives] clock gates hung on the leaves of their flops"
+
+# Free flops
+# Flops without a gate hang on the same leaves, one gate delay too early. The
+# free flops of each leaf net move behind one buffer at their centre, whose
+# delay stands for the gate's.
+set free_master [[ord::get_db] findMaster $::free_buffer]
+set free_groups [dict create]
+foreach inst [$block getInsts] {
+  if { ![is_flop [[$inst getMaster] getName]] } {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set driver [output_driver $net]
+  if { $driver != "" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  dict lappend free_groups [$net getId] $clock_pin
+}
+set free_buffers 0
+dict for {net_id pins} $free_groups {
+  set net [odb::dbNet_getNet $block $net_id]
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    set box [[$pin getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  incr free_buffers
+  set buffer [odb::dbInst_create $block $free_master "clkbuf_free_$free_buffers"]
+  set free_net [odb::dbNet_create $block "clknet_free_$free_buffers"]
+  $free_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $free_net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $free_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 980 "$free_buffers buffers of $::free_buffer put before the free flops"
 
 # SRAM clock pins
 # Each SRAM pin hangs on the nearest leaf net of its clock's tree through a

@@ -87,3 +87,83 @@ so every SRAM ended 10 to 48 ps late. The flow now uses those two figures.
 Larger clusters, bigger trunk buffers and unbuffered gated nets gave nothing.
 The lane trees stay at 177 to 213 ps with 20 to 30 ps of spread in every
 variant.
+
+Extracted tree of run v2-final
+------------------------------
+
+Traced at SS on the routed database with the extracted parasitics of its
+sign-off run (``build/lead``-style scratch trace, not part of the flow): the
+port reaches the root buffer at the die centre at 31 ps, five BUFx12 levels
+bring the clock gates' clock pins to 294 ps (median), and each gate clone
+still carried a two-level subtree of its own (about 45 ps a level) below its
+own 40 ps, which made the latest flop 439.4 ps. The register tree was held
+back by three root delay buffers to meet the gates' tree. Against the
+placement estimate of the same tree (``4_cts.odb``), extraction added about
+6% at the median and 11% at the latest flop.
+
+Gates represented on the register tree
+--------------------------------------
+
+``flow/cts_pre.tcl`` now moves one flop of each clock gate (the one nearest
+to the gate) onto the gate's clock net and takes the gate off it, so the tree
+builder sees only registers: one tree, no delay buffers, and no subtree below
+any gate. ``flow/cts_post.tcl`` gives each flop back to its gate and hangs the
+gate's clock pin on the leaf net where its flop was. The free flops of each
+leaf net then move behind one buffer at their centre, which stands for the
+gate's delay. Figures at SS, placement estimate with clock wires on M5, on the
+placed database of run v2-final, before repair (scratch runs with the flow's
+scripts, build folder ``build/lead/cts2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Gated flops (ps)
+     - Free flops (ps)
+     - SRAM pins (ps)
+     - core_clk insertion / skew (ps)
+   * - v2-final tree (``4_cts.odb``, for comparison)
+     - 307.9 to 393.8, all flops
+     - (included)
+     - 339.7 to 373.4
+     - 393.8 / 85.8
+   * - p1: ICGx3 clones, BUFx4f before free flops
+     - 293.2 to 341.6
+     - 284.3 to 309.5
+     - 307.7 to 332.1
+     - 341.6 / 57.2
+   * - q1: ICGx5 clones, BUFx4f
+     - 292.0 to 335.4
+     - 284.3 to 309.5
+     - 307.7 to 332.1
+     - 335.4 / 51.0
+   * - q2: as q1, leaf clusters of 20 sinks, 60 um
+     - 275.5 to 351.6
+     - 277.0 to 317.0
+     - 305.6 to 349.9
+     - 351.6 / 76.1
+   * - q3: as q1, leaf clusters of 30 sinks, 80 um
+     - 267.6 to 356.3
+     - 276.5 to 327.2
+     - 306.9 to 354.5
+     - 356.3 / 88.8
+   * - q5: ICGx5, BUFx2 before free flops (the flow's setting)
+     - 291.6 to 335.4
+     - 287.4 to 319.8
+     - 307.2 to 332.1
+     - 335.4 / 47.9
+   * - q6: gates hung one level up, on the leaf buffer's input net
+     - 269.1 to 362.2
+     - (no free buffer)
+     - 321.3 to 375.3
+     - 375.3 / 109.2
+
+In q5 the worst slack before repair is -77.6 ps setup and -36.2 ps hold,
+against -206.4 and -82.2 in variant a2 above. The lane trees come to 115 to
+144 ps with about 30 ps of spread. Hanging the gates one level up (q6) put
+about 25 gates on each parent net, and the heavier nets gave back more than
+the leaf buffer saved. The largest clock slew at a register in q5 is 75 ps at
+SS and 41 ps at FF (lane 1's rx data flops behind one gate).
+
+If extraction again adds 6 to 11%, q5's 335.4 ps of insertion becomes 355 to
+372 ps, still over the 350 ps limit; the skew of 47.9 ps would pass.
