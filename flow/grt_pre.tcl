@@ -3,20 +3,47 @@
 # Repair at global route estimates clock nets on M5, as placement and the tree did
 set_wire_rc -clock -layer M5
 
-# The first full pass ended its 30 rounds with about 25 overflowed edges,
-# mostly in one column beside the island buffer's pin edge above lane 2's
-# deskew macro. The router then frees one clock trunk's double-spacing rule
-# and starts 30 rounds again, for every trunk in turn, which did not bring the
-# overflow to zero. The trunks' rules are taken off here, and the router is
-# let through with the overflow, which the detailed router resolves.
-set trunks 0
-foreach net [[ord::get_db_block] getNets] {
+# Clock nets' non-default rule (double spacing)
+# In the first full pass the tree builder gave the rule to the root net of
+# every gate's subtree as well, 1,637 nets, and global routing overflowed
+# beside the island buffer's pin edge above lane 2's deskew macro until all of
+# them were taken off. The gates now have no subtrees, and the rule goes to
+# the trunk only: the clock port nets and the nets driven by the tree's first
+# three levels, the longest wires of each tree, whose coupling would otherwise
+# add to every clock arrival. Leaf nets and the nets behind gates, free-flop and SRAM
+# buffers go without.
+source [file join [file dirname [info script]] scan_common.tcl]
+set block [ord::get_db_block]
+set trunk_rule "NULL"
+foreach net [$block getNets] {
   if { [$net getNonDefaultRule] != "NULL" } {
-    $net setNonDefaultRule NULL
-    incr trunks
+    set trunk_rule [$net getNonDefaultRule]
+    break
   }
 }
-utl::info FLW 975 "non-default rules taken off $trunks clock nets"
+set trunks 0
+set others 0
+foreach net [$block getNets] {
+  set trunk 0
+  set driver [output_driver $net]
+  if { $driver != "" } {
+    set trunk [regexp {^clkbuf_[0-2]_} [[$driver getInst] getName]]
+  } else {
+    foreach iterm [$net getITerms] {
+      if { [regexp {^clkbuf_0_} [[$iterm getInst] getName]] } {
+        set trunk 1
+      }
+    }
+  }
+  if { $trunk && $trunk_rule != "NULL" } {
+    $net setNonDefaultRule $trunk_rule
+    incr trunks
+  } elseif { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr others
+  }
+}
+utl::info FLW 975 "trunk rule on $trunks clock nets, taken off $others others"
 
 # Without the trunk rules 11 edges still overflowed, all in one gcell column
 # between lane 2's deskew macro and the island buffer above it, where repair

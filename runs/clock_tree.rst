@@ -92,7 +92,7 @@ Extracted tree of run v2-final
 ------------------------------
 
 Traced at SS on the routed database with the extracted parasitics of its
-sign-off run (``build/lead``-style scratch trace, not part of the flow): the
+sign-off run (a scratch trace outside the flow): the
 port reaches the root buffer at the die centre at 31 ps, five BUFx12 levels
 bring the clock gates' clock pins to 294 ps (median), and each gate clone
 still carried a two-level subtree of its own (about 45 ps a level) below its
@@ -111,8 +111,8 @@ any gate. ``flow/cts_post.tcl`` gives each flop back to its gate and hangs the
 gate's clock pin on the leaf net where its flop was. The free flops of each
 leaf net then move behind one buffer at their centre, which stands for the
 gate's delay. Figures at SS, placement estimate with clock wires on M5, on the
-placed database of run v2-final, before repair (scratch runs with the flow's
-scripts, build folder ``build/lead/cts2``):
+placed database of run v2-final, before repair (scratch runs of the flow's
+scripts outside the flow):
 
 .. list-table::
    :header-rows: 1
