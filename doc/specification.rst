@@ -651,13 +651,28 @@ makes by default, spreads macro arrivals against the registers well past the
 
 The tree builder also puts every clock gate on a tree of its own, apart from
 the free registers, and balances the free registers to the deepest gated
-branch with delay buffers at their root. A gate is therefore never placed
-behind another gate, and the flow clones each gate before the tree is built
-(``flow/clock_gates.tcl``), so that every clone drives one cluster of at most
-20 flops next to it. Each SRAM clock pin then hangs on the nearest leaf of the
-core clock's tree through a chain of BUFx12 beside the pin, as long as it
-takes to meet the median register latency (``flow/cts_post.tcl``). The
-variants that were tried and their latencies are in ``runs/clock_tree.rst``.
+branch with delay buffers at their root. The flow therefore builds one
+register tree with the gates out of the builder's view:
+
+- Each gate is cloned before the tree is built (``flow/clock_gates.tcl``),
+  so that every clone, an ICGx5, drives one cluster of at most 20 flops next
+  to it, and a gate is never placed behind another gate.
+- One flop of each gate, the nearest, moves onto the gate's clock net in
+  place of the gate (``flow/cts_pre.tcl``). The builder then sees registers
+  only, and balances them on one tree without delay buffers. The gated nets
+  are out of its reach and stay unbuffered.
+- After the tree is built, each flop goes back behind its gate, and the
+  gate's clock pin hangs on the leaf net where its flop was. The free flops
+  of each leaf net move behind one BUFx2 at their centre, which stands for
+  the gate's delay (``flow/cts_post.tcl``).
+- Each SRAM clock pin hangs on the nearest leaf net through a chain of BUFx12
+  beside the pin, as long as it takes to meet the median register latency.
+- The clock port nets and the nets of the tree's first three levels keep the
+  builder's double-spacing rule through routing; the other clock nets do
+  without (``flow/grt_pre.tcl``).
+
+The variants that were tried and their latencies are in
+``runs/clock_tree.rst``.
 
 Lane clock trees
 ~~~~~~~~~~~~~~~~

@@ -4,9 +4,8 @@
 # at the slow and the fast corner. The routed design is extracted with the
 # platform's OpenRCX rules and timed at both corners. Where setup, hold, slew
 # or capacitance miss, the misses are repaired on the extracted parasitics,
-# the cells that did not change stay where they are, only the nets whose pins
-# changed are routed again, and the result is extracted and timed once more.
-# The result is written as 6_1_fill.odb, which the final report reads.
+# the design is routed again, and the result is extracted and timed once
+# more. The result is written as 6_1_fill.odb, which the final report reads.
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -55,87 +54,37 @@ if { $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 } {
   return
 }
 
-# Cells and nets before the repair
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  lassign [$inst getLocation] x y
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getId]
-  }
-  dict set nets_before [$net getName] [lsort -integer $pins]
-}
-
 # Repair on the extracted parasitics
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
-
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $cells_before $name]
-       && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 check_placement -verbose
 
-# Nets whose pins changed, or whose cells changed or moved, lose their wires
-set rerouted 0
+# Routing again
+# An incremental detailed route (the changed nets' wires destroyed, global
+# route -start_incremental and -end_incremental) was tried on the routed
+# database of run v2-final: the router's first pass reported 2.66 million
+# violations, reached 33.5 GB and stopped with a segmentation fault. The ECO
+# therefore routes every signal net again, from a new global route with the
+# flow's own settings.
 foreach net [$block getNets] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set name [$net getName]
-  set pins {}
-  set changed 0
-  foreach iterm [$net getITerms] {
-    lappend pins [$iterm getId]
-    set inst [$iterm getInst]
-    set inst_name [$inst getName]
-    if { ![dict exists $cells_before $inst_name] } {
-      set changed 1
-      continue
-    }
-    lassign [dict get $cells_before $inst_name] master x y orient
-    lassign [$inst getLocation] new_x new_y
-    if { $master ne [[$inst getMaster] getName] || $x != $new_x || $y != $new_y || $orient ne [$inst getOrient] } {
-      set changed 1
-    }
-  }
-  if { !$changed && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort -integer $pins]) } {
-    set changed 1
-  }
-  if { $changed && [$net getWire] != "NULL" } {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
-    incr rerouted
   }
 }
-utl::info FLW 992 "$rerouted nets to route again"
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set access_args {}
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
 }
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+pin_access {*}$access_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$access_args
 if { ![design_is_routed] } {
   error "the ECO left unrouted nets"
 }

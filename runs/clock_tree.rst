@@ -167,3 +167,44 @@ SS and 41 ps at FF (lane 1's rx data flops behind one gate).
 
 If extraction again adds 6 to 11%, q5's 335.4 ps of insertion becomes 355 to
 372 ps, still over the 350 ps limit; the skew of 47.9 ps would pass.
+
+Buffer distance on the trunk
+----------------------------
+
+With q5's setting, the tree builder's distance between buffers on long
+segments (``-distance_between_buffers``, ``CTS_BUF_DISTANCE``) moved the whole
+register tree. Dummy loads and the sink clustering levels changed nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Gate clock pins, median (ps)
+     - core_clk insertion / skew (ps)
+   * - q5: builder's default
+     - 274.6
+     - 335.4 / 47.9
+   * - r1: as q5, no dummy loads
+     - 272.1
+     - 334.8 / 49.5
+   * - s1: as q5, two sink clustering levels
+     - 274.6
+     - 335.4 / 47.9
+   * - s9: 40 um
+     - 274.6
+     - 335.2 / 47.9
+   * - s8: 60 um
+     - 261.1
+     - 323.3 / 47.5
+   * - s6: 80 um (the flow's setting)
+     - 251.4
+     - 311.3 / 46.9
+   * - s3: 100 um
+     - 253.4
+     - 316.7 / 50.6
+   * - s7: 120 um
+     - 265.2
+     - 355.7 / 85.0
+   * - s4, s5: 150 and 250 um
+     - 303.5
+     - 375.6 / 98.3
