@@ -229,8 +229,10 @@ simulations: scan-shift scan-shift-bad four-state four-state-bad
 
 # Sign-off of the final design in both modes, then the own reports and simulations
 .PHONY: signoff signoff-run
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv, the figures that later runs are held to
+SIGNOFF_FLAGS ?=
 signoff-run: $(RESULTS)/$(gds_result) signoff/frla.power.toml $(REPORTS)/layout_final.png
-	signoff run signoff/frla.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN)
+	signoff run signoff/frla.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
 # Feed points for the drop analysis, at the router's strap crossings (generated, committed)
 signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
