@@ -83,3 +83,23 @@ Each is listed in ``signoff/pending``. The slack and electrical misses are
 small enough for an ECO on the routed database; the clock tree needs the gate
 tree to be balanced against the register tree, which the stock tree builder
 does not do (``runs/clock_tree.rst``).
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` runs in the fill step's session on ``5_route.odb``. It
+extracts the design with the platform's OpenRCX rules, reads the SPEF at both
+corners and counts the misses. On the routed database of run v2-final it read
+-6.4 ps setup, -0.8 ps hold, 247 slew and 2 capacitance violations, the same
+slack as sign-off's extraction and two slew pins more.
+
+The repair on those parasitics (90 slew and 6 capacitance nets: 84 buffers, 3
+resized cells; 8 setup and 6 hold endpoints) worked. The first way of routing
+the changed nets did not: with the 120 changed nets' wires destroyed between
+``global_route -start_incremental`` and ``-end_incremental``, the detailed
+router's first pass over the whole die reported 2,657,203 violations, grew to
+33.5 GB and stopped with a segmentation fault after a connectivity error on
+``pt_out_data[9]``. The stage now destroys every signal wire after a repair
+and routes the whole design again, with the flow's global-route settings
+(``flow/grt_pre.tcl``). On the same database that global route ended with no
+overflow on any layer; the detailed route after it was not run there.
