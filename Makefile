@@ -239,7 +239,25 @@ signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
 	FRLA_ODB=$< FRLA_OUT=$@ openroad -no_init -no_splash -exit flow/power_sources.tcl >$(LOGS)/power_sources.log 2>&1
 
 signoff: signoff-run
-	$(MAKE) -k reports reports-bad simulations
+	$(MAKE) -k reports reports-bad simulations handoff
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
+# the functional SDC, in build/handoff. Each timing view is written in a
+# session of its own corner.
+HANDOFF = build/handoff
+.PHONY: handoff
+handoff: $(RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tcl
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/frla.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/frla.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/frla.spef
+	@for corner in slow fast; do \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRLA_ODB=$(RESULTS)/$(final_result) \
+	    FRLA_SDC=$(CURDIR)/constraints/frla_func.sdc FRLA_CORNER=$$corner FRLA_SPEF=$(RESULTS)/6_final.spef \
+	    FRLA_OUT=$(HANDOFF) openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl \
+	    >$(LOGS)/handoff_$$corner.log 2>&1 || { tail -5 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	  grep "^wrote" $(LOGS)/handoff_$$corner.log; \
+	done
 
 # Sign-off checks that need only the sources, and the constraints on the placed database
 SIGNOFF_OUT = build/signoff_ci
