@@ -43,7 +43,7 @@ all: place
 # contents. The key file is rewritten only when the hash changes, so a stage
 # reruns on a change of content and never on a date alone. design.json is not
 # hashed, because it also holds the testbench's runs; its file list is.
-# $(call stage,NAME,PREVIOUS,INPUTS,RESULT,ORFS STEPS)
+# $(call stage,NAME,PREVIOUS,INPUTS,RESULT,ORFS STEPS[,COMMAND IF THE STEPS FAIL])
 define stage
 $(KEYS)/$(1).key: $(if $(2),$(KEYS)/$(2).key) FORCE
 	@mkdir -p $$(dir $$@)
@@ -52,7 +52,7 @@ $(KEYS)/$(1).key: $(if $(2),$(KEYS)/$(2).key) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(RESULTS)/$(4): $(KEYS)/$(1).key $(if $(2),$(RESULTS)/$(value $(2)_result))
-	$(if $(filter LATE,$(5)),$(ORFS_LATE) $(filter-out LATE,$(5)),$(ORFS) $(5))
+	$(if $(filter LATE,$(5)),$(ORFS_LATE) $(filter-out LATE,$(5)),$(ORFS) $(5))$(if $(6), || { $(6); })
 	@touch $$@
 endef
 
@@ -85,8 +85,11 @@ $(eval $(call stage,global_route,cts,flow/grt_pre.tcl,$(global_route_result),LAT
 $(eval $(call stage,detail_route,global_route,,$(detail_route_result),LATE do-5_2_route))
 $(eval $(call stage,fill,detail_route,,$(fill_result),LATE do-5_3_fillcell do-5_route do-5_route.sdc))
 # The ECO runs in the fill step's session, whose hook (flow/eco.tcl) needs the
-# variables of the earlier stages, so that session keeps them all.
-$(eval $(call stage,eco,fill,flow/eco.tcl,$(eco_result),LATE KEEP_VARS=1 do-6_1_fill do-6_1_fill.sdc))
+# variables of the earlier stages, so that session keeps them all. If the step
+# fails, the routed database stands, and the log says so.
+ECO_FAILED = echo "eco: the ECO step failed, the routed database stands ($(LOGS)/6_1_fill*.log)"; \
+  cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb; cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+$(eval $(call stage,eco,fill,flow/eco.tcl,$(eco_result),LATE KEEP_VARS=1 do-6_1_fill do-6_1_fill.sdc,$(ECO_FAILED)))
 $(eval $(call stage,final,eco,,$(final_result),LATE do-6_final.sdc do-6_report))
 $(eval $(call stage,gds,final,,$(gds_result),LATE do-gds))
 

@@ -1,11 +1,13 @@
 # ECO on the routed database
 #
 # Sourced after the fill step (POST_DENSITY_FILL_TCL), with 5_route.odb loaded
-# at the slow and the fast corner. The routed design is extracted with the
-# platform's OpenRCX rules and timed at both corners. Where setup, hold, slew
-# or capacitance miss, the misses are repaired on the extracted parasitics,
-# the design is routed again, and the result is extracted and timed once
-# more. The result is written as 6_1_fill.odb, which the final report reads.
+# at the slow and the fast corner; the step has already copied it to
+# 6_1_fill.odb. The routed design is extracted with the platform's OpenRCX
+# rules and timed at both corners. Where setup, hold, slew or capacitance
+# miss, the misses are repaired on the extracted parasitics, the cells that
+# did not change stay where they are, only the nets whose pins changed or
+# moved are routed again, and the result is extracted and timed once more.
+# It replaces 6_1_fill.odb only if it misses less than the routed database.
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
@@ -23,77 +25,148 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-proc eco_extract { name } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
+# Extraction runs in a session of its own on a written database. OpenRCX
+# reorders the wires of the database that it extracts, and a detailed route
+# in the same session then failed (runs/routing.rst).
+proc eco_extract { odb name } {
+  set script $::env(RESULTS_DIR)/$name.tcl
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set channel [open $script w]
+  puts $channel "read_db $odb"
+  puts $channel "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $channel "write_spef $spef"
+  close $channel
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $script \
+    >$::env(LOG_DIR)/$name.log 2>@1
   foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 
 # Misses of the extracted design: {setup hold slew capacitance}
 proc eco_misses { label } {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
   utl::info FLW 990 [format "%s: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations" \
-    $label [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
+    $label $setup $hold $slews $caps]
   report_tns
-  return [list [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $caps]
+  report_checks -path_delay max -group_path_count 3 -format end
+  report_checks -path_delay min -group_path_count 3 -format end
+  return [list $setup $hold $slews $caps]
 }
 
-eco_extract 6_0_eco_before
-lassign [eco_misses "before the ECO"] setup hold slews caps
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
-
+eco_extract $results/5_route.odb 6_0_eco_before
+set before [eco_misses "before the ECO"]
+lassign $before setup hold slews caps
 if { $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 } {
   utl::info FLW 991 "nothing to repair, the routed database stands"
-  orfs_write_db $results/6_1_fill.odb
   return
+}
+
+# Cells and nets before the repair
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getId]
+  }
+  dict set nets_before [$net getName] [lsort -integer $pins]
 }
 
 # Repair on the extracted parasitics
 remove_fillers
+global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
-detailed_placement
-check_placement -verbose
 
-# Routing again
-# An incremental detailed route (the changed nets' wires destroyed, global
-# route -start_incremental and -end_incremental) was tried on the routed
-# database of run v2-final: the router's first pass reported 2.66 million
-# violations, reached 33.5 GB and stopped with a segmentation fault. The ECO
-# therefore routes every signal net again, from a new global route with the
-# flow's own settings.
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $cells_before $name]
+       && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-set access_args {}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells changed or moved, lose their wires
+set rerouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set name [$net getName]
+  set pins {}
+  set changed 0
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getId]
+    set inst_name [[$iterm getInst] getName]
+    if { ![dict exists $cells_before $inst_name] } {
+      set changed 1
+      continue
+    }
+    set inst [$iterm getInst]
+    lassign [dict get $cells_before $inst_name] master x y orient
+    lassign [$inst getLocation] new_x new_y
+    if { $master ne [[$inst getMaster] getName] || $x != $new_x || $y != $new_y || $orient ne [$inst getOrient] } {
+      set changed 1
+    }
+  }
+  if { !$changed && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort -integer $pins]) } {
+    set changed 1
+  }
+  if { $changed && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 992 "$rerouted nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
-  lappend access_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
 }
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
-  lappend access_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-pin_access {*}$access_args
-global_route -congestion_report_file $::env(REPORTS_DIR)/6_0_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 {*}$access_args
+detailed_route {*}$route_args
 if { ![design_is_routed] } {
-  error "the ECO left unrouted nets"
+  utl::warn FLW 993 "the ECO left unrouted nets, the routed database stands"
+  return
 }
-
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-eco_extract 6_0_eco_after
-eco_misses "after the ECO"
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
-orfs_write_db $results/6_1_fill.odb
+orfs_write_db $results/6_0_eco.odb
+eco_extract $results/6_0_eco.odb 6_0_eco_after
+lassign [eco_misses "after the ECO"] new_setup new_hold new_slews new_caps
+
+# The ECO stands only if no slack got worse where it missed, none fell below
+# zero, and fewer pins miss their slew or capacitance limit
+set better [expr {$new_setup >= min(0, $setup) && $new_hold >= min(0, $hold)
+                  && $new_slews + $new_caps < $slews + $caps
+                  || ($new_slews + $new_caps <= $slews + $caps
+                      && $new_setup >= min(0, $setup) && $new_hold >= min(0, $hold)
+                      && ($new_setup > $setup || $new_hold > $hold))}]
+if { $better } {
+  file copy -force $results/6_0_eco.odb $results/6_1_fill.odb
+  utl::info FLW 994 "the ECO stands: 6_1_fill.odb is the repaired database"
+} else {
+  utl::info FLW 995 "the ECO missed more than the routed database, which stands"
+}
