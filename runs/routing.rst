@@ -88,18 +88,28 @@ ECO on the routed database
 --------------------------
 
 ``flow/eco.tcl`` runs in the fill step's session on ``5_route.odb``. It
-extracts the design with the platform's OpenRCX rules, reads the SPEF at both
-corners and counts the misses. On the routed database of run v2-final it read
--6.4 ps setup, -0.8 ps hold, 247 slew and 2 capacitance violations, the same
-slack as sign-off's extraction and two slew pins more.
+extracts the design with the platform's OpenRCX rules in a session of its
+own, reads the SPEF at both corners and counts the misses. Where something
+misses, it repairs on those parasitics, keeps every unchanged cell in place,
+destroys the wires of the nets whose pins changed or moved, routes them again
+incrementally, extracts again, and keeps the result only if it misses less.
 
-The repair on those parasitics (90 slew and 6 capacitance nets: 84 buffers, 3
-resized cells; 8 setup and 6 hold endpoints) worked. The first way of routing
-the changed nets did not: with the 120 changed nets' wires destroyed between
-``global_route -start_incremental`` and ``-end_incremental``, the detailed
-router's first pass over the whole die reported 2,657,203 violations, grew to
-33.5 GB and stopped with a segmentation fault after a connectivity error on
-``pt_out_data[9]``. The stage now destroys every signal wire after a repair
-and routes the whole design again, with the flow's global-route settings
-(``flow/grt_pre.tcl``). On the same database that global route ended with no
-overflow on any layer; the detailed route after it was not run there.
+Trials, in order:
+
+* On the routed database of run v2-final, extracting in the ECO's own session:
+  the extraction read -6.4 ps setup, -0.8 ps hold, 247 slew and 2 capacitance
+  violations, the same slack as sign-off's. The repair worked (84 buffers, 3
+  resized cells; 8 setup and 6 hold endpoints), but with the 120 changed
+  nets routed again the detailed router's first pass reported 2,657,203
+  violations, grew to 33.5 GB and stopped with a segmentation fault after a
+  connectivity error on ``pt_out_data[9]``. OpenRCX reorders the wires of the
+  database that it extracts, so extraction now runs in a session of its own.
+* Run v3's first ECO routed the whole design again from a new global route:
+  setup went from +26.0 to -63.3 ps, hold from +2.8 to -11.5 ps, and slew
+  misses from 3 to 112, because that route had no repair at global route
+  behind it. That way was dropped.
+* Run v3's second ECO, extraction apart and 21 nets routed again: the router
+  worked down to 235 violations and then stopped on a pin of an unchanged
+  flop that had lost its access point (DRT-1231). The flow's fallback kept the
+  routed database. The stage now destroys the wires of such a cell's nets and
+  starts the route again, up to five times.
