@@ -116,8 +116,10 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
        the register tree after clock tree synthesis.
      - Clock-tree report (``flow/report_clock_tree.tcl``) on the final
        database with extracted parasitics
-     - open: SRAM pins at 361 to 392 ps, within the registers' 283 to 439 ps,
-       but insertion 439.4 ps and skew 115.9 ps at SS miss (run v2-final)
+     - passes: insertion 323.8 ps and skew 63.6 ps at SS with extracted
+       parasitics, SRAM pins at 275.3 to 300.2 ps (run v3). The gates are
+       represented on the register tree by one of their flops, so the tree
+       builder balances one tree (``runs/clock_tree.rst``)
    * - 11
      - With the shift SDC in the flow, OpenSTA passes no edge through a clock
        gate whose test enable is held at 1. Scan-shift hold is never repaired
@@ -126,7 +128,7 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - The flow reads one SDC with ``scan_en`` and ``test_mode`` free. Case
        analysis is used only in the sign-off modes.
      - Sign-off timing (check slack) of mode ``shift`` at FF
-     - open: one scan hop misses hold by 0.8 ps at FF (run v2-final)
+     - passes: worst hold +5.0 ps at FF in ``func`` and ``shift`` (run v3)
    * - 12
      - Fed over every top strap, the block's drop reads under 1% and hides the
        real drop over the north row (1.6 W/mm2 from the video macros).
@@ -134,8 +136,8 @@ stalls the block or breaks a limit at sign-off, and moderate otherwise.
      - Feed points at the router's strap pitch as the power sources, and M7
        straps over the north row. The 3% limit stands.
      - Sign-off ir with those feed points
-     - passes: 2.53% (17.7 mV), with the router's M8 straps assumed every
-       21.6 um (run v2-final)
+     - passes: 2.51% (17.55 mV), with the router's M8 straps assumed every
+       21.6 um (run v3)
    * - 13
      - The 64x28 queues have all 65 pins on their 6 um short edge at a 0.09 um
        pitch, not on a long edge.

@@ -98,6 +98,19 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New cells keep one site from their neighbours, so that the
+# unchanged cells' pins keep the access points that their wires use (run v3:
+# a buffer placed flush against a flop left its D pin with none, DRT-1231)
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $cells_before [$inst getName]] } {
+    lappend new_cells [get_cells [$inst getName]]
+  }
+}
+if { [llength $new_cells] > 0 } {
+  set_placement_padding -instances $new_cells -left 1 -right 1
+}
+utl::info FLW 998 "[llength $new_cells] new cells placed one site apart from their neighbours"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -149,6 +162,7 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
 # point to a new neighbour (DRT-1231). The nets of that cell then lose their
 # wires too, and the route starts again.
 set log_file $::env(LOG_DIR)/6_1_fill.tmp.log
+set stopped_pins {}
 for {set attempt 1} {1} {incr attempt} {
   if { ![catch {detailed_route {*}$route_args} message] } {
     break
@@ -161,7 +175,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
     close $channel
   }
-  if { $attempt >= 5 || $pin eq "" } {
+  if { $attempt >= 5 || $pin eq "" || $pin in $stopped_pins } {
     utl::warn FLW 993 "the ECO's detailed route failed ($message), the routed database stands"
     return
   }
@@ -176,6 +190,7 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  lappend stopped_pins $pin
   utl::info FLW 997 "detailed route stopped on $pin (attempt $attempt); the nets of [$inst getName] are routed again"
   global_route -start_incremental
   global_route -end_incremental
