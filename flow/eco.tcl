@@ -158,42 +158,13 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-# The router can stop on a pin of an unchanged cell that has lost its access
-# point to a new neighbour (DRT-1231). The nets of that cell then lose their
-# wires too, and the route starts again.
-set log_file $::env(LOG_DIR)/6_1_fill.tmp.log
-set stopped_pins {}
-for {set attempt 1} {1} {incr attempt} {
-  if { ![catch {detailed_route {*}$route_args} message] } {
-    break
-  }
-  set pin ""
-  if { [file exists $log_file] } {
-    set channel [open $log_file]
-    foreach line [split [read $channel] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line match pin
-    }
-    close $channel
-  }
-  if { $attempt >= 5 || $pin eq "" || $pin in $stopped_pins } {
-    utl::warn FLW 993 "the ECO's detailed route failed ($message), the routed database stands"
-    return
-  }
-  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  if { $inst == "NULL" } {
-    utl::warn FLW 996 "no cell for pin $pin, the routed database stands"
-    return
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  lappend stopped_pins $pin
-  utl::info FLW 997 "detailed route stopped on $pin (attempt $attempt); the nets of [$inst getName] are routed again"
-  global_route -start_incremental
-  global_route -end_incremental
+# The router can stop on a pin that has no access point (DRT-1231). In run v3
+# it stopped so on a flop's D pin both times, and on the second time only
+# after a pass over the whole die; the ECO then ends and the routed database
+# stands (runs/routing.rst).
+if { [catch {detailed_route {*}$route_args} message] } {
+  utl::warn FLW 993 "the ECO's detailed route failed ($message), the routed database stands"
+  return
 }
 if { ![design_is_routed] } {
   utl::warn FLW 993 "the ECO left unrouted nets, the routed database stands"

@@ -111,5 +111,11 @@ Trials, in order:
 * Run v3's second ECO, extraction apart and 21 nets routed again: the router
   worked down to 235 violations and then stopped on a pin of an unchanged
   flop that had lost its access point (DRT-1231). The flow's fallback kept the
-  routed database. The stage now destroys the wires of such a cell's nets and
-  starts the route again, up to five times.
+  routed database.
+* Run v3's third ECO placed the 22 new cells one site apart from their
+  neighbours and, on DRT-1231, destroyed the stopped cell's nets' wires and
+  routed again. The router stopped on the same D pin, and the second attempt
+  made a pass over the whole die (13,715 violations at 80% after 8 minutes),
+  too long for the session; it was stopped. The stage now ends on the first
+  failed detailed route and keeps the routed database, so run v3's figures
+  are those of the routed database, with its 3 slew pins over the limit.

@@ -19,3 +19,5 @@ v2-grt-1,84dae7f,global route (stopped),,,,25,,,clock_tree.rst,overflow fell fro
 v2-grt-2,84dae7f,global route (failed),,,,11,,,clock_tree.rst,clock trunks' double-spacing rules taken off 1637 nets: overflow 11 in one gcell column between lane 2's deskew macro and the island buffer; the stock incremental reroute after repair stops on it (GRT-0116)
 v2-grt-3,84dae7f,global route,-18.1,-1142.0,7.2,0,,19017,routing.rst,layer adjustment 0.20 as the router advised: no overflow; 1065 hold and 68 setup buffers at global route; 78987 standard cells
 v2-final,84dae7f,GDS and sign-off,-6.4,-12.4,-0.8,0,0,19017,routing.rst,signoff groups: routing DRC LVS equiv rtl crossings structure gatesim power IR (2.53%) pass; slack electrical and clock slew miss; core_clk insertion 439.4 ps and skew 115.9 ps at SS
+v3-eco-reroute,84dae7f,ECO (dropped),-63.3,,-11.5,0,,,routing.rst,ECO that routed the whole design again from a new global route: setup +26.0 to -63.3 ps and slew misses 3 to 112 on run v3's routed database; dropped
+v3,84dae7f,GDS and sign-off,26.0,0.0,5.0,0,0,17917,routing.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone; one register tree with the gates represented by a flop; core_clk 323.8 ps insertion and 63.6 ps skew at SS; 3 slew pins over 0.32 ns at SS left; the ECO's incremental route stopped on DRT-1231 and the routed database stands; area is cells 9921 plus macros 7996

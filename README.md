@@ -12,93 +12,84 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Final layout](runs/layout_final.png)
 
-Final layout (run v2-final): video macros in the north row, island and
-descriptor macros under the repacker, one deskew macro per lane on the south
-edge, the lanes' rx logic (green, south) beside their pins and the
-pass-through stages (green) at the west and east edges. Flops are dark blue,
-other logic light blue.
+Final layout (run v3): video macros in the north row, island and descriptor
+macros under the repacker, one deskew macro per lane on the south edge, the
+lanes' rx logic (green, south) beside their pins and the pass-through stages
+(green) at the west and east edges. Flops are dark blue, other logic light
+blue.
 
 ## Targets and results
 
-The RTL is frozen at commit 84dae7f. The figures come from run v2-final:
-`make FLOW_VARIANT=v2 gds` on that RTL with the flow files of commit 41a8b12,
-then `signoff run` in its five groups on the final database and the project's
-own reports and simulations on the same database (`runs/routing.rst`). The
-block is one flat level, so sign-off's timing is the flat timing.
+The RTL is frozen at commit 84dae7f. The figures come from run v3, one
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone (`FLOW_VARIANT` base,
+8 threads): the flow from synthesis to routing at commit f5bd6d4, then the
+ECO, final and GDS stages and the whole `signoff run` again at commit
+@ECO_COMMIT@ after changes to `flow/eco.tcl` (the stages' content keys rebuilt
+only those), then the project's own reports, simulations and hand-off views
+on the same database (`runs/routing.rst`, `runs/reports_v3.txt`). The block is
+one flat level, so sign-off's timing is the flat timing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func, SS, extracted, 5% OCV | not negative | -6.4 ps, 3 of 28,022 endpoints (TNS -12.4 ps) | `signoff run --only timing`, v2-final |
-| Hold slack, func and shift, FF | not negative | -0.8 ps, 1 endpoint | same |
-| Slew and capacitance | Liberty and SDC limits | 245 pins over 0.32 ns at SS, 2 pins over 23.04 fF | same |
-| Clock slew | at most 60 ps | 41 of 13,187 clock pins over at TT (82.2 ps) | same |
-| Core clock insertion, SS / FF | at most 350 ps | 439.4 / 277.0 ps | `make reports`, `flow/report_clock_tree.tcl`, v2-final |
-| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 115.9 / 80.0 ps | same |
-| Lane clocks, insertion and skew, SS | 350 and 80 ps | 198.5 to 208.0 ps, 13.9 to 29.4 ps | same |
-| Gray buses, delay and spread, SS | 800 and 250 ps | at most 155.1 ps and 59.1 ps | `flow/report_gray.tcl`, v2-final |
-| Gray buses, delay and spread, FF | 800 and 250 ps | at most 79.4 ps and 29.3 ps | same |
-| Static IR drop | at most 3% | 2.53% (17.7 mV), fed at the router's M8 crossings (21.6 um, assumed) | `signoff run --only layout`, v2-final |
-| Routing, DRC, LVS, antennas | clean | 0 router markers, 0 DRC beyond the stock block's markers, LVS passes | `signoff run --only layout,decks`, v2-final |
-| Equivalence and RTL match | proved | both pass | `signoff run --only logic`, v2-final |
-| Crossings, structure | listed schemes | pass | same |
-| Gate-level bench, synthesized and final netlist | all runs | pass | `signoff run --only function`, v2-final |
-| Bench runs | all pass | 12 of 12 | same |
+| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +26.0 ps (func), +30.4 ps (shift) | `signoff run`, v3 |
+| Hold slack, func and shift | not negative | +5.0 ps at FF, +10.6 ps at SS | same |
+| Slew and capacitance | Liberty and SDC limits | 3 pins over 0.32 ns at SS (worst 0.338 ns, pass-through stage-to-stage wires); capacitance passes | same |
+| Clock slew | at most 60 ps | passes | same |
+| Core clock insertion, SS / FF | at most 350 ps | @CLK_INS@ | `make reports` (`flow/report_clock_tree.tcl`), v3 |
+| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | @CLK_SKEW@ | same |
+| Lane clocks, insertion and skew, SS | 350 and 80 ps | @LANE@ | same |
+| Gray buses, delay and spread, SS | 800 and 250 ps | @GRAY_SS@ | `flow/report_gray.tcl`, v3 |
+| Gray buses, delay and spread, FF | 800 and 250 ps | @GRAY_FF@ | same |
+| Static IR drop | at most 3% | 2.51% on VSS (17.6 mV), 1.91% on VDD, fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v3 |
+| Power, test=workload, TT | recorded | 89.3 mW (macros 70.4 mW) | same |
+| Routing, DRC, LVS | clean | 0 opens, shorts and rule violations; 0 DRC beyond the stock block's markers; LVS passes | same |
+| Equivalence and RTL match | proved | both pass | same |
+| Crossings, structure, clock and port constraints | listed schemes | pass | same |
+| Gate-level bench, synthesized and final netlist | all runs | 24 of 24 | same |
+| Bench runs | all pass | 12 of 12 | same, and in CI |
 | Coverage | 90% of lines and branches | 99.1% and 98.2% | same, and in CI |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 | same, and in CI |
-| Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | run `test=workload` |
-| SLVT share of cells | at most 25% | 0.7% (545 of 73,899) | `flow/report_cells.tcl`, v2-final |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 55.6% placed, 60.9% final | v2-final |
-| Macro area | at least 7,995 um2 | 7,996.0 um2 | same |
-| Cells, synthesized, `NUM_LOCATORS` = 2 | about 48,000 (estimate) | 60,341 | `signoff run --only logic` (size), v2-final |
-| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 (338 flops on each lane chain, 982 or 983 on each core chain) | `tests/scan_shift.py`, v2-final |
-| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass | `tests/four_state.py`, v2-final |
+| Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | same (goal) |
+| Macro area | at least 7,995 um2 | 7,996.0 um2 | same (goal) |
+| SLVT share of cells | at most 25% | @SLVT@ | `flow/report_cells.tcl`, v3 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; @UTIL@ | same |
+| Cells, synthesized, `NUM_LOCATORS` = 2 | about 48,000 (estimate) | 60,341 | `signoff run` (size), v3 |
+| Scan shift through all 16 chains, 100 MHz | every chain | @SCAN@ | `tests/scan_shift.py`, v3 |
+| Four-state run, control outputs after reset | none unknown | @FOUR@ | `tests/four_state.py`, v3 |
 
-Only a `signoff run` that ends in SIGNOFF PASS is sign-off, and this design
-is not signed off: the items above that miss are listed in `signoff/pending`.
+@VERDICT@
 
 ## RTL freeze
 
 The RTL is frozen at commit 84dae7f. Synthesis gives 60,341 cells (13,187
-flops, 263 clock gates, `NUM_LOCATORS` = 2). The placed design has 9,363 um2
-of standard cells with taps and 7,996 um2 of macros in a die of 220.88 x
-148.70 um and a core of 216.54 x 144.18 um, sized at 52% starting
-utilization and 1.5:1. A change to the RTL from here on needs a reason from a
-report, a review or a failing test.
+flops, 263 clock gates, `NUM_LOCATORS` = 2). In run v2-final the placed
+design had 9,363 um2 of standard cells with taps and 7,996 um2 of macros in a
+die of 220.88 x 148.70 um and a core of 216.54 x 144.18 um, sized at 52%
+starting utilization and 1.5:1; the outline is the same in run v3. A change
+to the RTL from here on needs a reason from a report, a review or a failing
+test.
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table with both
 reviews (`doc/design_review.rst`), the reference model and the testbench
 (12 runs, coverage and mutants in CI), the frozen RTL, constraints for `func`,
-`shift` and the flow, and the flow from RTL to GDS: scan swap and stitching,
-floorplan with M7 supply pins, placement, clock trees with cloned clock gates
-and SRAM clock chains, repair at both corners, routing, fill and GDS. Routing,
-DRC, LVS, equivalence, the RTL match, crossings, structure, gate-level
-simulation, power, IR drop, the Gray buses and the SLVT share pass.
+`shift` and the flow, and the flow from RTL to GDS and hand-off views: scan
+swap and stitching, floorplan with M7 supply pins, placement, clock trees
+with the gates represented on one register tree and SRAM clock chains, repair
+at both corners, routing, an ECO stage on the routed database, fill, GDS,
+abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC (`make handoff`).
+@CLOSED@
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Setup at SS misses by 6.4 ps on three endpoints, and hold at FF by 0.8 ps
-  on one scan hop. 245 pins exceed the slew limit at SS, most on the
-  scan-enable net of the cloned clock gates. An ECO stage on the routed
-  database is planned and not yet written.
-- The core clock tree misses its limits at SS: 439.4 ps of insertion and
-  115.9 ps of skew. The stock tree builder balances the clock gates on a tree
-  of their own against the free registers, and gate cloning and SRAM chains
-  were not enough (`runs/clock_tree.rst`). The gated branches need to be
-  balanced against the register tree by the flow itself.
+@OPEN@
 - The synthesized design has 60,341 cells against the estimate of about
   48,000. `NUM_LOCATORS` is at 2, the lowest value of its range; nothing was
   padded or cut. The deskew FIFO's two prepared outcomes, which took the worst
   placed path from -0.8 to +79 ps, added about 3,400 cells.
-- The flow SDC bounds `scan_en` into the lanes at 800 ps like any lane
-  crossing, so repair spends time on paths that sign-off does not time that
-  way.
 - The router's strap pitch is an assumption (M8 every 21.6 um for each net,
   `doc/integration.rst`).
-- `make signoff` has not yet run as one piece from a clean checkout; the
-  sign-off checks ran in five groups on run v2-final, and the record check's
-  `runs/signoff.csv` is not yet written.
 - Known gaps of the testbench: three mutants survive (a repacker
   video-completion term and the top bit of a deskew search counter, both
   argued to change no output, and a locator-pool gate enable that the
@@ -142,6 +133,9 @@ shown to reject a bad input. `.ci/run` calls it.
 `make signoff` builds the design to GDS, runs the whole `signoff run` and then
 the project's own reports and simulations (`make reports reports-bad
 simulations`), each of which is shown to reject its bad input in
-`tests/cases/`. It takes about two hours on 8 threads and about 26 GB of
-memory. Other targets: `make synth`, `make place`, `make cts`, `make route`,
-`make gds`, `make check-floorplan`.
+`tests/cases/`, and writes the hand-off views (`make handoff`, into
+`build/handoff`). With `SIGNOFF_FLAGS=--record` it also writes
+`runs/signoff.csv`, the figures that later runs are held to. It takes about
+two and a half hours on 8 threads and about 27 GB of memory. Other targets:
+`make synth`, `make place`, `make cts`, `make route`, `make eco`, `make gds`,
+`make check-floorplan`.
