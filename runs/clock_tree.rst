@@ -208,3 +208,35 @@ register tree. Dummy loads and the sink clustering levels changed nothing.
    * - s4, s5: 150 and 250 um
      - 303.5
      - 375.6 / 98.3
+
+Run v3, extracted
+-----------------
+
+Run v3 built the tree with q5's setting and a buffer every 80 um
+(``CTS_BUF_DISTANCE``), kept the double-spacing rule on the clock port nets and
+the tree's first three levels (16 nets) through routing, and routed with no
+overflow. With sign-off's extracted parasitics (``make reports``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - core_clk sinks (ps)
+     - SRAM pins (ps)
+     - core_clk insertion / skew (ps)
+     - Lane clocks insertion / skew (ps)
+   * - SS
+     - 226.7 to 323.8
+     - 275.3 to 300.2
+     - 323.8 / 63.6
+     - 135.0 to 150.3 / 24.2 to 35.0
+   * - FF
+     - 138.7 to 203.9
+     - 167.3 to 185.8
+     - 203.9 / 44.8
+     - 79.4 to 90.9 / 17.1 to 26.2
+
+Every limit is met: 350 ps of insertion and 80 ps of skew on every clock.
+
+Against the placement estimate of the same tree (318.0 ps insertion and
+53.8 ps skew at SS on ``4_cts.odb``), extraction added 5.8 ps of insertion (2%) and 9.8 ps of skew, against 6 to 11% on the first full pass.

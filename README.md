@@ -24,7 +24,7 @@ The RTL is frozen at commit 84dae7f. The figures come from run v3, one
 `make signoff SIGNOFF_FLAGS=--record` in a clean clone (`FLOW_VARIANT` base,
 8 threads): the flow from synthesis to routing at commit f5bd6d4, then the
 ECO, final and GDS stages and the whole `signoff run` again at commit
-@ECO_COMMIT@ after changes to `flow/eco.tcl` (the stages' content keys rebuilt
+2ca5076 after changes to `flow/eco.tcl` (the stages' content keys rebuilt
 only those), then the project's own reports, simulations and hand-off views
 on the same database (`runs/routing.rst`, `runs/reports_v3.txt`). The block is
 one flat level, so sign-off's timing is the flat timing.
@@ -35,11 +35,11 @@ one flat level, so sign-off's timing is the flat timing.
 | Hold slack, func and shift | not negative | +5.0 ps at FF, +10.6 ps at SS | same |
 | Slew and capacitance | Liberty and SDC limits | 3 pins over 0.32 ns at SS (worst 0.338 ns, pass-through stage-to-stage wires); capacitance passes | same |
 | Clock slew | at most 60 ps | passes | same |
-| Core clock insertion, SS / FF | at most 350 ps | @CLK_INS@ | `make reports` (`flow/report_clock_tree.tcl`), v3 |
-| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | @CLK_SKEW@ | same |
-| Lane clocks, insertion and skew, SS | 350 and 80 ps | @LANE@ | same |
-| Gray buses, delay and spread, SS | 800 and 250 ps | @GRAY_SS@ | `flow/report_gray.tcl`, v3 |
-| Gray buses, delay and spread, FF | 800 and 250 ps | @GRAY_FF@ | same |
+| Core clock insertion, SS / FF | at most 350 ps | 323.8 / 203.9 ps | `make reports` (`flow/report_clock_tree.tcl`), v3 |
+| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 63.6 / 44.8 ps (SRAM pins at 275.3 to 300.2 ps at SS) | same |
+| Lane clocks, insertion and skew, SS | 350 and 80 ps | 135.0 to 150.3 ps, 24.2 to 35.0 ps | same |
+| Gray buses, delay and spread, SS | 800 and 250 ps | at most 124.0 ps and 38.4 ps | `flow/report_gray.tcl`, v3 |
+| Gray buses, delay and spread, FF | 800 and 250 ps | at most 62.4 ps and 17.7 ps | same |
 | Static IR drop | at most 3% | 2.51% on VSS (17.6 mV), 1.91% on VDD, fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v3 |
 | Power, test=workload, TT | recorded | 89.3 mW (macros 70.4 mW) | same |
 | Routing, DRC, LVS | clean | 0 opens, shorts and rule violations; 0 DRC beyond the stock block's markers; LVS passes | same |
@@ -51,13 +51,16 @@ one flat level, so sign-off's timing is the flat timing.
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 18 of 20 | same, and in CI |
 | Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | same (goal) |
 | Macro area | at least 7,995 um2 | 7,996.0 um2 | same (goal) |
-| SLVT share of cells | at most 25% | @SLVT@ | `flow/report_cells.tcl`, v3 |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; @UTIL@ | same |
+| SLVT share of cells | at most 25% | 0.3% (185 of 66,012) | `flow/report_cells.tcl`, v3 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 57.9% final | same |
 | Cells, synthesized, `NUM_LOCATORS` = 2 | about 48,000 (estimate) | 60,341 | `signoff run` (size), v3 |
-| Scan shift through all 16 chains, 100 MHz | every chain | @SCAN@ | `tests/scan_shift.py`, v3 |
-| Four-state run, control outputs after reset | none unknown | @FOUR@ | `tests/four_state.py`, v3 |
+| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 (338 flops on each lane chain, 982 or 983 on each core chain); a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v3 |
+| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v3 |
 
-@VERDICT@
+Only a `signoff run` that ends in SIGNOFF PASS is sign-off. Run v3's whole
+`signoff run` ends in SIGNOFF OPEN: the three slew pins above, listed in
+`signoff/pending`, are the only items that fail, so this design is not
+signed off.
 
 ## RTL freeze
 
@@ -79,11 +82,21 @@ swap and stitching, floorplan with M7 supply pins, placement, clock trees
 with the gates represented on one register tree and SRAM clock chains, repair
 at both corners, routing, an ECO stage on the routed database, fill, GDS,
 abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC (`make handoff`).
-@CLOSED@
+Setup and hold in both modes at SS, TT and FF, clock slew, both clock trees
+(insertion and skew, SRAM pins included), routing, DRC, LVS, equivalence,
+the RTL match, crossings, structure, gate-level simulation, power, IR drop,
+both goals, the record of figures (`runs/signoff.csv`), the Gray buses, the
+SLVT share, scan shift through every chain and the four-state run pass.
 
 Open:
 
-@OPEN@
+- Three pins exceed the 0.32 ns slew limit at SS (worst 0.338 ns), the D
+  pins of pass-through stage-2 flops at the end of the stage-to-stage wires.
+  The ECO stage repairs them on the extracted parasitics (16 buffers with a
+  10% margin, and 6 hold buffers for its 5 ps hold margin), but its
+  incremental detailed route stops on a pin without access point (DRT-1231),
+  and the routed database then stands (`runs/routing.rst`). This is the one
+  item in `signoff/pending`.
 - The synthesized design has 60,341 cells against the estimate of about
   48,000. `NUM_LOCATORS` is at 2, the lowest value of its range; nothing was
   padded or cut. The deskew FIFO's two prepared outcomes, which took the worst
