@@ -95,6 +95,16 @@ $(eval $(call stage,gds,final,,$(gds_result),LATE do-gds))
 
 synth: $(RESULTS)/$(synth_result)
 	@cat $(REPORTS)/synth_cells.txt
+
+# Cells and flops per unit: the flow's synthesis again with the hierarchy kept,
+# in a variant of its own, against the flat result
+UNITS_REPORTS = $(WORK_HOME)/reports/asap7/frla/units
+.PHONY: synth-units
+synth-units: $(RESULTS)/$(synth_result) flow/synth_units.tcl
+	FRLA_FLAT_NETLIST=$(RESULTS)/1_2_yosys.v FRLA_FLAT_CELLS=$(REPORTS)/synth_cells.txt \
+	  $(ORFS) FLOW_VARIANT=units SYNTH_SCRIPT=$(CURDIR)/flow/synth_units.tcl \
+	  do-yosys-canonicalize do-yosys >/dev/null
+	@cat $(UNITS_REPORTS)/synth_units.rst $(UNITS_REPORTS)/synth_units.txt
 floorplan: $(RESULTS)/$(pdn_result)
 macros: $(RESULTS)/$(macros_result)
 tapcell: $(RESULTS)/$(tapcell_result)
