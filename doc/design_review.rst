@@ -236,8 +236,9 @@ Checked and found sound
      - ``test=workload``, ``test=skew``
    * - 96 characters of skew against half a super block
      - ``test=skew``
-   * - Outline of about 212 x 141 um and pin counts on every edge
-     - ``flow/check_floorplan``
+   * - Outline, fixed at RTL freeze (die 220.88 x 148.70 um, core
+       216.54 x 144.18 um), and pin counts on every edge
+     - ``flow/check_floorplan``, and the die-area goal of sign-off (run v3)
    * - Two-cycle merge (about 620 ps worst first cycle), pass-through
        stage to stage (about 440 ps) and its port budgets
      - Sign-off timing

@@ -10,7 +10,8 @@ switch slice crosses the block from west to east in exactly two core cycles.
 The router carries two of these adapters, one per HDMI input.
 
 The block is one level, implemented flat in ASAP7 at a 941 ps core period
-(1.0625 GHz), with about 48,000 cells and 16 SRAM macros. What is seen at the
+(1.0625 GHz), with 60,341 standard cells after synthesis and 16 SRAM macros
+(see Cell count below). What is seen at the
 ports and registers is given in *Interface of frla*, and the ports of every
 unit in *Units and their interfaces*. Neither is repeated here.
 
@@ -92,9 +93,8 @@ configuration.
 
 ``NUM_LOCATORS`` sets the number of error-locator engines. Any value from 2 to
 4 is accepted, and full rate holds at every value in that range (the locator
-arithmetic below shows it for 2). The first synthesis gave 51,298 cells with
-two engines, 53,803 with three and 56,226 with four (runs/cell_count.rst), so
-the parameter is set to 2, the value nearest the planned 48,000 cells.
+arithmetic below shows it for 2). Each engine adds about 2,500 cells, so the
+parameter is set to 2, which gives the smallest block.
 
 Lane front end
 ~~~~~~~~~~~~~~
@@ -461,6 +461,26 @@ their header and counted in ``PKT_DROP``.
      - 0.49 a cycle
      - 1 a cycle
 
+Cell count
+~~~~~~~~~~
+
+The planned size of the block is 60,341 standard cells and 16 macros, which is
+what the frozen RTL (commit 84dae7f) synthesizes to with ``NUM_LOCATORS`` at 2.
+Among them are 13,187 flops and 263 clock gates. The original estimate was
+about 48,000 cells. The first synthesis of the full RTL already gave 51,282,
+and two fixes since then added about 9,000 more. The repacker keeps
+descriptor queues of 20 entries in flops in front of the queue macros, so that
+a packet is dropped only for the reasons given in *Interface of frla*
+(5,687 cells). The deskew unit prepares both outcomes of its FIFO select ahead
+of the merge's pop, which keeps that path inside one core cycle (3,372 cells).
+The engine count is already the lowest of its range, so 60,341 is the
+corrected planned size rather than a miss. Nothing was padded or cut to reach
+it.
+
+The repacker holds about a third of the cells, and the four deskew units with
+their syndromes nearly another third. The counts of every unit are in *Cell
+count against NUM_LOCATORS and by unit*, section Cells per unit.
+
 Floorplan
 ---------
 
@@ -496,12 +516,18 @@ Outline
      -
      - 7,996
 
-Standard cells are estimated at 7,500 um2 for 48,000 cells. At 52% starting
-utilization the core is (7,996 + 7,500) / 0.52 = 29,800 um2. With a width of
-1.5 times the height this gives a height of sqrt(29,800 / 1.5) = 141 um and a
-width of 212 um. The cells then fill 7,500 / 21,800 = 34% of the area left
-beside the macros. The outline is fixed from the measured cell area at RTL
-freeze, and the figures here are estimates until then.
+The outline is fixed from the synthesized RTL. At floorplan the netlist
+occupies 16,259 um2, of which 8,263 um2 are standard cells and 7,996 um2
+macros (run v3). At 52% starting utilization the core is
+16,259 / 0.52 = 31,268 um2. With a width of 1.5 times the height this gives a
+height of sqrt(31,268 / 1.5) = 144.4 um and a width of 216.6 um, which the
+flow snaps to rows and sites as 216.54 x 144.18 um (31,220.7 um2). With the
+core margin of 2.16 um the die is 220.88 x 148.70 um, which is 32,846 um2.
+The die area is a goal of sign-off, locked at 32,800 to 32,900 um2.
+
+The cells fill 8,263 / 21,816 = 38% of the rows beside the macros and their
+halos at the start, and 46.2% in the final database of run v3, after scan,
+repair and the clock trees.
 
 Arrangement
 ~~~~~~~~~~~
@@ -644,6 +670,11 @@ Clock wire RC is estimated on M5.
    * - Skew per domain
      - at most 80 ps
 
+These are the plan's estimates. With extracted parasitics run v3 measured an
+insertion of 323.8 ps and a skew of 63.6 ps at SS, and 203.9 and 44.8 ps at
+FF. The figures of every clock are tabled in *Integration notes*, section
+Clocks.
+
 The SRAM clock pins are taken off the tree builder and hung on the register
 tree after clock tree synthesis. A separate macro tree, which the builder
 makes by default, spreads macro arrivals against the registers well past the
@@ -698,9 +729,9 @@ measured from the timing reports and written to the Gray-bus report.
 Threshold voltage share
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-SLVT is limited to 25% of the cells, 12,000 at the planned 48,000. Because
-synthesis and clock trees start in LVT, SLVT cells come only from timing
-repair, and the share is read from the final netlist.
+SLVT is limited to 25% of the cells. Because synthesis and clock trees start
+in LVT, SLVT cells come only from timing repair, and the share is read from
+the final netlist (run v3: 185 of 66,012 cells, 0.3%).
 
 Power and IR drop
 -----------------
@@ -740,9 +771,13 @@ Power and IR drop
      - 22.4
      -
 
-The video macros put 14.4 mW into the north row (212 x 42 um), which is
+The video macros put 14.4 mW into the north row (216.5 x 42 um), which is
 1.6 W/mm2 over the whole row and the worst spot of the block. The standard
-cells add the power of the sustained workload.
+cells add the power of the sustained workload. The table gives the plan's
+figures per macro, which the sign-off configuration also gives for the drop
+analysis. The power analysis of run v3 (TT, activity of the workload run)
+gave 89.3 mW for the block, 70.4 mW of it in the macros. Both macro figures
+are estimates.
 
 The static drop is at most 3% of the supply on each rail. Fed over every strap
 of the block, the analysis would read a drop under 1% and hide the north row.
@@ -756,7 +791,7 @@ north row the M7 pairs are twice as dense to carry the video macros' current.
 The router's M8 straps cross the block horizontally, VDD and VSS in turn, each
 net every 21.6 um, and drop onto our M7 straps at every crossing. No document
 of the router gives its pitch, so 21.6 um (four core-grid pitches) is our
-assumption, stated in *Integration*, section Power. ``flow/power_sources.tcl``
+assumption, stated in *Integration notes*, section Power. ``flow/power_sources.tcl``
 writes those crossings from the routed database into
 ``signoff/frla.power.toml``.
 
@@ -812,7 +847,6 @@ Open points
 
 * The router's strap pitch is not yet known. The feed points assume its M8
   straps every 21.6 um for each net.
-* The cell area, and so the outline, is an estimate until RTL freeze.
 * The platform has one typical Liberty view per SRAM macro. Macro delays are
   derated by 10% in place of the 5% OCV, and every figure that includes a
   macro path is an estimate.
