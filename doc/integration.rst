@@ -2,158 +2,281 @@ Integration notes
 =================
 
 ``frla`` is placed in the router top level as one hard block, once per HDMI
-input. It is routed up to M7 and meets its timing against the port budgets
-below, which count from the clock arrival inside the block. The router sees
-it through the views listed here and must keep the clock, reset and pin
+input. It is routed up to M7, and the router passes over it on M8 and above.
+It meets its timing against the port budgets below, which count from the clock
+arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Hand-off
---------
+Every figure here names its run. The current figures come from run v3, one
+``make signoff SIGNOFF_FLAGS=--record`` of the frozen RTL in a clean clone
+(run table, run v3), and they will be replaced when the block is run again.
+Run v3 ended in SIGNOFF OPEN with three pins over the 0.32 ns slew limit at
+SS. Its views are therefore those of a design that is not signed off.
+
+Outline and pins
+----------------
+
+The outline is fixed. The die is 220.88 x 148.70 um (``SIZE 220.883 BY
+148.703`` in the abstract LEF) and the core 216.54 x 144.18 um. The die area,
+32,846 um2 in run v3, is a goal of sign-off locked at 32,800 to 32,900 um2.
+The abstract LEF blocks M1 to M7 over the whole die.
+
+The pins below were read from the final database of run v3 and agree with its
+abstract LEF. Positions are in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
-
-   * - View
-     - Content
-   * - Routed GDS
-     - Full layout of the block, macros included
-   * - Netlist
-     - Final Verilog netlist, scan chains stitched
-   * - SDC, mode ``func``
-     - ``constraints/frla_func.sdc`` with ``constraints/frla_common.tcl``
-   * - SDC, mode ``shift``
-     - ``constraints/frla_shift.sdc`` with ``constraints/frla_common.tcl``
-   * - Liberty
-     - Timing model of the block at SS and FF, clock insertion included
-   * - LEF
-     - Abstract with pins, obstructions and the supply straps
-   * - SPEF
-     - Extracted parasitics of the routed block
-   * - Gray-bus report
-     - Delay and spread of each of the eight Gray pointer buses at SS and FF
-
-Figures in these views that include an SRAM path rest on the platform's single
-typical view of each macro, derated by 10%, and are estimates.
-
-Pin sides
----------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
+   :widths: 10 44 9 9 28
 
    * - Edge
      - Ports
+     - Pins
+     - Layer
+     - Position
    * - North
-     - ``core_clk``, ``core_rst_n``, ``tun_*``, ``cfg_*``, ``scan_en``,
-       ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``core_clk``
+     - 1
+     - M5
+     - x = 110.44, the die's centre
+   * - North
+     - ``cfg_data[31:0]``, ``cfg_valid``, ``cfg_ready``, ``core_rst_n``,
+       ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 69
+     - M5
+     - x = 86.50 to 109.37
+   * - North
+     - ``tun_data[127:0]``, ``tun_valid``, ``tun_sop``, ``tun_eop``,
+       ``tun_ready``
+     - 132
+     - M5
+     - x = 111.46 to 124.06
    * - South
-     - Lanes 0 to 3 from west to east, each with ``rx_clkN``, ``rx_rst_nN``,
-       ``rx_dataN[35:0]`` and ``rx_validN`` grouped in its own quarter of the
-       edge
+     - Lane N: ``rx_clkN``, ``rx_dataN[35:0]``, ``rx_validN``,
+       ``rx_rst_nN`` (39 pins a lane, west to east in that order)
+     - 156
+     - M5
+     - Lane 0 at x = 24.38 to 28.06, lane 1 at 75.07 to 78.74, lane 2 at
+       129.02 to 132.70, lane 3 at 183.07 to 186.74
    * - West
-     - ``pt_in_data[255:0]``, ``pt_in_valid`` at mid-height
+     - ``pt_in_data[255:0]``, ``pt_in_valid``
+     - 257
+     - M4
+     - Bit i at y = 62.124 + 0.096 i, ``pt_in_valid`` at 86.700
    * - East
-     - ``pt_out_data[255:0]``, ``pt_out_valid`` at mid-height
+     - ``pt_out_data[255:0]``, ``pt_out_valid``
+     - 257
+     - M4
+     - Bit i at y = 62.028 + 0.096 i, ``pt_out_valid`` at 86.604
+   * - Core
+     - ``VDD``, ``VSS``
+     - 20 straps each
+     - M7
+     - See Power
 
-The west and east pins are at the same height, so the neighbouring slices can
-abut the bus straight through.
+There are 872 signal pins, each 0.024 by 0.084 um. The ``core_clk`` pin is
+0.024 x 0.2 um and reaches 0.1 um past the north edge (to y = 148.80), and so
+does the LEF's obstruction. A neighbour that abuts the north edge must leave
+that strip free.
+
+Note that the pass-through pins do not line up across the block. Each
+``pt_out_data`` bit sits one M4 track (0.096 um) lower than the ``pt_in_data``
+bit of the same index, so ``pt_out_data[i]`` is at the height of
+``pt_in_data[i-1]``. When two slices abut, every bit needs a jog of one track
+between them.
 
 Clocks
 ------
 
-``core_clk`` runs at 1.0625 GHz (941 ps) and is delivered to the north pin from
-the router clock tree. Its insertion delay inside the block is at most 350 ps
-and is given in the Liberty view. The router must balance its own tree to our
-mean register arrival, because that is the reference of every core-side budget
-below.
+``core_clk`` runs at 1.0625 GHz (941 ps) and is delivered to the north pin by
+the router's clock tree. The router must balance its own tree to the mean
+register arrival inside the block, because that is the reference of every
+core-side budget below.
 
 ``rx_clk0`` to ``rx_clk3`` come straight from the PHY's CDR, 333.3 MHz at
 12 Gb/s and slower at lower rates. The PHY must launch each lane's data and
 clock together at our south pins, because the lane budgets count from the
 clock pin. The four rx clocks are asynchronous to ``core_clk`` and to each
-other. ``rx_clkN`` may stop while ``rx_rst_nN`` is low, and with the lane count
-at 3 ``rx_clk3`` may be absent altogether.
+other. ``rx_clkN`` may stop while ``rx_rst_nN`` is low, and with the lane
+count at 3 ``rx_clk3`` may be absent altogether. In scan shift all five clock
+pins run at 100 MHz.
 
-In scan shift all five clock pins run at 100 MHz.
+The clock trees of run v3, from ``make clock-report`` on the final database
+with the parasitics that sign-off extracted, are in ps from the clock pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 10 12 12 10
+
+   * - Clock
+     - Sinks
+     - SS insertion
+     - SS earliest
+     - SS skew
+     - FF insertion
+     - FF earliest
+     - FF skew
+   * - ``core_clk``
+     - 11,827 and 16 macros
+     - 323.8
+     - 226.7
+     - 63.6
+     - 203.9
+     - 138.7
+     - 44.8
+   * - ``rx_clk0``
+     - 344
+     - 140.9
+     - 94.0
+     - 30.3
+     - 82.2
+     - 53.9
+     - 19.6
+   * - ``rx_clk1``
+     - 344
+     - 150.3
+     - 98.0
+     - 35.0
+     - 90.9
+     - 55.6
+     - 26.2
+   * - ``rx_clk2``
+     - 344
+     - 135.0
+     - 93.9
+     - 24.2
+     - 79.4
+     - 53.3
+     - 17.1
+   * - ``rx_clk3``
+     - 344
+     - 136.5
+     - 90.4
+     - 29.3
+     - 82.4
+     - 50.7
+     - 23.2
+
+Insertion is the latest sink with the late derate of 5%, earliest the first
+sink with the early derate, and skew the spread of the sinks with the late
+derate on both. The specification limits insertion to 350 ps and skew to
+80 ps on every clock. The SRAM clock pins of ``core_clk`` see 275.3 to
+300.2 ps at SS and 167.3 to 185.8 ps at FF.
+
+The register at the mean ``core_clk`` arrival, to which the core-side
+budgets refer, is ``g_lane[2].u_deskew.fifo[10]`` in run v3's functional
+SDC. Its clock arrives 280.9 ps after the pin at SS and 170.7 ps at FF, with
+the late derate, against a mean of 284.1 and 174.2 ps over all 12,546 clock
+pins of ``core_clk`` registers and gates. These four figures come from an
+OpenSTA session of ``flow/timing_corner.tcl`` on the same database and
+parasitics, run for these notes.
+
+The Liberty views carry the trees as minimum and maximum clock-tree paths,
+computed with the flow's own parasitics. For ``core_clk`` they are 238.6 to
+317.5 ps at SS and 146.0 to 203.6 ps at FF, over rise and fall.
 
 Resets
 ------
 
-Every reset is active low, may be asserted at any time and is released through
-a synchronizer inside the block. A reset must be held for at least four cycles
-of each clock of the logic that it resets. ``core_rst_n`` also resets every
-lane. While the core is in reset, ``tun_valid``, ``cfg_ready`` and
-``pt_out_valid`` are low. A lane reset alone drops the packet in progress and
-the lanes realign, and the pass-through bus is untouched. The full table is in
-*Interface of frla*, section Clocks and resets.
+Every reset is active low, may be asserted at any time and is taken through a
+synchronizer in each clock of the logic that it resets. The logic enters
+reset at the second rising edge of its clock after the port falls and leaves
+it at the fourth or fifth edge after the port rises. A reset must be held for
+at least four cycles of each clock of the logic that it resets, with that
+clock running. ``rx_clkN`` may be stopped while ``rx_rst_nN`` is low, but it
+must then run for those four cycles before the reset is released.
 
-In functional mode ``scan_en`` and ``test_mode`` must be held low.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Port
+     - Synchronizers (clock)
+     - What it resets, and what the router sees
+   * - ``core_rst_n``
+     - ``u_core_reset`` (``core_clk``), and every lane's two below
+     - All core logic and every lane. From the second ``core_clk`` edge after
+       it falls until the core leaves reset, ``tun_valid``, ``cfg_ready`` and
+       ``pt_out_valid`` are low and the pass-through stages are emptied.
+       Packets in the buffers and requests taken before the reset get no
+       tunnel packet or response
+   * - ``rx_rst_nN``
+     - ``g_lane[N].u_rx_reset`` (``rx_clkN``) and ``g_lane[N].u_lane_reset``
+       (``core_clk``), both fed with ``rx_rst_nN`` and ``core_rst_n``
+     - Lane N only: its input register, both sides of its elastic buffer,
+       its decoder and its deskew state. The lane unlocks, and if it is
+       active the packet in progress is dropped and counted and the lanes
+       realign. The pass-through bus is untouched. With the lane count at 3,
+       a reset of lane 3 touches nothing but lane 3
+
+The reset ports have no input delay. Each is bounded at 800 ps from the port
+to its first synchronizer flop, without hold or removal check. The router
+need not time them against a clock. With ``test_mode`` high the synchronizers
+are bypassed and the ports reach the synchronous reset of every flop
+directly, which is how the tester controls the resets in shift. The full
+table of effects is in *Interface of frla*, section Clocks and resets.
 
 Port budgets
 ------------
 
 Core-side budgets count from the mean ``core_clk`` arrival at the block's
-registers. Lane budgets count from the ``rx_clkN`` pin. Inputs are driven by
-``BUFx4_ASAP7_75t_R`` and outputs load 5 fF.
+registers, and lane budgets from the ``rx_clkN`` pin. The router's share is
+the outside delay below. Inputs are timed with ``BUFx4_ASAP7_75t_R`` driving
+them and outputs with a load of 5 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 16 16 16
+   :widths: 38 12 20 30
 
    * - Ports
-     - Clock
-     - Input max / min
-     - Output max / min
-     - Left inside
-   * - ``rx_dataN``, ``rx_validN``
-     - ``rx_clkN``
-     - 1.2 / 0.1 ns
-     -
-     - 1.8 ns
+     - Direction
+     - Clock, reference
+     - Outside delay, max / min
    * - ``tun_data``, ``tun_valid``, ``tun_sop``, ``tun_eop``
-     - ``core_clk``
-     -
+     - out
+     - ``core_clk``, mean
      - 420 / 0 ps
-     - 521 ps
    * - ``tun_ready``
-     - ``core_clk``
+     - in
+     - ``core_clk``, mean
      - 470 / 0 ps
-     -
-     - 471 ps
    * - ``cfg_data``, ``cfg_valid``
-     - ``core_clk``
+     - in
+     - ``core_clk``, mean
      - 470 / 0 ps
-     -
-     - 471 ps
    * - ``cfg_ready``
-     - ``core_clk``
-     -
+     - out
+     - ``core_clk``, mean
      - 420 / 0 ps
-     - 521 ps
    * - ``pt_in_data``, ``pt_in_valid``
-     - ``core_clk``
+     - in
+     - ``core_clk``, mean
      - 470 / 0 ps
-     -
-     - 471 ps
    * - ``pt_out_data``, ``pt_out_valid``
-     - ``core_clk``
-     -
+     - out
+     - ``core_clk``, mean
      - 470 / 0 ps
-     - 471 ps
-   * - ``scan_in``, ``scan_out`` (shift)
-     - chain clock
-     - 3 / 0 ns
-     - 3 / 0 ns
-     - 7 ns
+   * - ``rx_dataN``, ``rx_validN``
+     - in
+     - ``rx_clkN``, pin
+     - 1,200 / 100 ps
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - in, out
+     - chain clock, mean
+     - 30% of the period / 0: 282 ps on ``core_clk``, 900 ps on the lane
+       clocks, 3 ns in shift
    * - ``core_rst_n``, ``rx_rst_nN``
-     - asynchronous
-     - 800 ps to the first synchronizer flop
-     -
-     -
+     - in
+     - none
+     - no input delay (see Resets)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - none
+     - held low in functional mode (see Scan)
 
-"Left inside" is the period less the outside budget, before uncertainty.
+For example, ``cfg_data`` may reach our pin up to 470 ps after the
+``core_clk`` edge at the mean register arrival, which leaves the block
+941 - 470 - 30 = 441 ps, less setup, to its first register. What each budget
+leaves inside is tabled in *Timing constraints*, section Port budgets.
 
 Pass-through bus
 ----------------
@@ -167,12 +290,170 @@ so ``pt_out_data`` holds the last valid word while ``pt_out_valid`` is low.
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Its supply pins are M7 straps
-across the whole core, a VDD and VSS pair every 10.8 um, and every 5.4 um over
-the north row, where the video macros draw 1.6 W/mm2. The router must run M8
-straps across the block, VDD and VSS in turn, each net at most every 21.6 um
-(VDD at y = 5.4 um + 21.6 k and VSS at 16.2 um + 21.6 k from the die's lower
-edge), and drop vias onto every M7 strap of the same net that they cross. The
-block's static drop is at most 3% of the supply when fed only at those
-crossings. The router's own grid drop adds to ours, so the router's share of
-the chip-level drop budget must leave the 3% to this block.
+The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are
+M7 straps 0.544 um wide, a VDD and VSS pair every 10.8 um across the core
+(VDD at x = 3.90 + 10.8 k and VSS at x = 3.16 + 10.8 k, centres), starting
+at y = 2.15 um. Seven straps of each net run the full core height to
+y = 146.35 um. The other thirteen stop at y = 102.53 um, below the video
+macros of the north row, where the block has M7 straps of its own every
+5.4 um to carry the macros' current of 1.6 W/mm2.
+
+The router must run M8 straps across the block, VDD and VSS in turn, each net
+every 21.6 um (VDD at y = 5.4 + 21.6 k and VSS at y = 16.2 + 21.6 k), and drop
+vias onto every M7 strap of the same net that they cross. No document of the
+router gives its strap pitch, so 21.6 um is our assumption, and the drop
+figures below hold only for it. ``flow/power_sources.tcl`` writes those
+crossings as the feed points of the drop analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Net
+     - Worst static drop
+     - Share of 0.7 V
+     - Feed points
+     - Run
+   * - VSS
+     - 17.6 mV
+     - 2.51%
+     - 123
+     - v3
+   * - VDD
+     - 13.4 mV
+     - 1.91%
+     - 162
+     - v3
+
+The specification limits the drop to 3% on each rail. The router's own grid
+drop adds to ours, and the router's share of the chip-level budget must leave
+the 3% to this block. Run v3's power analysis gave 89.3 mW for the block at
+TT with the activity of the sustained workload, 70.4 mW of it in the macros.
+
+Note that the M7 straps over the video macros are not pins. The abstract LEF
+shows only the 20 straps of each net above, and over the north row only the
+seven full-height ones. The drop analysis of run v3 fed every M7 strap that
+the router's straps cross, the 24 VDD and 22 VSS straps over the video macros
+included (62 of the 162 VDD feed points and 36 of the 123 VSS points lie
+over the video row, above y = 105 um). A router that connects only to the LEF's pins feeds
+the north row at 14 points for each net, a case that was not analysed. The
+router must take the straps over the video row from the GDS and drop onto
+them too.
+
+Scan
+----
+
+Scan is full, with 16 chains stitched after placement. Chains 0 to 3 shift on
+``rx_clk0`` to ``rx_clk3`` and chains 4 to 15 on ``core_clk``, and no chain
+crosses a clock domain. The ASAP7 scan flop has only an inverted output and
+the stitcher adds no inverters, so ``scan_out[c]`` is ``scan_in[c]`` delayed
+by the chain's length and inverted when that length is odd.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 20 36
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out[c]``
+   * - 0 to 3
+     - ``rx_clk0`` to ``rx_clk3``
+     - 338
+     - not inverted
+   * - 4 to 14
+     - ``core_clk``
+     - 982
+     - not inverted
+   * - 15
+     - ``core_clk``
+     - 983
+     - inverted
+
+The lengths are those of run v3, where the shift test (``tests/scan_shift.py``)
+flushed a pattern through all 16 chains at 100 MHz. The chains hold 13,137
+flops. The other 50 are the first stage of every data synchronizer bit and the
+two flops with a clear in each of the nine reset synchronizers.
+
+In shift, ``scan_en`` is high, which selects the scan input of every flop and
+opens every clock gate, and ``test_mode`` is high, which passes every reset
+port straight past its synchronizer. In functional mode both must be held
+low. Neither has a clock, and both are static in either mode.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/handoff``, building the design up to the GDS first if needed, and
+``make signoff`` ends with it. Each timing view is written in an OpenSTA
+session of its own corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 44 16
+
+   * - View
+     - File
+     - Content
+     - Run v3
+   * - Layout
+     - ``frla.gds``
+     - Full layout, macros included
+     - written
+   * - Netlist
+     - ``frla.v``
+     - Final Verilog netlist with the scan chains stitched
+     - written
+   * - Abstract
+     - ``frla.lef``
+     - Outline, signal and supply pins, obstruction over M1 to M7
+     - written
+   * - Timing, SS and FF
+     - ``frla_SS.lib``, ``frla_FF.lib``
+     - Timing model of the block at each corner, clock trees included
+     - written
+   * - Parasitics
+     - ``frla.spef``
+     - The flow's extraction of the routed block
+     - written
+   * - Constraints, ``func``
+     - ``frla_func.sdc``
+     - Standalone SDC, every command as OpenSTA resolved it, nothing sourced
+     - written
+   * - Constraints, ``shift``
+     - ``frla_shift.sdc``
+     - The same for mode ``shift``
+     - not written
+   * - Gray-bus report
+     - ``frla_gray.txt``
+     - Delay and spread of each of the eight Gray pointer buses at SS and FF,
+       as plain text
+     - not written
+
+Run v3's hand-off holds the first seven files. The shift constraints were then
+only the sources, ``constraints/frla_shift.sdc`` with
+``constraints/frla_common.tcl``, and the Gray-bus figures come from
+``make gray-report`` (at most 124.0 ps of delay and 38.4 ps of spread at SS,
+62.4 and 17.7 ps at FF, against the specification's 800 and 250 ps).
+
+To rebuild the views alone, run ``make handoff``. ``make signoff`` rebuilds
+them together with sign-off and the project's own reports, whose figures then
+replace those of run v3 here.
+
+The views have these caveats:
+
+- Figures that include an SRAM path rest on the platform's single typical
+  view of each macro, derated by 10% in place of the 5% OCV, and are
+  estimates. This holds for the Liberty views and for every slack figure.
+- The Liberty views are written with ideal input transitions, because the
+  ports' driving cell would otherwise be counted into every arc and the
+  router's own drivers are counted at its level. The router must therefore
+  time the transition of every input it drives, clock pins included.
+- The Liberty views and the SPEF rest on the flow's own extraction, not on
+  sign-off's, so their clock-tree paths differ from the clock figures above,
+  which use sign-off's parasitics (by up to 12 ps for ``core_clk`` at SS).
+- The views come from run v3, which is not signed off. Three D pins of
+  pass-through stage-2 flops, at the end of the stage-to-stage wires, exceed
+  the 0.32 ns slew limit at SS (worst 0.338 ns).
+- The supply straps over the video macros are in the GDS but not pins of the
+  LEF (see Power).

@@ -785,9 +785,12 @@ We therefore feed the grid only where the router's straps meet ours, and give
 those points to the sign-off analysis as its power sources.
 
 Signals are routed up to M7, so the router cannot reach a strap below M7. The
-block's supply pins are therefore M7 straps across the whole core, a VDD and
-VSS pair every 10.8 um, tied down to the M6 straps of the core grid. Over the
+block's supply pins are therefore M7 straps across the core, a VDD and VSS
+pair every 10.8 um, tied down to the M6 straps of the core grid. Over the
 north row the M7 pairs are twice as dense to carry the video macros' current.
+Those extra straps belong to the macros' own grid and are not pins, and 13 of
+the 20 pin pairs stop below the row (run v3, *Integration notes*, section
+Power).
 The router's M8 straps cross the block horizontally, VDD and VSS in turn, each
 net every 21.6 um, and drop onto our M7 straps at every crossing. No document
 of the router gives its pitch, so 21.6 um (four core-grid pitches) is our
