@@ -240,11 +240,13 @@ Checked and found sound
        216.54 x 144.18 um), and pin counts on every edge
      - ``flow/check_floorplan``, and the die-area goal of sign-off (run v3)
    * - Two-cycle merge (about 620 ps worst first cycle), pass-through
-       stage to stage (about 440 ps) and its port budgets
-     - Sign-off timing
+       stage to stage (about 440 ps) and its port budgets, as estimated in
+       the plan
+     - Sign-off timing (run v3: setup +26.0 ps at SS; three slew pins on
+       the stage-to-stage wires left open)
    * - SRAM reads at SS from the typical-only views
      - Sign-off timing, as estimates
    * - Gray-bus bounds
-     - Gray-bus report at SS and FF
+     - Gray-bus report at SS and FF (run v3)
    * - Lane input hold at FF with a local tree
-     - Sign-off timing at FF
+     - Sign-off timing at FF (run v3: hold +5.0 ps)

@@ -840,6 +840,15 @@ last packet still arrives.
        every forwarded packet is correct
    * - ``test=config``
      - Every register, counter saturation and a write that meets an increment
+   * - ``test=framing``
+     - Packet lengths that are no multiple of eight, headers and PKT
+       characters in uncorrectable code words, a control character inside a
+       payload, packets cut short by the next PKT, and SSBs hit by
+       correctable errors, two and three in a row
+   * - ``test=reset_edges``
+     - Every reset falling and rising between the edges of its clocks in
+       mid-traffic. Outputs change only at ``core_clk`` edges, and the other
+       lanes stay locked while one lane is in reset
 
 The flow adds its own checks on the placed design (macro orientation,
 keep-outs, pin sides), the clock tree report (skew per domain and insertion
@@ -853,3 +862,6 @@ Open points
 * The platform has one typical Liberty view per SRAM macro. Macro delays are
   derated by 10% in place of the 5% OCV, and every figure that includes a
   macro path is an estimate.
+* The supply straps over the video row are not pins of the abstract LEF, and
+  the drop figure of run v3 assumes that the router drops onto them too
+  (*Integration notes*, section Power).
