@@ -249,4 +249,4 @@ Checked and found sound
    * - Gray-bus bounds
      - Gray-bus report at SS and FF (run v3)
    * - Lane input hold at FF with a local tree
-     - Sign-off timing at FF (run v3: hold +5.0 ps)
+     - Sign-off timing at FF (run v3: worst hold of the block +5.0 ps)
