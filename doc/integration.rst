@@ -81,8 +81,8 @@ that strip free.
 Note that the pass-through pins do not line up across the block. Each
 ``pt_out_data`` bit sits one M4 track (0.096 um) lower than the ``pt_in_data``
 bit of the same index, so ``pt_out_data[i]`` is at the height of
-``pt_in_data[i-1]``. When two slices abut, every bit needs a jog of one track
-between them.
+``pt_in_data[i-1]``. The neighbours' pins must follow these heights, or every
+bit needs a jog of one track at one of the two edges.
 
 Clocks
 ------
@@ -202,7 +202,7 @@ must then run for those four cycles before the reset is released.
    * - ``rx_rst_nN``
      - ``g_lane[N].u_rx_reset`` (``rx_clkN``) and ``g_lane[N].u_lane_reset``
        (``core_clk``), both fed with ``rx_rst_nN`` and ``core_rst_n``
-     - Lane N only: its input register, both sides of its elastic buffer,
+     - Lane N: its input register, both sides of its elastic buffer,
        its decoder and its deskew state. The lane unlocks, and if it is
        active the packet in progress is dropped and counted and the lanes
        realign. The pass-through bus is untouched. With the lane count at 3,
