@@ -105,6 +105,7 @@ synth-units: $(RESULTS)/$(synth_result) flow/synth_units.tcl
 	  $(ORFS) FLOW_VARIANT=units SYNTH_SCRIPT=$(CURDIR)/flow/synth_units.tcl \
 	  do-yosys-canonicalize do-yosys >/dev/null
 	@cat $(UNITS_REPORTS)/synth_units.rst $(UNITS_REPORTS)/synth_units.txt
+
 floorplan: $(RESULTS)/$(pdn_result)
 macros: $(RESULTS)/$(macros_result)
 tapcell: $(RESULTS)/$(tapcell_result)
