@@ -244,23 +244,100 @@ signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
 signoff: signoff-run
 	$(MAKE) -k reports reports-bad simulations handoff
 
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and
-# the functional SDC, in build/handoff. Each timing view is written in a
-# session of its own corner.
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, one
+# standalone SDC for each mode and the Gray-bus report, in build/handoff.
+# Each timing view is written in a session of its own corner, and each SDC in
+# a session of its own mode. HANDOFF_RESULTS names another routed database.
 HANDOFF = build/handoff
-.PHONY: handoff
-handoff: $(RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tcl
-	@mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/frla.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/frla.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/frla.spef
-	@for corner in slow fast; do \
-	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRLA_ODB=$(RESULTS)/$(final_result) \
-	    FRLA_SDC=$(CURDIR)/constraints/frla_func.sdc FRLA_CORNER=$$corner FRLA_SPEF=$(RESULTS)/6_final.spef \
-	    FRLA_OUT=$(HANDOFF) openroad -no_init -no_splash -exit -threads 4 flow/handoff.tcl \
-	    >$(LOGS)/handoff_$$corner.log 2>&1 || { tail -5 $(LOGS)/handoff_$$corner.log; exit 1; }; \
-	  grep "^wrote" $(LOGS)/handoff_$$corner.log; \
+HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_LOGS ?= $(LOGS)
+HANDOFF_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRLA_ODB=$(HANDOFF_RESULTS)/$(final_result) \
+  FRLA_SPEF=$(HANDOFF_RESULTS)/6_final.spef FRLA_OUT=$(HANDOFF) openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff: $(HANDOFF_RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tcl flow/report_gray.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/frla.gds
+	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/frla.v
+	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/frla.spef
+	@for session in "slow:func:lib lef" "fast:func:lib" "slow:func:sdc" "slow:shift:sdc"; do \
+	  corner=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; views=$${rest#*:}; \
+	  log=$(HANDOFF_LOGS)/handoff_$${corner}_$${mode}_$$(echo $$views | tr ' ' _).log; \
+	  FRLA_SDC=$(CURDIR)/constraints/frla_$$mode.sdc FRLA_CORNER=$$corner FRLA_VIEWS="$$views" $(HANDOFF_RUN) \
+	    flow/handoff.tcl >$$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep "^wrote" $$log; \
 	done
+	@status=0; rm -f $(HANDOFF)/frla_gray.txt; \
+	for corner in slow fast; do \
+	  FRLA_SDC=$(CURDIR)/constraints/frla_func.sdc FRLA_CORNER=$$corner $(HANDOFF_RUN) flow/report_gray.tcl \
+	    >$(HANDOFF_LOGS)/handoff_gray_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^database/,$$p' $(HANDOFF_LOGS)/handoff_gray_$$corner.log >>$(HANDOFF)/frla_gray.txt; \
+	  echo >>$(HANDOFF)/frla_gray.txt; \
+	  grep -E "^report_gray" $(HANDOFF_LOGS)/handoff_gray_$$corner.log || echo "report_gray: no verdict at corner $$corner"; \
+	done; \
+	grep -q "^report_gray: passed at corner slow" $(HANDOFF)/frla_gray.txt && \
+	  grep -q "^report_gray: passed at corner fast" $(HANDOFF)/frla_gray.txt || status=1; \
+	echo "wrote $(HANDOFF)/frla_gray.txt"; exit $$status
+
+# Each view read back in a fresh session, as the router reads it
+handoff-check:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh flow/handoff_check.tcl $(HANDOFF) $(HANDOFF_LOGS)
+
+# An SDC that names a flop the netlist lacks and sources a helper must fail the read-back
+handoff-check-bad:
+	@if PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh flow/handoff_check.tcl $(HANDOFF) $(HANDOFF_LOGS) \
+	     tests/cases/handoff_unknown_pin.sdc >$(HANDOFF_LOGS)/handoff_check_bad.log 2>&1; then \
+	   echo "handoff-check-bad: the bad SDC passed"; exit 1; \
+	 elif grep -Eq "^FAIL handoff_unknown_pin: Warning [0-9]+: .*no_such_flop" $(HANDOFF_LOGS)/handoff_check_bad.log && \
+	      grep -q "^FAIL handoff_unknown_pin.sdc is not standalone" $(HANDOFF_LOGS)/handoff_check_bad.log; then \
+	   grep "^FAIL" $(HANDOFF_LOGS)/handoff_check_bad.log; echo "handoff-check-bad: the bad SDC was rejected"; \
+	 else echo "handoff-check-bad: failed without the expected verdicts, see $(HANDOFF_LOGS)/handoff_check_bad.log"; exit 1; fi
+
+# Exceptions of both modes at both corners, and the lane clocks at SS, on the final database
+# EXCEPTION_RUN names the run in the tables; make exception-doc writes them into doc/constraints.rst.
+EXCEPTION_RUN ?= run v3
+EXCEPTION_REPORTS = $(foreach mode,func shift,$(foreach corner,slow fast,$(REPORTS)/exceptions_$(mode)_$(corner).txt))
+CONSTRAINT_REPORT = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRLA_ODB=$(REPORT_ODB) \
+  openroad -no_init -no_splash -exit -threads 4
+
+.PHONY: exception-report exception-report-bad exception-doc lane-report lane-report-bad
+exception-report: $(REPORT_ODB)
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  spef=$$( [ $$corner = slow ] && echo "$(REPORT_SPEF_slow)" || echo "$(REPORT_SPEF_fast)" ); \
+	  FRLA_MODE=$$mode FRLA_SDC=$(CURDIR)/constraints/frla_$$mode.sdc FRLA_CORNER=$$corner FRLA_SPEF="$$spef" \
+	    $(CONSTRAINT_REPORT) flow/report_exceptions.tcl >$(REPORTS)/exceptions_$${mode}_$$corner.txt 2>&1 || status=1; \
+	  grep -E "^(FAIL|excepted|timed)|^report_" $(REPORTS)/exceptions_$${mode}_$$corner.txt \
+	    || echo "report_exceptions: no verdict in mode $$mode at corner $$corner"; \
+	done; done; \
+	tclsh flow/exception_table.tcl "$(EXCEPTION_RUN)" $(EXCEPTION_REPORTS) >$(REPORTS)/exception_tables.rst || status=1; \
+	exit $$status
+
+exception-doc:
+	tclsh flow/exception_table.tcl "$(EXCEPTION_RUN)" $(EXCEPTION_REPORTS) doc/constraints.rst
+
+# A dropped lane bound must fail the report, and a report without an exception must fail the tables
+exception-report-bad: $(REPORT_ODB)
+	$(call must_reject,report_exceptions,exception_missing,exception 1 missing in mode func)
+	@if tclsh flow/exception_table.tcl "$(EXCEPTION_RUN)" tests/cases/exceptions_row_missing.txt \
+	     $(wordlist 2,4,$(EXCEPTION_REPORTS)) >$(LOGS)/exceptions_row_missing.log 2>&1; then \
+	   echo "exceptions_row_missing: the bad input passed"; exit 1; \
+	 elif grep -q "^FAIL .* has 0 entries of exception 5, not 1" $(LOGS)/exceptions_row_missing.log; then \
+	   echo "exceptions_row_missing: the bad input was rejected"; \
+	 else echo "exceptions_row_missing: failed without the expected verdict, see $(LOGS)/exceptions_row_missing.log"; exit 1; fi
+
+lane-report: $(REPORT_ODB)
+	@status=0; \
+	for mode in func shift; do \
+	  FRLA_SDC=$(CURDIR)/constraints/frla_$$mode.sdc FRLA_CORNER=slow FRLA_SPEF="$(REPORT_SPEF_slow)" \
+	    $(CONSTRAINT_REPORT) flow/report_lanes.tcl >$(REPORTS)/lanes_$$mode.txt 2>&1 || status=1; \
+	  grep -E "^(FAIL|clock groups|bounded)|^report_" $(REPORTS)/lanes_$$mode.txt \
+	    || echo "report_lanes: no verdict in mode $$mode"; \
+	done; exit $$status
+
+# A path between two lane clocks must fail the report
+lane-report-bad: $(REPORT_ODB)
+	$(call must_reject,report_lanes,lane_clock_path,[0-9]+ max paths from rx_clk0 to rx_clk1)
 
 # Sign-off checks that need only the sources, and the constraints on the placed database
 SIGNOFF_OUT = build/signoff_ci

@@ -1,0 +1,90 @@
+# One read-back session of the hand-off views, as the router reads them
+# Run: FRLA_HANDOFF=DIR FRLA_READ=abstract openroad -no_init -no_splash -exit flow/handoff_read.tcl
+#      FRLA_HANDOFF=DIR FRLA_READ=sdc FRLA_READ_SDC=FILE sta -no_init -no_splash -exit flow/handoff_read.tcl
+
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set handoff $::env(FRLA_HANDOFF)
+
+proc fail { text } {
+  puts "FAIL $text"
+}
+
+switch -- $::env(FRLA_READ) {
+  abstract {
+    # Abstract and timing views
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    read_lef $handoff/frla.lef
+    read_liberty $handoff/frla_SS.lib
+    read_liberty $handoff/frla_FF.lib
+
+    set master [[ord::get_db] findMaster frla]
+    if { $master eq "NULL" } {
+      fail "frla.lef has no macro frla"
+      exit 1
+    }
+    set lef_pins {}
+    set supply_pins {}
+    foreach term [$master getMTerms] {
+      if { [$term getSigType] in {POWER GROUND} } {
+        lappend supply_pins [$term getName]
+      } else {
+        lappend lef_pins [$term getName]
+      }
+    }
+    set lef_pins [lsort $lef_pins]
+    puts "frla.lef: macro frla, [format %.2f [expr {[$master getWidth] / 1000.0}]] x [format %.2f [expr {[$master getHeight] / 1000.0}]] um, [llength $lef_pins] signal pins"
+    foreach library {frla_SS frla_FF} {
+      set cell [get_lib_cells -quiet $library/frla]
+      if { [llength $cell] != 1 } {
+        fail "$library.lib has no cell frla"
+        continue
+      }
+      # Buses are listed beside their bits, and the supply pins appear in both views
+      set names [lmap pin [get_lib_pins -of_objects $cell] {get_name $pin}]
+      set lib_pins [lsort [lmap name $names {
+        expr {$name in $supply_pins || [lsearch -glob $names "$name\\\[*"] >= 0 ? [continue] : $name}}]]
+      puts "$library.lib: cell frla, [llength $lib_pins] signal pins"
+      if { $lib_pins ne $lef_pins } {
+        set missing [lmap pin $lef_pins {expr {$pin in $lib_pins ? [continue] : $pin}}]
+        set extra [lmap pin $lib_pins {expr {$pin in $lef_pins ? [continue] : $pin}}]
+        fail "$library.lib and frla.lef differ: [llength $missing] LEF pins not in the Liberty, [llength $extra] the other way ([lrange [concat $missing $extra] 0 4])"
+      }
+    }
+  }
+  sdc {
+    # Cells and macros at SS, the first file of each library family as the flow reads them
+    foreach vt {LVT SLVT RVT} {
+      set families {}
+      foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+        regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $library] match family
+        if { $family ni $families } {
+          lappend families $family
+          read_liberty $library
+        }
+      }
+    }
+    set stream [open $handoff/frla.v]
+    set macros [lsort -unique [regexp -all -inline -line {^\s*fakeram\w+} [read $stream]]]
+    close $stream
+    foreach macro $macros {
+      read_liberty $platform_dir/lib/NLDM/[string trim $macro].lib
+    }
+    puts "macros: [llength $macros] types"
+
+    # Netlist, constraints and parasitics
+    read_verilog $handoff/frla.v
+    link_design frla
+    puts "netlist: [llength [get_cells *]] instances, [llength [get_ports *]] ports"
+    read_sdc $::env(FRLA_READ_SDC)
+    puts "constraints: [file tail $::env(FRLA_READ_SDC)], clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+    read_spef $handoff/frla.spef
+    puts "parasitics: frla.spef"
+
+    check_setup -verbose
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
+  default {
+    error "FRLA_READ is '$::env(FRLA_READ)', not abstract or sdc"
+  }
+}
