@@ -26,7 +26,7 @@ Every mode has its own SDC, and the three SDCs source one shared file.
        ``test_mode`` free
    * - ``constraints/frla_common.tcl``
      - Derates, drivers and loads, core-side and scan budgets, the lane
-       crossings and the reset ports
+       crossings, the lane clock groups and the reset ports
 
 Clocks
 ------
@@ -198,9 +198,14 @@ treats a two-flop synchronizer (its ``-datapath_only``). The bound counts
 clock-to-output, wire and setup, and leaves out both clock trees. For
 example, a write-pointer bit that leaves its flop 60 ps after the ``rx_clk0``
 edge at that flop and needs 20 ps of setup at ``stage1`` may spend 720 ps on
-its wire. There is no path between two lane clocks, so no exception is
-written between them. The 250 ps spread limit of each Gray bus is not an SDC
+its wire. The 250 ps spread limit of each Gray bus is not an SDC
 constraint. It is measured from the timing reports for the Gray-bus report.
+
+No path joins two lane clocks. The four lane clocks are still declared
+asynchronous, each in a group of its own, as the manual's section "Clock groups
+and routing control" does for unrelated clocks, so that a path between two
+lanes can never be timed against an unrelated edge. ``core_clk`` is in no
+group, because a group would remove the 800 ps bound from its crossings.
 
 OpenSTA finds no common period for 941 ps and 3000 ps (warning 1010). This
 does not matter, because the bound replaces the clock relation on every
@@ -228,72 +233,72 @@ four commands.
    * - No.
      - Exception (file, modes)
      - Reason
-     - Review with OpenSTA
+     - Paths covered
      - Proof
    * - 1
      - ``set_max_delay -ignore_clock_latency 800 -from rx_clkN -to core_clk``
        (common, all)
      - Write pointer and entries cross between asynchronous clocks and must
        arrive within 800 ps
-     - 40 endpoints a lane in ``func``: 4 ``u_wr_ptr_sync.stage1/D`` and 36
-       ``rd_data_reg/D``. In ``shift`` plain OpenSTA shows only the 4, since
-       ``rd_data_reg`` sits behind a clock gate held open by ``SE``
+     - Write pointer into ``u_wr_ptr_sync.stage1/D`` and entries into
+       ``rd_data_reg/D``. In ``shift`` plain OpenSTA shows only the pointer,
+       since ``rd_data_reg`` sits behind a clock gate held open by ``SE``
      - ``signoff`` crossings (synchroniser and qualified entries), slack at SS
        and FF, Gray-bus report
    * - 2
      - ``set_false_path -hold -from rx_clkN -to core_clk`` (common, all)
      - No hold relation exists between asynchronous clocks
-     - No hold path reported between the clocks
+     - The paths of row 1, with no hold check
      - ``signoff`` crossings, bench runs with independent rx clock phases
    * - 3
      - ``set_max_delay -ignore_clock_latency 800 -from core_clk -to rx_clkN``
        (common, all)
      - Read pointer crosses between asynchronous clocks and must arrive
        within 800 ps
-     - 4 endpoints a lane, all ``u_rd_ptr_sync.stage1/D``. In the flow the
-       24 endpoints a lane from ``scan_en`` and ``test_mode`` fall under
-       exception 11 instead
+     - Read pointer into ``u_rd_ptr_sync.stage1/D``. In the flow the paths
+       from ``scan_en`` and ``test_mode`` fall under exception 11 instead
      - ``signoff`` crossings (synchroniser entry), slack at SS and FF,
        Gray-bus report
    * - 4
      - ``set_false_path -hold -from core_clk -to rx_clkN`` (common, all)
      - As row 2
-     - No hold path reported between the clocks
+     - The paths of row 3, with no hold check
      - As row 2
    * - 5
      - ``set_max_delay -ignore_clock_latency 800 -from`` reset ports
        (common, all)
      - Asynchronous assertion, synchronized release, bounded like the
        crossings
-     - ``func``: 18 clear pins of the nine synchronizers and 5 bypass-gate
-       inputs. ``shift`` and flow: also 1,725 synchronous resets
+     - ``func``: clear pins of the nine synchronizers and bypass-gate
+       inputs. ``shift`` and flow: also the synchronous resets
      - ``signoff`` crossings (reset entry in ``func``), bench tests of each
        reset alone in mid-traffic
    * - 6
      - ``set_false_path -hold -from`` reset ports (common, all)
      - Removal is not needed because the release is synchronized
-     - No hold or removal path reported from the ports
+     - The paths of row 5, with no hold or removal check
      - As row 5
    * - 7
      - ``set_case_analysis 0 scan_en`` (``func``)
      - Held low in operation
-     - No path from ``scan_en``
+     - Every endpoint that ``scan_en`` reaches, held constant
      - ``signoff`` equivalence in functional mode (``[[inserted]]`` holds
        ``scan_en`` at 0)
    * - 8
      - ``set_case_analysis 0 test_mode`` (``func``)
      - Held low in operation, so resets pass their synchronizers
-     - No path from ``test_mode``, reset ports end at the synchronizers
+     - Every endpoint that ``test_mode`` reaches, held constant, so the
+       reset ports end at the synchronizers
      - ``signoff`` crossings (reset entry)
    * - 9
      - ``set_case_analysis 1 scan_en`` (``shift``)
      - Shift selects ``SI`` and opens every clock gate
-     - No path from ``scan_en``
+     - Every endpoint that ``scan_en`` reaches, held constant
      - Scan shift simulation through every chain
    * - 10
      - ``set_case_analysis 1 test_mode`` (``shift``)
      - The tester controls resets during shift
-     - No path from ``test_mode``
+     - Every endpoint that ``test_mode`` reaches, held constant
      - ``signoff`` crossings (test-mode entry of the resets), scan shift
        simulation
    * - 11
@@ -304,58 +309,290 @@ four commands.
      - 24 endpoints a lane (clock gates and reset logic of the rx side); the
        port exception takes precedence over the clock-to-clock bound
      - Not timed in sign-off, where rows 7 to 10 hold both inputs constant
+   * - 12
+     - ``set_clock_groups -asynchronous`` with one group for each of
+       ``rx_clk0`` to ``rx_clk3`` (common, all)
+     - The lane clocks are asynchronous to each other, so no path between
+       two of them may ever be timed
+     - None, since no path joins two lane clocks
+     - ``make lane-report``: no path between any two lane clocks, with or
+       without the groups
 
 Review
 ------
 
 The reference manual above reviews exceptions with its exception and
 ignored-path reports, section "Timing analysis report commands". OpenSTA has
-neither, so each exception was reviewed with ``check_setup -verbose`` and
-with the paths through it, after reading the SDC with
-``::clock_tree_built`` set to 1:
+neither, so ``flow/report_exceptions.tcl`` (``make exception-report``) counts
+what each exception covers on the final database, in a session for each mode
+and corner with sign-off's extracted parasitics. It reads the mode's SDC with
+the clocks propagated, writes the constraints back with ``write_sdc`` and takes
+every exception from that file, so each is reviewed as OpenSTA resolved it,
+with one entry a lane for rows 1 to 4. The script fails when an exception of
+the table above is missing, when the constraints hold one that the table
+lacks, when a max delay or a false path matches no path, or when a line of the
+written constraints cannot be parsed.
 
-.. code-block:: tcl
+A max delay covers the endpoints of the paths that it bounds, and its worst
+slack is that of the bound. A false path or a clock group leaves no path to
+report, so the script lifts it (``unset_path_exceptions -hold``,
+``unset_clock_groups``), counts the endpoints of the paths that appear and
+sets it again. Their hold is not checked, so they have no slack. A case
+analysis covers every endpoint that its port reaches through any arc, and
+holds it constant.
 
-   report_checks -from [get_clocks rx_clk0] -to [get_clocks core_clk] -group_path_count 1000 -format end
-   report_checks -from [get_clocks rx_clk0] -to [get_clocks core_clk] -path_delay min
-   report_checks -from [get_ports {core_rst_n rx_rst_n*}] -group_path_count 1000 -format end
-   report_checks -from [get_clocks rx_clk0] -to [get_clocks rx_clk1] -unconstrained
+The tables below come from the final database of run v3. ``make
+exception-doc`` writes them from the reports (``flow/exception_table.tcl``) and
+fails when a mode, a corner or an exception is missing, so a later run
+replaces them with ``make exception-report exception-doc EXCEPTION_RUN="run
+NAME"``.
 
-The netlist was a flat Yosys synthesis of the complete RTL (48,307 cells,
-LVT at SS), with register names kept and no placement. The endpoint counts in
-the exception table come from it and are equal at SS and FF.
+.. Exception tables begin. Generated by 'make exception-doc' (flow/exception_table.tcl), do not edit.
 
-.. list-table::
+.. list-table:: Exception 1, ``set_max_delay -ignore_clock_latency 800`` from ``rx_clkN`` to ``core_clk``
    :header-rows: 1
-   :widths: 50 50
+   :widths: 30 40 30
 
-   * - Check
-     - Result
-   * - ``signoff run --early`` (lock, sdc, constrained, exceptions)
-     - PARTIAL, every check passed. 26,553 timed endpoints, 4,200 under an
-       exception, longest ``set_max_delay`` 0.8 ns
-   * - ``signoff`` crossings on that netlist, ``func`` and ``shift``
-     - Passed in both modes: 32 synchroniser and 1,152 qualified crossings,
-       34 reset crossings in ``func`` and 2,358 under the test-mode entry in
-       ``shift``, which is listed and not verified. No unlisted crossing
-   * - ``check_setup -verbose``, ``func``
-     - Only the five reset ports lack an input delay, which is intended
-   * - ``check_setup -verbose``, ``shift``
-     - The reset ports, and 1,990 endpoints fed from registers behind clock
-       gates, which plain OpenSTA leaves unclocked with ``SE`` at 1.
-       ``signoff`` times them
-   * - ``check_setup -unconstrained_endpoints``, flow SDC
-     - Clean
-   * - Paths between two lane clocks
-     - None
-   * - Hold paths under rows 2, 4 and 6
-     - None reported
-   * - Flow SDC read twice, before and after ``::clock_tree_built``
-     - No warning. Port delays moved to a reference pin
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 160 (40 a lane)
+     - 494.9
+   * - ``func``, FF
+     - 160 (40 a lane)
+     - 639.1
+   * - ``shift``, SS
+     - 16 (4 a lane)
+     - 663.5
+   * - ``shift``, FF
+     - 16 (4 a lane)
+     - 732.8
 
-Slack figures on an unplaced, unbuffered netlist mean little. The reset ports
-in ``shift`` are an example: they reach 1,725 synchronous resets through the
-``test_mode`` bypass and miss 800 ps by up to 3 ns at SS before any buffer
-tree, and the flow repairs that tree to the same bound. Not yet run: the
-early check on the placed database, and sign-off timing with parasitics,
-where the Gray-bus delays and spreads are read.
+.. list-table:: Exception 2, ``set_false_path -hold`` from ``rx_clkN`` to ``core_clk``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 160 (40 a lane)
+     - not checked
+   * - ``func``, FF
+     - 160 (40 a lane)
+     - not checked
+   * - ``shift``, SS
+     - 16 (4 a lane)
+     - not checked
+   * - ``shift``, FF
+     - 16 (4 a lane)
+     - not checked
+
+.. list-table:: Exception 3, ``set_max_delay -ignore_clock_latency 800`` from ``core_clk`` to ``rx_clkN``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 16 (4 a lane)
+     - 666.7
+   * - ``func``, FF
+     - 16 (4 a lane)
+     - 734.2
+   * - ``shift``, SS
+     - 16 (4 a lane)
+     - 666.7
+   * - ``shift``, FF
+     - 16 (4 a lane)
+     - 734.2
+
+.. list-table:: Exception 4, ``set_false_path -hold`` from ``core_clk`` to ``rx_clkN``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 16 (4 a lane)
+     - not checked
+   * - ``func``, FF
+     - 16 (4 a lane)
+     - not checked
+   * - ``shift``, SS
+     - 16 (4 a lane)
+     - not checked
+   * - ``shift``, FF
+     - 16 (4 a lane)
+     - not checked
+
+.. list-table:: Exception 5, ``set_max_delay -ignore_clock_latency 800`` from the reset ports
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 23
+     - 544.6
+   * - ``func``, FF
+     - 23
+     - 658.8
+   * - ``shift``, SS
+     - 2,453
+     - 30.4
+   * - ``shift``, FF
+     - 2,453
+     - 168.8
+
+.. list-table:: Exception 6, ``set_false_path -hold`` from the reset ports
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 23
+     - not checked
+   * - ``func``, FF
+     - 23
+     - not checked
+   * - ``shift``, SS
+     - 2,453
+     - not checked
+   * - ``shift``, FF
+     - 2,453
+     - not checked
+
+.. list-table:: Exception 7, ``set_case_analysis 0 scan_en``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 13,936
+     - held constant
+   * - ``func``, FF
+     - 13,936
+     - held constant
+
+.. list-table:: Exception 8, ``set_case_analysis 0 test_mode``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 2,435
+     - held constant
+   * - ``func``, FF
+     - 2,435
+     - held constant
+
+.. list-table:: Exception 9, ``set_case_analysis 1 scan_en``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``shift``, SS
+     - 13,936
+     - held constant
+   * - ``shift``, FF
+     - 13,936
+     - held constant
+
+.. list-table:: Exception 10, ``set_case_analysis 1 test_mode``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``shift``, SS
+     - 2,435
+     - held constant
+   * - ``shift``, FF
+     - 2,435
+     - held constant
+
+.. list-table:: Exception 12, ``set_clock_groups -asynchronous``, one group a lane clock
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Mode, corner
+     - Endpoints
+     - Worst slack (ps)
+   * - ``func``, SS
+     - 0
+     - -
+   * - ``func``, FF
+     - 0
+     - -
+   * - ``shift``, SS
+     - 0
+     - -
+   * - ``shift``, FF
+     - 0
+     - -
+
+.. list-table:: Endpoints under a max delay or a false path, run v3
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Mode, corner
+     - Excepted
+     - Timed
+   * - ``func``, SS
+     - 398
+     - 28,445
+   * - ``shift``, SS
+     - 4,970
+     - 4,818
+   * - Both modes, SS
+     - 5,368
+     - 33,263
+   * - ``func``, FF
+     - 398
+     - 28,445
+   * - ``shift``, FF
+     - 4,970
+     - 4,818
+   * - Both modes, FF
+     - 5,368
+     - 33,263
+.. Exception tables end.
+
+Sign-off's record of run v3 counts 5,656 excepted endpoints of 56,885 timed
+(``excepted_endpoints`` and ``timed_endpoints``). Both are summed over the two
+modes at SS. Every max delay and false path counts the endpoints that it
+covers, once for each lane, and case analysis and clock groups count none. In
+``func`` the script gives the same figures, 398 excepted and 28,445 timed. In
+``shift`` sign-off counts 5,258 and 28,440, the script 4,970 and 4,818. Plain
+OpenSTA passes no edge through a clock gate whose ``SE`` is held at 1 (see
+`Modes`_), so the registers behind the gates are unclocked in these sessions.
+Among them are the 36 ``rd_data_reg`` endpoints a lane under rows 1 and 2,
+which make up the difference (4 x 36 x 2 = 288). Sign-off times them, and the
+``shift`` figures of rows 1 and 2 are those of plain OpenSTA.
+
+The clock groups cover no endpoint, which is intended. ``flow/report_lanes.tcl``
+(``make lane-report``) finds no path between any two lane clocks in either
+mode at SS, with the groups and with them lifted, and the same crossing
+endpoints under the 800 ps bound as before the groups were added (176 in
+``func``, 32 in ``shift``). Sign-off's exceptions check does not accept a
+group that matches no path and fails it on the database of run v3
+(``runs/constraints_review.rst``), so this exception is open.
+
+Not reviewed here: the flow SDC, whose exception 11 is in no mode, and the
+hold slack under rows 2, 4 and 6, which no tool checks. The standalone SDCs of
+the hand-off views are read back against the final netlist by ``make
+handoff-check`` (``runs/handoff.rst``).
