@@ -24,7 +24,7 @@ if { ![info exists mode] || $mode ni {func shift} } {
 set many 1000000
 
 # Expected exceptions
-# Rows are those of the exception table in doc/constraints.rst. Exceptions between clocks are split into
+# Rows are those of the exception table in the constraints document. Exceptions between clocks are split into
 # one entry for each pair of clocks, because write_sdc may merge the four lanes into one command.
 set reset_ports "{core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}"
 set expected {}

@@ -1,0 +1,144 @@
+Hand-off views and their read-back, run v3 database
+===================================================
+
+``make handoff`` now writes a standalone SDC for each mode and the Gray-bus
+report beside the other views, and ``make handoff-check`` reads every view
+back in fresh sessions, as the router reads them. Both ran on the final
+database of run v3 (``HANDOFF_RESULTS`` pointed at that run's results, with
+no flow stage run again).
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - File
+     - Content
+     - Written by
+   * - ``frla.gds``, ``frla.v``, ``frla.spef``
+     - Layout, final netlist and the flow's extracted parasitics
+     - Copies of ``6_final.*``
+   * - ``frla.lef``
+     - Abstract, 220.88 x 148.70 um, 872 signal pins
+     - Session at SS
+   * - ``frla_SS.lib``, ``frla_FF.lib``
+     - Timing views with ideal input transitions
+     - One session for each corner
+   * - ``frla_func.sdc``, ``frla_shift.sdc``
+     - Each mode's constraints as OpenSTA resolved them at SS, 2,690 lines
+       each, sourcing nothing
+     - One session for each mode
+   * - ``frla_gray.txt``
+     - ``flow/report_gray.tcl`` at SS and FF: launch and first synchronizer
+       flop of every bit of the eight pointer buses, delay against 800 ps and
+       spread against 250 ps
+     - One session for each corner
+
+Each SDC session reads the database and the SPEF, then the mode's SDC once
+more before ``write_sdc``. The second read matters because
+``at_mean_arrival`` picks the reference pin of the port budgets from the clock
+arrivals, which are only right once the SPEF is in. Sign-off reads in the same
+order, and the ``func`` SDC now takes its core-side budgets from
+``u_repack.g_pending[5].data[30]$_DFF_P_/CLK``, the pin of sign-off's ``func``
+timing at SS, where the earlier view had ``g_lane[2].u_deskew.fifo[10]``.
+
+The earlier ``frla_func.sdc`` was written in the session of the Liberty view,
+after ``set_input_transition 0 [all_inputs]``, and carried 467
+``set_input_transition 0`` lines. A router reading it would have timed every
+input port with an ideal transition in place of the ``BUFx4_ASAP7_75t_R``
+driver. The SDCs now have sessions of their own and carry none.
+
+The Gray-bus report passed at both corners, with the figures of run v3:
+
+.. code-block:: text
+
+   pass lane 2 write   delay   124.0 ps, limit 800 ps
+   pass lane 2 read    spread   38.4 ps, limit 250 ps
+   report_gray: passed at corner slow
+   pass lane 2 write   delay    62.4 ps, limit 800 ps
+   pass lane 2 read    spread   17.7 ps, limit 250 ps
+   report_gray: passed at corner fast
+
+Read-back
+---------
+
+``flow/handoff_check.tcl`` first checks that every view exists and is not
+empty and that no SDC sources a file, includes one or calls a sign-off
+helper. It then runs three sessions, each under a 30 minute time-out, and
+fails on a crash, a time-out, any error, and any warning that is not in its
+list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Session
+     - Read
+     - Printed
+   * - ``abstract`` (OpenROAD)
+     - Technology LEF, ``frla.lef``, ``frla_SS.lib``, ``frla_FF.lib``
+     - No message. 872 signal pins in the LEF and in both Liberty cells,
+       the same names
+   * - ``frla_func`` (OpenSTA 3.1.0)
+     - SS Liberty of the cells and of the 4 macro types, ``frla.v`` (66,028
+       instances, 872 ports), ``frla_func.sdc``, ``frla.spef``, then
+       ``check_setup -verbose`` and the worst slacks
+     - 30 warnings 1212 from the platform's Liberty; the 5 reset ports without
+       input delay; worst slack 26.0 ps setup and 10.6 ps hold
+   * - ``frla_shift`` (OpenSTA 3.1.0)
+     - The same with ``frla_shift.sdc``
+     - The same warnings; 14,183 unconstrained endpoints; worst slack 30.4 ps
+       setup and 8.8 ps hold
+
+The accepted messages and their reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Message
+     - Reason
+   * - Warning 1212, timing group from an output port
+     - In the platform's own Liberty files; the flow suppresses it too
+   * - Warning 1010, no common period
+     - 941 and 3000 ps; the crossing bounds replace the clock relation. Not
+       printed in these sessions
+   * - 5 input ports missing ``set_input_delay``
+     - Accepted only if the listed ports are exactly ``core_rst_n`` and
+       ``rx_rst_n0`` to ``rx_rst_n3``, which are timed by their bound alone
+   * - Unconstrained endpoints, ``shift`` only
+     - Plain OpenSTA passes no edge through a clock gate whose ``SE`` is held
+       at 1, so the registers behind the gates are unclocked. Sign-off times
+       them
+
+The setup figures and the ``func`` hold figure equal sign-off's at SS for
+run v3. ``make handoff-check-bad`` reads ``tests/cases/handoff_unknown_pin.sdc``,
+which sources the sign-off helpers and takes a budget from a flop that the
+netlist lacks. It fails as it should:
+
+.. code-block:: text
+
+   FAIL handoff_unknown_pin.sdc is not standalone: source /opt/signoff/sdc.tcl
+   FAIL handoff_unknown_pin: sta ended with status 1, see .../handoff_check_handoff_unknown_pin.log
+   FAIL handoff_unknown_pin: Warning 363: handoff_unknown_pin.sdc line 5, pin 'u_config.no_such_flop/CLK' not found.
+   FAIL handoff_unknown_pin: Error 130: handoff_unknown_pin.sdc line 5, pin  not found.
+   handoff-check-bad: the bad SDC was rejected
+
+Open and unchecked
+------------------
+
+The ``shift`` SDC is not resolved as sign-off resolves it. With the registers
+behind the clock gates unclocked, ``at_mean_arrival core_clk`` picks
+``g_lane[3].u_decode.out_chars[17]$_DFF_P_/CLK`` in plain OpenSTA, where
+sign-off's ``shift`` timing at SS uses ``u_repack.g_pending[5].data[30]``.
+The ``shift`` hold slack of the hand-off view is therefore 8.8 ps at SS on
+``cfg_data[2]`` into ``u_config.request_data[2]``, against sign-off's 19.1 ps.
+Both pass, but the router would see a tighter input budget in ``shift`` than
+sign-off signed.
+
+Both SDCs are resolved at SS. At FF sign-off picks another reference pin for
+``func``, so a router timing the FF view with these files uses the SS
+reference. The GDS is checked only for being present and not empty, and the
+SPEF only for reading without a message against the netlist.
