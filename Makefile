@@ -267,7 +267,7 @@ handoff: $(HANDOFF_RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tc
 	    flow/handoff.tcl >$$log 2>&1 || { tail -5 $$log; exit 1; }; \
 	  grep "^wrote" $$log; \
 	done
-	@status=0; rm -f $(HANDOFF)/frla_gray.txt; \
+	@status=0; echo "Gray pointer buses of frla at SS and FF (flow/report_gray.tcl)" >$(HANDOFF)/frla_gray.txt; \
 	for corner in slow fast; do \
 	  FRLA_SDC=$(CURDIR)/constraints/frla_func.sdc FRLA_CORNER=$$corner $(HANDOFF_RUN) flow/report_gray.tcl \
 	    >$(HANDOFF_LOGS)/handoff_gray_$$corner.log 2>&1 || status=1; \
