@@ -327,15 +327,23 @@ exception-report: $(REPORT_ODB)
 exception-doc:
 	tclsh flow/exception_table.tcl "$(EXCEPTION_RUN)" $(EXCEPTION_REPORTS) doc/constraints.rst
 
-# A dropped lane bound must fail the report, and a report without an exception must fail the tables
+# A dropped lane bound and an added clock group must fail the report, and a report
+# without an exception or with one the review lacks must fail the tables
 exception-report-bad: $(REPORT_ODB)
 	$(call must_reject,report_exceptions,exception_missing,exception 1 missing in mode func)
+	$(call must_reject,report_exceptions,lane_clock_groups,exception not in the review: set_clock_groups)
 	@if tclsh flow/exception_table.tcl "$(EXCEPTION_RUN)" tests/cases/exceptions_row_missing.txt \
 	     $(wordlist 2,4,$(EXCEPTION_REPORTS)) >$(LOGS)/exceptions_row_missing.log 2>&1; then \
 	   echo "exceptions_row_missing: the bad input passed"; exit 1; \
 	 elif grep -q "^FAIL .* has 0 entries of exception 5, not 1" $(LOGS)/exceptions_row_missing.log; then \
 	   echo "exceptions_row_missing: the bad input was rejected"; \
 	 else echo "exceptions_row_missing: failed without the expected verdict, see $(LOGS)/exceptions_row_missing.log"; exit 1; fi
+	@if tclsh flow/exception_table.tcl "$(EXCEPTION_RUN)" tests/cases/exceptions_row_extra.txt \
+	     $(wordlist 2,4,$(EXCEPTION_REPORTS)) >$(LOGS)/exceptions_row_extra.log 2>&1; then \
+	   echo "exceptions_row_extra: the bad input passed"; exit 1; \
+	 elif grep -q "^FAIL .* has exception 12, which the review of mode func does not list" $(LOGS)/exceptions_row_extra.log; then \
+	   echo "exceptions_row_extra: the bad input was rejected"; \
+	 else echo "exceptions_row_extra: failed without the expected verdict, see $(LOGS)/exceptions_row_extra.log"; exit 1; fi
 
 lane-report: $(REPORT_ODB)
 	@status=0; \

@@ -26,7 +26,7 @@ Every mode has its own SDC, and the three SDCs source one shared file.
        ``test_mode`` free
    * - ``constraints/frla_common.tcl``
      - Derates, drivers and loads, core-side and scan budgets, the lane
-       crossings, the lane clock groups and the reset ports
+       crossings and the reset ports
 
 Clocks
 ------
@@ -201,11 +201,20 @@ edge at that flop and needs 20 ps of setup at ``stage1`` may spend 720 ps on
 its wire. The 250 ps spread limit of each Gray bus is not an SDC
 constraint. It is measured from the timing reports for the Gray-bus report.
 
-No path joins two lane clocks. The four lane clocks are still declared
-asynchronous, each in a group of its own, as the manual's section "Clock groups
-and routing control" does for unrelated clocks, so that a path between two
-lanes can never be timed against an unrelated edge. ``core_clk`` is in no
-group, because a group would remove the 800 ps bound from its crossings.
+No path joins two lane clocks, and no exception or clock group is written
+between them. ``make lane-report`` finds no such path in ``func`` or
+``shift`` (see `Review`_). We leave out a ``set_clock_groups`` for the lane
+clocks for three reasons:
+
+* It would match no path. Sign-off's exceptions check rejects an exception
+  that matches no path in any mode, and it rejected the groups when they were
+  tried on the run v3 database.
+* The manual's section "Timing analysis report commands" reviews exceptions
+  with ``report_timing_exception`` and ``report_timing_ignored``, and an
+  exception that covers no path is a finding of that review.
+* A later change that joined two lanes would be hidden by a group from the
+  crossing checks. Without one, such a path is timed between unrelated edges
+  and fails sign-off, which is where it should be caught.
 
 OpenSTA finds no common period for 941 ps and 3000 ps (warning 1010). This
 does not matter, because the bound replaces the clock relation on every
@@ -309,14 +318,6 @@ four commands.
      - 24 endpoints a lane (clock gates and reset logic of the rx side); the
        port exception takes precedence over the clock-to-clock bound
      - Not timed in sign-off, where rows 7 to 10 hold both inputs constant
-   * - 12
-     - ``set_clock_groups -asynchronous`` with one group for each of
-       ``rx_clk0`` to ``rx_clk3`` (common, all)
-     - The lane clocks are asynchronous to each other, so no path between
-       two of them may ever be timed
-     - None, since no path joins two lane clocks
-     - ``make lane-report``: no path between any two lane clocks, with or
-       without the groups
 
 Review
 ------
@@ -334,16 +335,18 @@ lacks, when a max delay or a false path matches no path, or when a line of the
 written constraints cannot be parsed.
 
 A max delay covers the endpoints of the paths that it bounds, and its worst
-slack is that of the bound. A false path or a clock group leaves no path to
-report, so the script lifts it (``unset_path_exceptions -hold``,
-``unset_clock_groups``), counts the endpoints of the paths that appear and
-sets it again. Their hold is not checked, so they have no slack. A case
-analysis covers every endpoint that its port reaches through any arc, and
-holds it constant.
+slack is that of the bound. A false path leaves no path to report, so the
+script lifts it (``unset_path_exceptions -hold``), counts the endpoints of
+the paths that appear and sets it again. Its hold is not checked, so it has
+no slack. A case analysis covers every endpoint that its port reaches through
+any arc, and holds it constant. The script would lift a clock group in the
+same way with ``unset_clock_groups``. The constraints hold none, and one
+added to them fails the review as an exception that the table lacks.
 
 The tables below come from the final database of run v3. ``make
 exception-doc`` writes them from the reports (``flow/exception_table.tcl``) and
-fails when a mode, a corner or an exception is missing, so a later run
+fails when a mode, a corner or an exception is missing, or when a report holds
+an exception that the review does not list, so a later run
 replaces them with ``make exception-report exception-doc EXCEPTION_RUN="run
 NAME"``.
 
@@ -525,26 +528,6 @@ NAME"``.
      - 2,435
      - held constant
 
-.. list-table:: Exception 12, ``set_clock_groups -asynchronous``, one group a lane clock
-   :header-rows: 1
-   :widths: 30 40 30
-
-   * - Mode, corner
-     - Endpoints
-     - Worst slack (ps)
-   * - ``func``, SS
-     - 0
-     - -
-   * - ``func``, FF
-     - 0
-     - -
-   * - ``shift``, SS
-     - 0
-     - -
-   * - ``shift``, FF
-     - 0
-     - -
-
 .. list-table:: Endpoints under a max delay or a false path, run v3
    :header-rows: 1
    :widths: 30 35 35
@@ -575,7 +558,7 @@ NAME"``.
 Sign-off's record of run v3 counts 5,656 excepted endpoints of 56,885 timed
 (``excepted_endpoints`` and ``timed_endpoints``). Both are summed over the two
 modes at SS. Every max delay and false path counts the endpoints that it
-covers, once for each lane, and case analysis and clock groups count none. In
+covers, once for each lane, and case analysis counts none. In
 ``func`` the script gives the same figures, 398 excepted and 28,445 timed. In
 ``shift`` sign-off counts 5,258 and 28,440, the script 4,970 and 4,818. Plain
 OpenSTA passes no edge through a clock gate whose ``SE`` is held at 1 (see
@@ -584,15 +567,14 @@ Among them are the 36 ``rd_data_reg`` endpoints a lane under rows 1 and 2,
 which make up the difference (4 x 36 x 2 = 288). Sign-off times them, and the
 ``shift`` figures of rows 1 and 2 are those of plain OpenSTA.
 
-The clock groups cover no endpoint, which is intended. ``flow/report_lanes.tcl``
-(``make lane-report``) finds no path between any two lane clocks in either
-mode at SS, with the groups and with them lifted, and the same crossing
-endpoints under the 800 ps bound as before the groups were added (176 in
-``func``, 32 in ``shift``). Sign-off's exceptions check does not accept a
-group that matches no path and fails it on the database of run v3
-(``runs/constraints_review.rst``), so this exception is open.
+``flow/report_lanes.tcl`` (``make lane-report``) finds no path between any
+two lane clocks in either mode at SS on the database of run v3, and reports
+``clock groups: 0``. Every crossing endpoint between ``core_clk`` and a lane
+clock is under the 800 ps bound, 176 in ``func`` and 32 in ``shift``, with no
+hold check. The trial with the lane clock groups and sign-off's verdict on it
+are recorded in *Lane clocks and exception review, run v3 database*.
 
 Not reviewed here: the flow SDC, whose exception 11 is in no mode, and the
 hold slack under rows 2, 4 and 6, which no tool checks. The standalone SDCs of
 the hand-off views are read back against the final netlist by ``make
-handoff-check`` (``runs/handoff.rst``).
+handoff-check`` (*Hand-off views and their read-back, run v3 database*).

@@ -11,7 +11,7 @@ set doc [lindex $argv 5]
 
 set sections {{func slow} {func fast} {shift slow} {shift fast}}
 set corner_names {slow SS fast FF}
-set rows_of_mode {func {1 2 3 4 5 6 7 8 12} shift {1 2 3 4 5 6 9 10 12}}
+set rows_of_mode {func {1 2 3 4 5 6 7 8} shift {1 2 3 4 5 6 9 10}}
 set lane_rows {1 2 3 4}
 
 set titles {
@@ -25,7 +25,6 @@ set titles {
   8  {``set_case_analysis 0 test_mode``}
   9  {``set_case_analysis 1 scan_en``}
   10 {``set_case_analysis 1 test_mode``}
-  12 {``set_clock_groups -asynchronous``, one group a lane clock}
 }
 
 set failures 0
@@ -70,6 +69,11 @@ foreach section $sections file [lrange $argv 1 4] {
     set count [expr {[dict exists $found $key] ? [llength [dict get $found $key]] : 0}]
     if { $count != $expected } {
       fail "$file has $count entries of exception $row, not $expected"
+    }
+  }
+  foreach key [dict keys $found "$mode $corner *"] {
+    if { [lindex $key 2] ni [dict get $rows_of_mode $mode] } {
+      fail "$file has exception [lindex $key 2], which the review of mode $mode does not list"
     }
   }
 }

@@ -41,7 +41,6 @@ if { $mode eq "func" } {
 } else {
   lappend expected 9 "set_case_analysis 1 scan_en" 10 "set_case_analysis 1 test_mode"
 }
-lappend expected 12 "set_clock_groups -asynchronous -group rx_clk0 -group rx_clk1 -group rx_clk2 -group rx_clk3"
 
 # Constraints as OpenSTA resolved them
 set written [file join $::env(TMPDIR) report_exceptions_[pid].sdc]

@@ -77,8 +77,8 @@ foreach lane_clock $lane_clocks {
 }
 
 # Pairs of lane clocks
-# A clock group hides its paths even from -unconstrained, so each pair is counted twice: as read, and again
-# with the groups lifted, which shows whether any path exists at all.
+# A clock group hides its paths even from -unconstrained, so when the constraints hold one, the pairs are counted
+# again with the groups lifted, which shows whether any path exists at all.
 proc count_pairs { label } {
   puts ""
   puts "lane clock pairs, $label"

@@ -1,97 +1,41 @@
-Lane clock groups and exception review, run v3 database
-=======================================================
+Lane clocks and exception review, run v3 database
+=================================================
 
-The four lane clocks ``rx_clk0`` to ``rx_clk3`` are now declared asynchronous
-in ``constraints/frla_common.tcl``, with one group for each lane clock and
-``core_clk`` in none, so ``func``, ``shift`` and the flow SDC all carry them.
-No path joins two lane clocks, so the groups change no timed path today. They
-keep a path between two lanes from ever being timed against an unrelated
-edge. The crossings between ``core_clk`` and each lane clock keep their
-``set_max_delay -ignore_clock_latency 800`` and ``set_false_path -hold``, since
-a group would remove that bound (``doc/constraints.rst``, Crossings and
-resets).
+The four lane clocks ``rx_clk0`` to ``rx_clk3`` come from independent PHY
+lanes, and no path joins two of them. We tried declaring them asynchronous
+with ``set_clock_groups``, one group a lane clock and ``core_clk`` in none.
+Sign-off's exceptions check rejected the groups, because they match no path.
+The constraints now declare no clock groups, and the lane crossings keep their
+``set_max_delay -ignore_clock_latency 800`` and ``set_false_path -hold``
+towards and from ``core_clk``.
+
+We dropped the groups for three reasons:
+
+* No path joins two lane clocks. ``make lane-report`` counts 0 max and 0 min
+  paths for each of the 12 ordered pairs in ``func`` and in ``shift``.
+* A group would therefore match no path. Sign-off's exceptions check rejects
+  such an exception, and the review of exceptions in *TCL command manual (2):
+  timing constraints and design analysis*, section "Timing analysis report
+  commands", with ``report_timing_exception`` and ``report_timing_ignored``,
+  treats an exception that covers no path as a finding.
+* A group would hide a path that a later change created between two lanes
+  from the crossing checks. Without a group, such a path is timed between
+  unrelated edges and fails sign-off.
 
 Everything below ran on the final database of run v3 (``6_final.odb``, from
 the release of that run) with sign-off's extracted SS and FF parasitics. No
 flow stage was run again.
 
-Lane clocks before and after
-----------------------------
+Trial with the groups
+---------------------
 
-``flow/report_lanes.tcl`` (``make lane-report``) was run at SS in both modes,
-once with the constraints of commit 9699f29 and once with the groups. For
-each of the 12 ordered pairs of lane clocks it counts max and min paths with
-``-unconstrained``. A clock group hides its paths even from
-``-unconstrained``, so with the groups the pairs are counted again after
-``unset_clock_groups``, which shows that no path exists at all. It also lists
-every endpoint between ``core_clk`` and a lane clock and fails if one is not
-under the 800 ps bound or has a hold check.
-
-.. code-block:: text
-
-   clock groups: 1
-     set_clock_groups -name lane_clocks -asynchronous  -group [get_clocks {rx_clk0}] -group [get_clocks {rx_clk1}] -group [get_clocks {rx_clk2}] -group [get_clocks {rx_clk3}]
-
-   from      to        delay       bounded     other worst slack
-   rx_clk2   core_clk  max              40         0      494.9
-   core_clk  rx_clk2   max               4         0      666.7
-
-   lane clock pairs, without clock groups
-   from      to              max       min
-   rx_clk0   rx_clk1           0         0
-   ...
-   report_lanes: passed at corner slow
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15 15 15
-
-   * - Figure at SS
-     - ``func`` before
-     - ``func`` after
-     - ``shift`` before
-     - ``shift`` after
-   * - Paths between two lane clocks, as read (12 pairs, max and min)
-     - 0
-     - 0
-     - 0
-     - 0
-   * - The same with the groups lifted
-     - no groups
-     - 0
-     - no groups
-     - 0
-   * - Crossing endpoints under the 800 ps bound
-     - 176
-     - 176
-     - 32
-     - 32
-   * - Crossing endpoints timed by the clock relation, or with a hold check
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Worst slack of the bound, lane to core / core to lane (ps)
-     - 494.9 / 666.7
-     - 494.9 / 666.7
-     - 663.5 / 666.7
-     - 663.5 / 666.7
-
-The lists of bounded endpoints are identical before and after in both modes
-(``diff`` of the two reports). ``shift`` has 4 endpoints a lane into
-``core_clk`` where ``func`` has 40, because plain OpenSTA leaves
-``rd_data_reg`` unclocked behind its clock gate with ``SE`` at 1.
-``make lane-report-bad`` moves ``rx_clk1`` onto the ``rx_clk0`` port
-(``tests/cases/lane_clock_path.tcl``). The report then fails with
-``FAIL 693 max paths from rx_clk0 to rx_clk1, without clock groups``, which
-also shows that only the lifted count sees such a path.
-
-Sign-off
---------
-
-``signoff run signoff/frla.toml --only sdc,constrained,exceptions,slack -D
-variant=base --out build/so_sdc`` on the run v3 database, with the groups,
-printed:
+The groups were added to ``frla_common.tcl`` and checked with
+``flow/report_lanes.tcl`` at SS in both modes, once with the constraints of
+commit 9699f29 and once with the groups. A clock group hides its paths even
+from ``-unconstrained``, so with the groups the pairs were counted again
+after ``unset_clock_groups``. Then ``signoff run signoff/frla.toml --only
+sdc,constrained,exceptions,slack -D variant=base`` ran on the run v3
+database with the groups and printed:
 
 .. code-block:: text
 
@@ -103,21 +47,81 @@ printed:
    figures: period_ns=0.941 setup_slack_ns=0.02599 hold_slack_ns=0.005009 timed_endpoints=56885 exceptions=11 excepted_endpoints=5656 max_delays_ns=0.8
    SIGNOFF FAIL frla (not signed off): 3 passed; failed: exceptions; not run: lock, design, ...
 
-The reason comment is accepted (``0 of 11 exceptions have no reason``), and
-slack, the constraint checks and the excepted endpoints (5,656) are as in run
-v3. The exceptions check fails on its paths item, because the group matches
-no path in either mode, which is exactly what the design intends. The groups
-are kept on this branch, so until this is settled a whole ``signoff run``
-fails its exceptions check on them. Dropping the ``set_clock_groups`` command
-restores the verdict of run v3.
+Slack, the constraint checks and the excepted endpoints (5,656) were as in
+run v3. Only the paths item of the exceptions check failed, on the group.
+
+Lane clocks without the groups
+------------------------------
+
+``make lane-report`` was run again with the groups removed. It prints
+``clock groups: 0``, finds no path between any two lane clocks and lists the
+same bounded crossing endpoints as the report of commit 9699f29 (``diff`` of
+the two lists).
+
+.. code-block:: text
+
+   clock groups: 0
+   bounded crossing endpoints: 176
+   report_lanes: passed at corner slow
+   clock groups: 0
+   bounded crossing endpoints: 32
+   report_lanes: passed at corner slow
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure at SS, run v3 database
+     - Before the groups
+     - With the groups
+     - Groups removed
+   * - Paths between two lane clocks, as read (``func`` and ``shift``)
+     - 0
+     - 0
+     - 0
+   * - The same with the groups lifted
+     - no groups
+     - 0
+     - no groups
+   * - Crossing endpoints under the 800 ps bound, ``func`` / ``shift``
+     - 176 / 32
+     - 176 / 32
+     - 176 / 32
+   * - Crossing endpoints timed by the clock relation, or with a hold check
+     - 0
+     - 0
+     - 0
+   * - Worst slack of the bound in ``func``, lane to core / core to lane (ps)
+     - 494.9 / 666.7
+     - 494.9 / 666.7
+     - 494.9 / 666.7
+   * - Sign-off exceptions check
+     - passed (run v3)
+     - failed
+     - not run
+
+``make lane-report-bad`` moves ``rx_clk1`` onto the ``rx_clk0`` port
+(``tests/cases/lane_clock_path.tcl``). With the groups, only the lifted count
+saw that path. Now the report fails on the constraints as read:
+
+.. code-block:: text
+
+   FAIL 693 max paths from rx_clk0 to rx_clk1, as read
+   FAIL 657 max paths from rx_clk1 to rx_clk0, as read
+   lane_clock_path: the bad input was rejected
 
 Exception review
 ----------------
 
-``make exception-report`` ran ``flow/report_exceptions.tcl`` in ``func`` and
-``shift`` at SS and FF, one session each, and ``make exception-doc`` wrote the
-tables of ``doc/constraints.rst`` (Review) from its four reports. Each session
-took about one minute. The summary lines were:
+The group was removed from the review's expected list
+(``flow/report_exceptions.tcl``) and from its tables
+(``flow/exception_table.tcl``). The report still parses a clock group, and
+one in the constraints fails it as an exception that the review lacks. The
+table generator fails on a report with an exception row that the mode does
+not list. ``make exception-report`` ran in ``func`` and ``shift`` at SS and
+FF, about 40 s a session, and ``make exception-doc EXCEPTION_RUN="run v3"``
+wrote the tables of the constraints document (section Review) from the four
+reports. The figures of rows 1 to 10 are those of the trial.
 
 .. code-block:: text
 
@@ -128,7 +132,7 @@ took about one minute. The summary lines were:
    timed endpoints 4818
    report_exceptions: passed in mode shift at corner slow
 
-FF gives the same counts in both modes. Against sign-off's record:
+FF gives the same counts in both modes. Against sign-off's record of run v3:
 
 .. list-table::
    :header-rows: 1
@@ -161,14 +165,26 @@ Sign-off's per-mode figures were read from its own audit of run v3, where
 endpoints a lane under exceptions 1 and 2 that plain OpenSTA leaves unclocked
 behind their clock gate. The timed difference in ``shift`` has the same cause
 on a larger scale, since with ``SE`` at 1 every register behind a clock gate
-is unclocked in plain OpenSTA.
+is unclocked in plain OpenSTA. The groups counted no endpoint, so the account
+is the same with them and without them.
 
-``make exception-report-bad`` shows both parts failing. With the write-pointer
-bound of lane 2 lifted after reading (``tests/cases/exception_missing.tcl``)
-the report prints ``FAIL exception 1 missing in mode func: set_max_delay 800
--ignore_clock_latency -from rx_clk2 -to core_clk``, and with the line of
-exception 5 taken out of a report (``tests/cases/exceptions_row_missing.txt``)
-the table generator stops with ``has 0 entries of exception 5, not 1``.
+``make exception-report-bad`` shows each part failing:
 
-Not checked: the flow SDC (exception 11 is in no mode), and the ``shift``
-endpoints behind the clock gates, which only sign-off times.
+.. code-block:: text
+
+   FAIL exception 1 missing in mode func: set_max_delay 800 -ignore_clock_latency -from rx_clk2 -to core_clk
+   FAIL exception not in the review: set_clock_groups -asynchronous -group rx_clk0 -group rx_clk1 -group rx_clk2 -group rx_clk3
+   FAIL tests/cases/exceptions_row_missing.txt has 0 entries of exception 5, not 1
+   FAIL tests/cases/exceptions_row_extra.txt has exception 12, which the review of mode func does not list
+
+The first comes from the write-pointer bound of lane 2 lifted after reading
+(``tests/cases/exception_missing.tcl``), the second from the lane clock groups
+of the trial added after reading (``tests/cases/lane_clock_groups.tcl``). The
+last two come from a report with the line of exception 5 taken out and from
+one with the line of the groups added.
+
+Not checked: a whole ``signoff run`` with the groups removed. The commands of
+the ``func`` and ``shift`` SDCs are again those of run v3, so we expect its
+verdict, but sign-off was not run on them. Also not checked are the flow SDC (exception 11 is in no
+mode) and the ``shift`` endpoints behind the clock gates, which only sign-off
+times.
