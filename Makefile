@@ -253,7 +253,8 @@ signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
 	FRLA_ODB=$< FRLA_OUT=$@ openroad -no_init -no_splash -exit flow/power_sources.tcl >$(LOGS)/power_sources.log 2>&1
 
 signoff: signoff-run
-	$(MAKE) -k reports reports-bad simulations handoff
+	$(MAKE) -k reports reports-bad simulations handoff lane-report lane-report-bad \
+	  exception-report exception-report-bad handoff-check handoff-check-bad
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, one
 # standalone SDC for each mode and the Gray-bus report, in build/handoff.
@@ -291,11 +292,13 @@ handoff: $(HANDOFF_RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tc
 	echo "wrote $(HANDOFF)/frla_gray.txt"; exit $$status
 
 # Each view read back in a fresh session, as the router reads it
-handoff-check:
+# When handoff is a goal of the same make, the read-back waits for it, also under -j.
+HANDOFF_FIRST = $(filter handoff,$(MAKECMDGOALS))
+handoff-check: | $(HANDOFF_FIRST)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh flow/handoff_check.tcl $(HANDOFF) $(HANDOFF_LOGS)
 
 # An SDC that names a flop the netlist lacks and sources a helper must fail the read-back
-handoff-check-bad:
+handoff-check-bad: | $(HANDOFF_FIRST)
 	@if PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh flow/handoff_check.tcl $(HANDOFF) $(HANDOFF_LOGS) \
 	     tests/cases/handoff_unknown_pin.sdc >$(HANDOFF_LOGS)/handoff_check_bad.log 2>&1; then \
 	   echo "handoff-check-bad: the bad SDC passed"; exit 1; \
