@@ -65,6 +65,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
 # group (TCL command manual (2): timing constraints and design analysis, section "Clock groups and routing
 # control") would also drop the 800 ps launch-to-capture bound. So each direction gets a data-path bound and no
 # hold check, as that manual's section "Path delays and timing exceptions" does for two-flop synchronizers.
+# No path joins two lane clocks, so no exception is written between them. A clock group there would match no
+# path, and it would hide one that a later change made from the crossing checks.
 foreach lane {0 1 2 3} {
     # Write pointer and entries bounded at 800 ps
     set_max_delay -ignore_clock_latency 800 -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
@@ -78,12 +80,6 @@ foreach lane {0 1 2 3} {
     # No hold check into rx_clkN
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
 }
-
-# Lane clocks
-# The lane clocks come from four independent PHY lanes, and no path joins two of them. One group a lane clock
-# keeps any such path from ever being timed. core_clk stays out of every group, so its crossings keep their bound.
-set_clock_groups -asynchronous -name lane_clocks \
-    -group [get_clocks rx_clk0] -group [get_clocks rx_clk1] -group [get_clocks rx_clk2] -group [get_clocks rx_clk3]
 
 # Resets
 # Every reset port is asserted asynchronously and released through frla_reset_sync, so it has no input delay.
