@@ -228,6 +228,20 @@ four-state-bad: $(SIM_ODB)
 	   echo "four-state-bad: the netlist with a lost reset passed"; exit 1; fi
 	@echo "four-state-bad: both were rejected"
 
+# The skew run's record lines on the RTL and on the netlist, and a character
+# changed on one lane that the record must reject
+.PHONY: skew-record skew-record-bad
+skew-record: $(SIM_ODB)
+	$(SIM) python3 tests/skew_record.py rtl netlist
+
+skew-record-bad:
+	@mkdir -p $(LOGS)
+	@FRLA_CASE=tests/cases/skew_corrupt_char.txt python3 tests/skew_record.py rtl \
+	   > $(LOGS)/skew_record_bad.log 2>&1; status=$$?; tail -3 $(LOGS)/skew_record_bad.log; \
+	 if [ $$status -ne 1 ] || ! grep -q "corrupted characters [1-9]" $(LOGS)/skew_record_bad.log; then \
+	   echo "skew-record-bad: the changed character passed"; exit 1; fi; \
+	 echo "skew-record-bad: the changed character was rejected"
+
 simulations: scan-shift scan-shift-bad four-state four-state-bad
 
 # Sign-off of the final design in both modes, then the own reports and simulations
