@@ -82,15 +82,18 @@ def record(view, plusargs):
     start = time.time()
     design, tb_files, period = bench()
     if view == "rtl":
-        work = ROOT / "build/sim/skew_record/rtl" / (Path(os.environ.get("FRLA_CASE", "")).stem or "base")
+        work = ROOT / "build/sim/skew_record/rtl/base"
         work.mkdir(parents=True, exist_ok=True)
         design_files = [ROOT / name for name in design["files"]]
     else:
+        # The bench imports the design's package, which the netlist no longer holds
         work = work_area("skew_record/netlist")
-        design_files = [write_netlist(work)]
+        packages = [ROOT / name for name in design["files"]
+                    if re.search(r"^\s*package\b", (ROOT / name).read_text(), re.M)]
+        design_files = packages + [write_netlist(work)]
     binary = verilate(work, cell_models(work) + design_files + tb_files)
     built = time.time()
-    log = work / "skew.log"
+    log = work / f"{Path(os.environ.get('FRLA_CASE', '') or 'skew').stem}.log"
     run([str(binary), "+verilator+seed+1", "+test=skew"] + plusargs + [f"+period_ns={period}"], log)
     lines = log.read_text().splitlines()
     problems = check(view, lines)
