@@ -81,11 +81,18 @@ foreach net [$block getNets] {
 }
 
 # Repair on the extracted parasitics
+# Only the classes that miss are repaired, so that the fewest cells change
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+if { $slews > 0 || $caps > 0 } {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+}
+if { $setup < 0 } {
+  repair_timing -setup -setup_margin $setup_margin -verbose
+}
+if { $hold < 0 } {
+  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+}
 
 # Only new and resized cells move
 set locked {}
@@ -98,19 +105,21 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# New cells keep one site from their neighbours, so that the
+# New and resized cells keep two sites from their neighbours, so that the
 # unchanged cells' pins keep the access points that their wires use (run v3:
-# a buffer placed flush against a flop left its D pin with none, DRT-1231)
+# a flop's D pin next to a changed cell was left with none, DRT-1231)
 set new_cells {}
 foreach inst [$block getInsts] {
-  if { ![dict exists $cells_before [$inst getName]] } {
-    lappend new_cells [get_cells [$inst getName]]
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name]
+       || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName] } {
+    lappend new_cells [get_cells $name]
   }
 }
 if { [llength $new_cells] > 0 } {
-  set_placement_padding -instances $new_cells -left 1 -right 1
+  set_placement_padding -instances $new_cells -left 2 -right 2
 }
-utl::info FLW 998 "[llength $new_cells] new cells placed one site apart from their neighbours"
+utl::info FLW 998 "[llength $new_cells] new or resized cells placed two sites apart from their neighbours"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -151,6 +160,8 @@ foreach net [$block getNets] {
 utl::info FLW 992 "$rerouted nets to route again"
 global_route -end_incremental
 
+orfs_write_db $results/6_0_eco_placed.odb
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
@@ -158,13 +169,49 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-# The router can stop on a pin that has no access point (DRT-1231). In run v3
-# it stopped so on a flop's D pin both times, and on the second time only
-# after a pass over the whole die; the ECO then ends and the routed database
-# stands (runs/routing.rst).
-if { [catch {detailed_route {*}$route_args} message] } {
-  utl::warn FLW 993 "the ECO's detailed route failed ($message), the routed database stands"
-  return
+# The router can stop on a pin that has no access point (DRT-1231), also on
+# a cell whose nets and neighbours did not change (runs/eco.rst). The nets of
+# that cell then lose their wires and the route runs again. If it stops a
+# second time, every signal wire is taken up and the design is routed again
+# from the global route guides, which are unchanged outside the ECO.
+set log_file $::env(LOG_DIR)/6_1_fill.tmp.log
+for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  if { ![catch {detailed_route {*}$route_args} message] } {
+    break
+  }
+  if { $attempt == 3 } {
+    utl::warn FLW 993 "the ECO's detailed route failed three times ($message), the routed database stands"
+    return
+  }
+  set pin ""
+  if { [file exists $log_file] } {
+    set channel [open $log_file]
+    foreach line [split [read $channel] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line match pin
+    }
+    close $channel
+  }
+  set inst "NULL"
+  if { $pin ne "" } {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  }
+  if { $attempt == 1 && $inst != "NULL" } {
+    utl::info FLW 997 "detailed route stopped on $pin, the nets of its cell are routed again"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  } else {
+    utl::info FLW 997 "detailed route stopped again ($message), every signal net is routed again from its guides"
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set attempt 2
+  }
 }
 if { ![design_is_routed] } {
   utl::warn FLW 993 "the ECO left unrouted nets, the routed database stands"

@@ -1,6 +1,15 @@
 # Setup repair on the placed netlist, before legalization
 
 estimate_parasitics -placement
+
+# Repeaters on long wires
+# The routed stage-to-stage wires of the pass-through carried 0.27 fF per um
+# of pin-to-pin distance, 1.56 times the placement estimate, because they
+# detour around the middle macros and couple to their neighbours, and three
+# of them missed the slew limit at sign-off. An 80 um bound keeps each segment
+# under about 22 fF, which the weakest repair buffer drives within the limit.
+repair_design -max_wire_length 80 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 
 # Threshold-voltage mix
