@@ -37,7 +37,8 @@ def verilate(work, sources, threads=4, timeout=7200):
     obj = work / "obj"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
-               "--top-module", "frla_tb", "-j", str(threads), "--Mdir", str(obj), "-o", "bench"]
+               "--top-module", "frla_tb", "-j", str(threads), "--output-groups", str(threads),
+               "--output-split-cfuncs", "1000", "--Mdir", str(obj), "-o", "bench"]
     run(command + [str(s) for s in sources], work / "build.log", dict(os.environ, TMPDIR="/tmp"), timeout)
     return obj / "bench"
 
@@ -93,8 +94,10 @@ def record(view, plusargs):
         design_files = packages + [write_netlist(work)]
     binary = verilate(work, cell_models(work) + design_files + tb_files)
     built = time.time()
+    # The cell models put 0.1 ns on every flop output, so the netlist's outputs follow the edge
+    delay = ["+output_delay_ns=0.1"] if view == "netlist" else []
     log = work / f"{Path(os.environ.get('FRLA_CASE', '') or 'skew').stem}.log"
-    run([str(binary), "+verilator+seed+1", "+test=skew"] + plusargs + [f"+period_ns={period}"], log)
+    run([str(binary), "+verilator+seed+1", "+test=skew"] + delay + plusargs + [f"+period_ns={period}"], log)
     lines = log.read_text().splitlines()
     problems = check(view, lines)
     print(f"skew_record {view}: {'pass' if not problems else 'FAIL'}, build {built - start:.0f} s, "
