@@ -21,3 +21,7 @@ v2-grt-3,84dae7f,global route,-18.1,-1142.0,7.2,0,,19017,routing.rst,layer adjus
 v2-final,84dae7f,GDS and sign-off,-6.4,-12.4,-0.8,0,0,19017,routing.rst,signoff groups: routing DRC LVS equiv rtl crossings structure gatesim power IR (2.53%) pass; slack electrical and clock slew miss; core_clk insertion 439.4 ps and skew 115.9 ps at SS
 v3-eco-reroute,84dae7f,ECO (dropped),-63.3,,-11.5,0,,,routing.rst,ECO that routed the whole design again from a new global route: setup +26.0 to -63.3 ps and slew misses 3 to 112 on run v3's routed database; dropped
 v3,84dae7f,GDS and sign-off,26.0,0.0,5.0,0,0,17917,routing.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone; one register tree with the gates represented by a flop; core_clk 323.8 ps insertion and 63.6 ps skew at SS; 3 slew pins over 0.32 ns at SS left; the ECO's incremental route stopped on DRT-1231 and the routed database stands; area is cells 9921 plus macros 7996
+v3-ecoA,84dae7f,ECO (failed),26.0,,2.8,0,,,eco.rst,ECO on run v3's routed database with repair of the missing classes only and new cells two sites apart: 16 slew buffers; the detailed route stopped on DRT-1231 at a flop whose cell nets and neighbours were unchanged
+v3-ecoB,84dae7f,ECO (stopped),26.0,,2.8,0,,,eco.rst,the same ECO with its placed database saved before the route; it showed the stopped pin's cell net and row unchanged
+v3-ecoC,84dae7f,ECO (stopped),26.0,,2.8,0,,,eco.rst,the ECO that routes a stopped cell's nets again; stopped in its first route to free memory for run slewA
+slewA,84dae7f,ECO,10.2,0.0,3.4,0,0,18105,slew.rst,run v3's global placement through placement repair with an 80 um wire bound: 520 buffers; 0 slew misses (stage-2 worst 158.7 ps against 338.1); setup -5.4 ps after routing mended by the ECO to +10.2 ps after DRT-1231 and a second route of the stopped cell's nets

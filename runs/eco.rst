@@ -1,0 +1,94 @@
+ECO stage on the routed database
+================================
+
+``flow/eco.tcl`` runs in the fill step's session on ``5_route.odb``. It
+extracts the routed design with the platform's OpenRCX rules in a session of
+its own, times it at SS and FF, and stops there when nothing misses. Otherwise
+it repairs what misses on those parasitics, legalizes only new and resized
+cells, takes up the wires of the nets whose pins changed or moved, routes them
+again, extracts again, and keeps the result only if it misses less. In run v3
+its detailed route stopped every time on a pin without access point
+(DRT-1231), so the routed database stood (``runs/routing.rst``).
+
+Cause
+-----
+
+Run ecoA repeated run v3's ECO on run v3's routed database (3 slew misses)
+with three changes: only the classes that miss are repaired (so no hold
+buffers while hold passes), new and resized cells keep two sites from their
+neighbours, and ``pin_access`` runs again before the route. The repair put 16
+buffers on the pass-through, and the router stopped on the same pin as in run
+v3:
+
+.. code-block:: text
+
+   [INFO FLW-0992] 16 nets to route again
+       Completing 70% with 211 violations.
+   [ERROR DRT-1231] Pin u_repack.g_pending\[10\].data\[85\]$_DFF_P_/D does not have access point
+
+Run ecoB saved the placed database of the same ECO before its route. The flop,
+its D net (``net5520``, 11 flops behind one BUFx6f) and its row neighbours
+were exactly as routed, 50 um from the nearest new buffer. The router
+therefore loses the access point of a pin whose cell, nets and neighbours did
+not change, and padding or pin access again cannot help. We could not see why
+inside the router. What does help is taking up that cell's wires, so that the
+router connects its pins afresh.
+
+Fix
+---
+
+When the route stops on DRT-1231, the stage reads the pin from the log, takes
+up the wires of every net on its cell and routes again. If it stops a second
+time, every signal wire is taken up and the design is routed again from its
+global route guides, which the ECO changed only for its own nets. A third stop
+ends the stage, and the routed database stands.
+
+Run slewA
+---------
+
+Run slewA (``runs/slew.rst``) built its routed database with the same scripts
+and had a real miss: one setup endpoint at -5.4 ps after extraction. The ECO
+swapped one cell's threshold voltage, which needs no new wire, and the router
+still stopped on a pin of an unchanged flop. The second route passed:
+
+.. code-block:: text
+
+   [INFO FLW-0990] before the ECO: worst setup -5.4 ps, worst hold 3.4 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0998] 1 new or resized cells placed two sites apart from their neighbours
+   [INFO FLW-0992] 0 nets to route again
+   [ERROR DRT-1231] Pin g_lane\[3\].u_deskew.g_slot\[4\].slot_data\[22\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0997] detailed route stopped on g_lane\[3\].u_deskew.g_slot\[4\].slot_data\[22\]$_DFF_P_/SE, the nets of its cell are routed again
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0990] after the ECO: worst setup 10.2 ps, worst hold 3.4 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0994] the ECO stands: 6_1_fill.odb is the repaired database
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the ECO
+   * - Worst setup, SS
+     - -5.4 ps
+     - +10.2 ps
+   * - Worst hold, FF
+     - +3.4 ps
+     - +3.4 ps
+   * - Slew and capacitance misses
+     - 0
+     - 0
+   * - Detailed route violations
+     - 0
+     - 0
+
+The step took 29 minutes on 4 threads and 29 GB at its peak, most of it in the
+two detailed routes. Note that the router's memory does not fall with fewer
+threads, so the ECO must never share the machine with another detailed route.
+
+What was not run
+----------------
+
+Run ecoC, the same stage on run v3's database with its 16 slew buffers, was
+stopped in its first route to free memory for run slewA, so the stage has not
+yet been shown with new buffers and rerouted nets. The fall-back that routes
+every net again from its guides has not been reached in any run.
