@@ -1,0 +1,67 @@
+Skew record: test=skew on the RTL and the final netlist
+=======================================================
+
+The customer's record asks for a run with independent rx clock phases and 96
+characters of lane skew that shows lane lock and no lost or corrupted
+character. ``make skew-record`` (``tests/skew_record.py``) runs ``test=skew``
+with Verilator on the RTL and on the netlist of a routed database, and fails
+unless each log holds every record line, a lane at 96 characters, zero lost
+and zero corrupted characters and one BENCH PASS. ``make skew-record-bad``
+changes one payload character on lane 2 and must fail; it reported
+"corrupted characters 4" with 14,343 of 14,344 characters equal, and failed.
+
+The run below used the testbench of commit 5b13a3e. The netlist view is the
+final netlist of run v3 (``6_final.v``), with the platform's cell models, the
+macro models and ``+output_delay_ns=0.1`` for the flop models' output delay.
+The two logs have the same ``skew:`` lines, word for word:
+
+.. code-block:: text
+
+   skew: core_clk first rising edge at 0.471 ns, period 0.941 ns; core logic out of reset in core cycle 40
+   skew: lane 0 skew 0 characters, rx_clk0 phase 0.657 ns, period 3.000 ns (3768 rising edges from 0.657 ns)
+   skew: lane 1 skew 96 characters, rx_clk1 phase 1.993 ns, period 3.000 ns (3767 rising edges from 1.993 ns)
+   skew: lane 2 skew 31 characters, rx_clk2 phase 2.334 ns, period 3.000 ns (3767 rising edges from 2.334 ns)
+   skew: lane 3 skew 64 characters, rx_clk3 phase 0.464 ns, period 3.000 ns (3768 rising edges from 0.464 ns)
+   skew: lane 0 locked by core cycle 801, on the SSB of super block 1 at its port in core cycle 788 (0 cycles after lane 0's)
+   skew: lane 1 locked by core cycle 971, on the SSB of super block 1 at its port in core cycle 959 (171 cycles after lane 0's)
+   skew: lane 2 locked by core cycle 1575, on the SSB of super block 2 at its port in core cycle 1561 (52 cycles after lane 0's)
+   skew: lane 3 locked by core cycle 915, on the SSB of super block 1 at its port in core cycle 903 (115 cycles after lane 0's)
+   skew: lanes aligned by core cycle 2417 (STATUS read at most 2 cycles apart)
+   skew: characters taken in 26028 on the lanes (6556 6458 6522 6492), 14344 of them payload of 30 packets
+   skew: characters delivered 14344 in 30 tunnel packets
+   skew: characters compared with the reference model 14344, equal 14344
+   skew: lost characters 0, corrupted characters 0
+   BENCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Skew (characters)
+     - rx clock phase (ns)
+     - Locked by core cycle
+   * - 0
+     - 0
+     - 0.657
+     - 801
+   * - 1
+     - 96
+     - 1.993
+     - 971
+   * - 2
+     - 31
+     - 2.334
+     - 1,575
+   * - 3
+     - 64
+     - 0.464
+     - 915
+
+The lanes were aligned by core cycle 2,417. Of 26,028 characters taken in,
+14,344 were the payload of 30 packets, and all 14,344 were delivered and
+compared equal with the reference model. Building took 232 s for the RTL and
+about 20 minutes for the netlist on 4 threads, and the runs 1 s and 95 s.
+
+Not run: the record on the final netlist of a signed-off database, which does
+not exist yet, and on the synthesized netlist. Sign-off's own gate-level check
+runs ``test=skew`` on both netlists of each full run.
