@@ -85,6 +85,28 @@ The step took 29 minutes on 4 threads and 29 GB at its peak, most of it in the
 two detailed routes. Note that the router's memory does not fall with fewer
 threads, so the ECO must never share the machine with another detailed route.
 
+Run v4
+------
+
+In run v4 the routed design had setup +5.0 ps, hold +4.1 ps and one pin over
+the slew limit. The ECO put 12 buffers on 13 nets and resized one cell, and 16
+nets were routed again. The router stopped on
+``u_repack.g_fifo[1].data[67]`` SE, then, after that cell's nets were routed
+again, on ``u_repack.group_valid[1]`` D, both cells unchanged. The stage then
+took up every signal wire and routed the design from its guides:
+
+.. code-block:: text
+
+   [INFO FLW-0990] after the ECO: worst setup 8.1 ps, worst hold 3.8 ps, 1 slew and 0 capacitance violations
+   [INFO FLW-0994] the ECO stands: 6_1_fill.odb is the repaired database
+
+Sign-off then failed on two classes. One pin (``_057673_/A2``) is at 0.330 ns
+against 0.32 ns at SS, and five clock pins of ``u_repack.g_channel[0]`` flops
+reach 89.4 ps of slew at TT against 60 ps. The clock pins were not traced
+yet. The full route took up the clock nets' wires too, which is the likely
+cause, so the next step is a fall-back that leaves the clock nets in place. Both are listed in
+``signoff/pending``.
+
 What was not run
 ----------------
 

@@ -25,3 +25,4 @@ v3-ecoA,84dae7f,ECO (failed),26.0,,2.8,0,,,eco.rst,ECO on run v3's routed databa
 v3-ecoB,84dae7f,ECO (stopped),26.0,,2.8,0,,,eco.rst,the same ECO with its placed database saved before the route; it showed the stopped pin's cell net and row unchanged
 v3-ecoC,84dae7f,ECO (stopped),26.0,,2.8,0,,,eco.rst,the ECO that routes a stopped cell's nets again; stopped in its first route to free memory for run slewA
 slewA,84dae7f,ECO,10.2,0.0,3.4,0,0,18105,slew.rst,run v3's global placement through placement repair with an 80 um wire bound: 520 buffers; 0 slew misses (stage-2 worst 158.7 ps against 338.1); setup -5.4 ps after routing mended by the ECO to +10.2 ps after DRT-1231 and a second route of the stopped cell's nets
+v4,84dae7f,GDS and sign-off,8.1,0.0,3.8,0,0,,eco.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone (60ffa1d; 0be06f5 before sign-off; same stage keys): before the ECO setup +5.0 ps and 1 slew pin; both incremental routes stopped on DRT-1231 and every net was routed again from its guides; SIGNOFF FAIL with 1 slew pin at 0.330 ns and clock slew 89.4 ps at TT on 5 pins; slack routing DRC LVS IR and the rest pass

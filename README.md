@@ -21,13 +21,16 @@ blue.
 ## Release 1.0
 
 Release 1.0 is not made yet, and the design is not signed off. No `signoff
-run` has ended in SIGNOFF PASS. The last whole run, v3 (commit 2ca5076), ended
-SIGNOFF OPEN with three pins over the 0.32 ns slew limit at SS. The flow now
-fixes their cause (`runs/slew.rst`), and the ECO stage routes its changes
-(`runs/eco.rst`). Run v4, one `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of this flow (commit 60ffa1d, taken to commit 0be06f5 before its
-sign-off step, with the same stage keys at both), had reached the ECO stage's
-last route when this commit was made, so it gives no figure here.
+run` has ended in SIGNOFF PASS. Run v4, one `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of commit 60ffa1d (taken to commit 0be06f5 before its
+sign-off step, with the same stage keys at both), ended SIGNOFF FAIL with two
+misses, both listed in `signoff/pending`: one pin at 0.330 ns against the
+0.32 ns slew limit at SS, and 89.4 ps of clock slew at TT against 60 ps on five
+repacker flops. Its setup (+8.1 ps), hold, routing, DRC, LVS, IR drop,
+equivalence and every other check passed. Its ECO stage fell back to routing
+every net from its guides, clock nets included, after two stops on DRT-1231
+(`runs/eco.rst`). The make stopped after sign-off, so run v4's own reports,
+simulations and views were not run, and the figures below are still run v3's.
 
 ## Targets and results
 
@@ -94,9 +97,9 @@ mode and the Gray-bus report, read back by `make handoff-check`).
 
 Open:
 
-- Sign-off. No whole run has ended in SIGNOFF PASS. Run v4 must finish, or be
-  run again, and its figures replace run v3's above. `signoff/pending` is
-  empty, since the slew fix leaves no known miss.
+- Sign-off. No whole run has ended in SIGNOFF PASS. Run v4 failed on one
+  slew pin (0.330 ns) and on clock slew at TT (89.4 ps on five pins), both in
+  `signoff/pending`.
 - The ECO stage is slow when it has to route. In run slewA it mended a setup
   miss of -5.4 ps after one failed route and a second route of the stopped
   cell's nets. In run v4 the router stopped twice, on pins of unchanged cells,
