@@ -6,10 +6,18 @@
 # delaying everything else, past the insertion limit. Each gate is cloned here
 # so that every clone drives one cluster of at most gate_sinks flops, placed
 # at the cluster's centre, and the tree builder sees shallow gated branches.
+# A cluster is also split while its sinks span more than gate_span microns
+# (half perimeter): the gated nets are not buffered, and in run v4 the one
+# cluster of 53.6 um with a detoured route gave 89.4 ps of clock slew at TT
+# against the limit of 60 ps, where the 769 clusters of 40 um or less gave
+# 50.1 ps at most. A bound of 30 um added 164 clones and took 17 ps of setup
+# slack after the tree, on the enables that fan out to the clones
+# (runs/clock_slew.rst).
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
 set gate_sinks 20
+set gate_span 40.0
 set gate_master ICGx5_ASAP7_75t_L
 
 set block [ord::get_db_block]
@@ -20,9 +28,10 @@ proc pin_location { iterm } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split sinks in half along the longer side until each part is small enough
-proc split_sinks { sinks limit } {
-  if { [llength $sinks] <= $limit } {
+# Split sinks in half along the longer side until each part is small enough,
+# in count and in span
+proc split_sinks { sinks limit span } {
+  if { [llength $sinks] < 2 } {
     return [list $sinks]
   }
   set xs {}
@@ -34,6 +43,11 @@ proc split_sinks { sinks limit } {
   }
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set half_perimeter [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / $units}]
+  if { [llength $sinks] <= $limit && $half_perimeter <= $span } {
+    return [list $sinks]
+  }
   set axis [expr {([lindex $xs end] - [lindex $xs 0]) >= ([lindex $ys end] - [lindex $ys 0]) ? 0 : 1}]
   set keyed {}
   foreach sink $sinks {
@@ -49,7 +63,7 @@ proc split_sinks { sinks limit } {
   foreach entry [lrange $keyed $half end] {
     lappend second [lindex $entry 1]
   }
-  return [concat [split_sinks $first $limit] [split_sinks $second $limit]]
+  return [concat [split_sinks $first $limit $span] [split_sinks $second $limit $span]]
 }
 
 set gates {}
@@ -69,7 +83,7 @@ foreach gate $gates {
     }
   }
   $gate swapMaster $clone_master
-  set clusters [split_sinks $sinks $gate_sinks]
+  set clusters [split_sinks $sinks $gate_sinks $gate_span]
   if { [llength $clusters] < 2 } {
     continue
   }

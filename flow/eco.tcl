@@ -57,10 +57,118 @@ proc eco_misses { label } {
   return [list $setup $hold $slews $caps]
 }
 
+# Slew and capacitance on the extracted parasitics
+# repair_design estimates the wires of the nets that it judges from placement
+# or global route, and this session has neither (EST-0027): in run v4 it judged
+# the nets by their pins, inserted 12 buffers where nothing missed, and left the
+# one extracted slew miss (an INVx1 driving 45 um, 0.330 ns against 0.32 ns).
+# The drivers of the nets within the margin of a limit are resized instead, one
+# drive strength up in the same family and threshold voltage, on the extracted
+# parasitics, which stay valid for a resize. Clock nets, ports and macros are
+# left alone and reported.
+proc eco_near_limits { slew_margin cap_margin } {
+  set report $::env(REPORTS_DIR)/6_0_eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_count 1000 > $report
+  set channel [open $report]
+  set section ""
+  set pins {}
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^max slew} $line] } {
+      set section slew
+    } elseif { [regexp {^max capacitance} $line] } {
+      set section cap
+    } elseif { $section ne "" && [regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+\((MET|VIOLATED)\)} $line \
+                                     match pin limit value slack] } {
+      set margin [expr {$section eq "slew" ? $slew_margin : $cap_margin}]
+      if { $value > $limit * (1.0 - $margin / 100.0) } {
+        lappend pins [list $section $pin $value $limit]
+      }
+    }
+  }
+  close $channel
+  return $pins
+}
+
+proc eco_larger_master { master } {
+  set name [$master getName]
+  if { ![regexp {^(.*)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} $name match family drive fast suffix] } {
+    return ""
+  }
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if { ![regexp {^(.*)x([0-9]+)(f?)_(ASAP7_75t_[A-Z]+)$} [$candidate getName] match c_family c_drive c_fast c_suffix]
+           || $c_family ne $family || $c_suffix ne $suffix || $c_drive <= $drive
+           || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins } {
+        continue
+      }
+      set barred 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if { [string match $pattern [$candidate getName]] } {
+          set barred 1
+        }
+      }
+      if { !$barred && ($best eq "" || $c_drive < [lindex $best 0]) } {
+        set best [list $c_drive $candidate]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+proc eco_resize_drivers { slew_margin cap_margin } {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set resized 0
+    set done {}
+    foreach entry [eco_near_limits $slew_margin $cap_margin] {
+      lassign $entry kind pin value limit
+      set net [get_nets -of_objects [get_pins $pin]]
+      set driver ""
+      foreach candidate [get_pins -of_objects $net -filter "direction==output"] {
+        set driver $candidate
+      }
+      if { $driver eq "" } {
+        utl::warn FLW 987 "$kind at $pin ($value against $limit): its net has no cell driver, left alone"
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if { $inst eq "NULL" || [$inst getName] in $done } {
+        continue
+      }
+      lappend done [$inst getName]
+      set master [$inst getMaster]
+      if { [$master isBlock] || [[[$inst findITerm [get_property $driver lib_pin_name]] getNet] getSigType] eq "CLOCK" } {
+        utl::warn FLW 987 "$kind at $pin ($value against $limit): driven by a macro or on a clock net, left alone"
+        continue
+      }
+      set larger [eco_larger_master $master]
+      if { $larger eq "" } {
+        utl::warn FLW 987 "$kind at $pin ($value against $limit): [$master getName] has no larger size, left alone"
+        continue
+      }
+      utl::info FLW 986 "$kind at $pin ($value against $limit): [$inst getName] [$master getName] to [$larger getName]"
+      $inst swapMaster $larger
+      incr resized
+    }
+    if { $resized == 0 } {
+      break
+    }
+  }
+}
+
+# Sign-off's extraction read 2.3% more slew than OpenRCX on run v4's worst pin
+# (0.330 against 0.323 ns), so a pin within near_margin percent of its limit
+# also starts the repair of slew and capacitance.
+set near_margin 3
+
 eco_extract $results/5_route.odb 6_0_eco_before
 set before [eco_misses "before the ECO"]
 lassign $before setup hold slews caps
-if { $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 } {
+set near [llength [eco_near_limits $near_margin $near_margin]]
+utl::info FLW 985 "$near pins within $near_margin% of their slew or capacitance limit"
+if { $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $near == 0 } {
   utl::info FLW 991 "nothing to repair, the routed database stands"
   return
 }
@@ -84,8 +192,8 @@ foreach net [$block getNets] {
 # Only the classes that miss are repaired, so that the fewest cells change
 remove_fillers
 global_route -start_incremental
-if { $slews > 0 || $caps > 0 } {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+if { $slews > 0 || $caps > 0 || $near > 0 } {
+  eco_resize_drivers $slew_margin $cap_margin
 }
 if { $setup < 0 } {
   repair_timing -setup -setup_margin $setup_margin -verbose
@@ -224,13 +332,15 @@ orfs_write_db $results/6_0_eco.odb
 eco_extract $results/6_0_eco.odb 6_0_eco_after
 lassign [eco_misses "after the ECO"] new_setup new_hold new_slews new_caps
 
-# The ECO stands only if no slack got worse where it missed, none fell below
-# zero, and fewer pins miss their slew or capacitance limit
+# The ECO stands only if no slack got worse where it missed and none fell below
+# zero, and if fewer pins miss their slew or capacitance limit, or as many miss
+# and a slack that missed grew or fewer pins are near their limits
+set new_near [llength [eco_near_limits $near_margin $near_margin]]
+utl::info FLW 985 "$new_near pins within $near_margin% of their slew or capacitance limit"
 set better [expr {$new_setup >= min(0, $setup) && $new_hold >= min(0, $hold)
-                  && $new_slews + $new_caps < $slews + $caps
-                  || ($new_slews + $new_caps <= $slews + $caps
-                      && $new_setup >= min(0, $setup) && $new_hold >= min(0, $hold)
-                      && ($new_setup > $setup || $new_hold > $hold))}]
+                  && ($new_slews + $new_caps < $slews + $caps
+                      || ($new_slews + $new_caps == $slews + $caps
+                          && ($new_setup > $setup || $new_hold > $hold || $new_near < $near)))}]
 if { $better } {
   file copy -force $results/6_0_eco.odb $results/6_1_fill.odb
   utl::info FLW 994 "the ECO stands: 6_1_fill.odb is the repaired database"

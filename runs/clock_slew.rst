@@ -1,0 +1,83 @@
+Clock slew on the gated nets, and the extracted slew miss of run v4
+===================================================================
+
+Run v4 (``make signoff SIGNOFF_FLAGS=--record``, clean clone) failed two
+checks after routing: clock slew at TT (89.4 ps against 60 ps on 5 of 13,187
+clock pins) and data slew at SS (one pin at 0.330 ns against 0.32 ns). This
+record gives the cause of each, as read from run v4's databases, and the fix
+that went into the flow.
+
+Clock slew: one gated net
+-------------------------
+
+The five pins are flops of ``u_repack.g_channel[0]``, all on one gated net,
+``u_repack.g_channel[0].channel_clk_clone1``. The clock gates are cloned
+before the tree by location (``flow/clock_gates.tcl``), and each clone
+drives its cluster without a buffer. This clone drives 17 flops that span
+25.3 x 28.3 um (53.6 um half perimeter), from an ICGx5 at the cluster's
+centre.
+
+Slew at the gated nets' loads, by the span of the net, from run v4's final
+database with sign-off's TT parasitics (OpenSTA, TT libraries; 799 gated
+nets):
+
+==========  =====  ==============
+Span (um)   Nets   Worst slew
+==========  =====  ==============
+0 to 10     138    50.1 ps
+10 to 20    320    41.6 ps
+20 to 30    232    43.8 ps
+30 to 40     79    39.1 ps
+40 to 50     26    53.4 ps
+50 to 60      3    89.4 ps
+60 to 70      1    44.9 ps
+==========  =====  ==============
+
+The net's twin in channel 1 spans 53.8 um and reads 44.8 ps: the miss is the
+route of one long net, not the span alone. OpenRCX gives the channel-0 net
+20.3 fF and 4,133 ohm in all, with one segment of 693 ohm; the channel-1 net
+has 13.3 fF and 2,856 ohm. The ECO stage's full reroute of run v4 did not
+cause it: the same net carried 19.9 fF and 4,116 ohm before the ECO, and its
+driver's slew was the same within 1 ps.
+
+Fix: a cluster is also split while its sinks span more than 40 um. All 769
+nets of 40 um or less stayed at 50.1 ps or below. The clock tree stage was run
+again on run v4's placed database (6 threads, scratch build):
+
+===============  ======  =================  ===============  ===========
+Bound            Clones  Setup after tree   Hold after tree  Hold buffers
+===============  ======  =================  ===============  ===========
+none (run v4)    536     +29.0 ps           +8.8 ps          4,273
+30 um            700     +12.3 ps           +9.3 ps          (not read)
+40 um            574     +10.5 ps           +8.8 ps          4,772
+===============  ======  =================  ===============  ===========
+
+The worst setup paths after the tree end on the enables of the
+``u_repack.g_pending`` clock gates, whose enable nets fan out to every clone
+(8 loads, 27 fF, 105 ps at SS with a 40 um bound). The tree stage's repair
+works to a 10 ps margin, which both bounded runs meet; the global route
+stage repairs to the same margin on its own parasitics. The 40 um bound was
+kept, since it adds a quarter of the clones of the 30 um bound.
+
+Data slew: an INVx1 on 45 um
+----------------------------
+
+``_057673_/A2`` is driven by ``_057669_``, an INVx1 45 um away. OpenRCX read
+322.9 ps at SS, sign-off's extraction 330.2 ps (2.3% more). The ECO stage saw
+the miss and ran ``repair_design``, which inserted 12 buffers on 13 other
+nets and left this one: in the ECO's session there are no placement or
+global route parasitics (EST-0027), so it judged the nets by their pins.
+
+Fix (``flow/eco.tcl``): the ECO resizes the drivers of the nets within 10% of
+a slew or capacitance limit on the extracted parasitics, one drive strength
+up in the same family and threshold voltage, for up to three rounds. Clock
+nets, ports and macros are left alone and reported. Any pin within 3% of its
+limit starts this repair, for the 2.3% by which sign-off's extraction read
+more than OpenRCX.
+
+Trial on run v4's routed database with its OpenRCX parasitics (placement
+and routing left out; scratch session): 14 resizes of 12 drivers,
+``_057669_`` INVx1 to INVx2 (322.9 ps), seven AO21x1 to AO21x2 and four
+buffers, one of them in three rounds from BUFx10 to BUFx24 (310.3, 305.1,
+then 299.4 ps, a wire-bound net); slew misses 1 to 0, setup +5.0 ps and hold
++4.1 ps unchanged.
