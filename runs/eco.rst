@@ -102,10 +102,21 @@ took up every signal wire and routed the design from its guides:
 
 Sign-off then failed on two classes. One pin (``_057673_/A2``) is at 0.330 ns
 against 0.32 ns at SS, and five clock pins of ``u_repack.g_channel[0]`` flops
-reach 89.4 ps of slew at TT against 60 ps. The clock pins were not traced
-yet. The full route took up the clock nets' wires too, which is the likely
-cause, so the next step is a fall-back that leaves the clock nets in place. Both are listed in
-``signoff/pending``.
+reach 89.4 ps of slew at TT against 60 ps. Both were traced afterwards on run
+v4's databases (``runs/clock_slew.rst``):
+
+- The clock pins are not the full route's doing. Their gated net carried
+  19.9 fF and 4,116 ohm before the ECO and 20.3 fF and 4,133 ohm after it. The
+  cause is a gated cluster of 53.6 um whose route has one 693 ohm segment; the
+  clock gate clusters are now split at 40 um of span. The fall-back therefore
+  still routes the clock nets with the others.
+- The slew pin was within reach of the ECO, but ``repair_design`` had no wire
+  parasitics in the ECO's session (EST-0027) and judged the nets by their pins:
+  it buffered 13 nets that did not miss and left the one that did. The ECO now
+  resizes the drivers of nets within 10% of a slew or capacitance limit on the
+  extracted parasitics, and a pin within 3% of its limit starts this repair.
+  On run v4's routed database this took the miss from 1 to 0 with setup and
+  hold unchanged.
 
 What was not run
 ----------------
@@ -113,4 +124,5 @@ What was not run
 Run ecoC, the same stage on run v3's database with its 16 slew buffers, was
 stopped in its first route to free memory for run slewA, so the stage has not
 yet been shown with new buffers and rerouted nets. The fall-back that routes
-every net again from its guides has not been reached in any run.
+every net again from its guides was reached in run v4, where it routed to 0
+DRC and raised setup from +5.0 to +8.1 ps.
