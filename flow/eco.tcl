@@ -117,8 +117,63 @@ proc eco_larger_master { master } {
   return [lindex $best 1]
 }
 
+# A net whose loads see far more slew than its driver puts out is bound by its
+# wire, and a larger driver does not help: in run v5 a BUFx10 put out 67 ps
+# and its 74 loads, 25 to 30 um away, saw up to 404 ps through 8 kohm of
+# lower-metal wire; BUFx12, BUFx16f and BUFx24 took that only to 397 ps. The
+# loads of such a net are split by location into clusters of at most
+# split_loads pins and split_span um of half perimeter, and each cluster gets
+# a buffer of its own at its centre.
+set ::split_loads 16
+set ::split_span 15.0
+set ::split_buffer BUFx6f_ASAP7_75t_L
+
+# Loads are pairs {x y pin}, split in half along the longer side
+proc eco_cluster_loads { loads } {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs [lsort -integer [lmap load $loads {lindex $load 0}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if { [llength $loads] <= 1
+       || ([llength $loads] <= $::split_loads && double($width + $height) / $units <= $::split_span) } {
+    return [list $loads]
+  }
+  set keyed [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $keyed] / 2}]
+  return [concat [eco_cluster_loads [lrange $keyed 0 [expr {$half - 1}]]] \
+                 [eco_cluster_loads [lrange $keyed $half end]]]
+}
+
+proc eco_split_net { net driver_slew pin value limit } {
+  set db_net [sta::sta_to_db_net $net]
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set iterm [sta::sta_to_db_pin $load]
+    if { $iterm eq "NULL" || $iterm eq "" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $x $y $load]
+  }
+  set clusters [eco_cluster_loads $loads]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set index 0
+  foreach cluster $clusters {
+    incr index
+    set x [expr {double([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 0}]]) / [llength $cluster] / $units}]
+    set y [expr {double([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]]) / [llength $cluster] / $units}]
+    insert_buffer -buffer_cell $::split_buffer -net $net -load_pins [lmap load $cluster {lindex $load 2}] \
+      -location [list $x $y] -buffer_name "eco_split_[$db_net getId]_$index" \
+      -net_name "eco_split_net_[$db_net getId]_$index"
+  }
+  utl::info FLW 984 [format "slew at %s (%s against %s): %s drives %d loads at %s ps, split into %d clusters behind %s" \
+    $pin $value $limit [get_full_name $net] [llength $loads] $driver_slew [llength $clusters] $::split_buffer]
+}
+
 proc eco_resize_drivers { slew_margin cap_margin } {
   set block [ord::get_db_block]
+  set split {}
   for {set round 1} {$round <= 3} {incr round} {
     set resized 0
     set done {}
@@ -143,6 +198,19 @@ proc eco_resize_drivers { slew_margin cap_margin } {
         utl::warn FLW 987 "$kind at $pin ($value against $limit): driven by a macro or on a clock net, left alone"
         continue
       }
+      # A net made by a split in this round has no parasitics yet
+      set net_name [get_full_name $net]
+      if { $net_name in $split || [string match eco_split_* $net_name]
+           || [string match eco_split_* [$inst getName]] } {
+        continue
+      }
+      set driver_slew [get_property $driver slew_max]
+      if { $kind eq "slew" && $driver_slew < 0.5 * $value } {
+        eco_split_net $net $driver_slew $pin $value $limit
+        lappend split $net_name
+        incr resized
+        continue
+      }
       set larger [eco_larger_master $master]
       if { $larger eq "" } {
         utl::warn FLW 987 "$kind at $pin ($value against $limit): [$master getName] has no larger size, left alone"
@@ -155,6 +223,66 @@ proc eco_resize_drivers { slew_margin cap_margin } {
     if { $resized == 0 } {
       break
     }
+  }
+}
+
+# Setup by resizing on the extracted parasitics
+# In run v5 repair_timing stopped on the routed database with RSZ-0074 (it
+# builds the parasitics of the nets that it changes from the global route
+# guides, and one net's guides reached 1 of its 8 pins). The cells of the
+# worst paths are then resized one drive strength up instead, round by round,
+# and a round that makes the worst slack worse is taken back.
+proc eco_setup_resize { margin } {
+  set block [ord::get_db_block]
+  set report $::env(REPORTS_DIR)/6_0_eco_setup_paths.rpt
+  for {set round 1} {$round <= 4} {incr round} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if { $worst >= $margin } {
+      break
+    }
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -slack_max $margin > $report
+    set channel [open $report]
+    set swaps {}
+    set in_data 0
+    foreach line [split [read $channel] "\n"] {
+      if { [regexp {^Startpoint} $line] } {
+        set in_data 1
+      } elseif { [regexp {data arrival time} $line] } {
+        set in_data 0
+      } elseif { $in_data && [regexp {\s(\S+)/(\S+) \((\S+)\)$} $line match inst_name pin_name master_name] } {
+        set inst [$block findInst $inst_name]
+        if { $inst eq "NULL" || [lsearch -exact -index 0 $swaps $inst] >= 0 } {
+          continue
+        }
+        set master [$inst getMaster]
+        if { [$master isBlock] || [string match SDF* $master_name] || [string match ICG* $master_name]
+             || [string match DFF* $master_name] } {
+          continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if { $iterm eq "NULL" || ![$iterm isOutputSignal] || [[$iterm getNet] getSigType] eq "CLOCK" } {
+          continue
+        }
+        set larger [eco_larger_master $master]
+        if { $larger ne "" } {
+          lappend swaps [list $inst $master]
+          $inst swapMaster $larger
+        }
+      }
+    }
+    close $channel
+    set new_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if { [llength $swaps] == 0 || $new_worst <= $worst } {
+      foreach swap $swaps {
+        lassign $swap inst master
+        $inst swapMaster $master
+      }
+      utl::info FLW 983 [format "setup round %d: %d cells resized, worst slack %.1f to %.1f ps, taken back" \
+        $round [llength $swaps] $worst $new_worst]
+      break
+    }
+    utl::info FLW 983 [format "setup round %d: %d cells resized, worst slack %.1f to %.1f ps" \
+      $round [llength $swaps] $worst $new_worst]
   }
 }
 
@@ -196,10 +324,15 @@ if { $slews > 0 || $caps > 0 || $near > 0 } {
   eco_resize_drivers $slew_margin $cap_margin
 }
 if { $setup < 0 } {
-  repair_timing -setup -setup_margin $setup_margin -verbose
+  if { [catch {repair_timing -setup -setup_margin $setup_margin -verbose} message] } {
+    utl::warn FLW 982 "repair_timing stopped ($message), the worst paths' cells are resized instead"
+    eco_setup_resize $setup_margin
+  }
 }
 if { $hold < 0 } {
-  repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
+  if { [catch {repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose} message] } {
+    utl::warn FLW 982 "hold repair stopped ($message)"
+  }
 }
 
 # Only new and resized cells move
