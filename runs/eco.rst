@@ -118,6 +118,48 @@ v4's databases (``runs/clock_slew.rst``):
   On run v4's routed database this took the miss from 1 to 0 with setup and
   hold unchanged.
 
+Run v5, first ECO
+-----------------
+
+Run v5 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 20cddf4 (clock gate clusters bounded at 40 um, drivers resized in the
+ECO). Its routed design had setup -0.3 ps, hold +3.5 ps and 94 pins over the
+slew limit at SS, with 113 pins within 3% of a limit:
+
+.. code-block:: text
+
+   [INFO FLW-0990] before the ECO: worst setup -0.3 ps, worst hold 3.5 ps, 94 slew and 0 capacitance violations
+   [INFO FLW-0985] 113 pins within 3% of their slew or capacitance limit
+
+Nearly all 94 are loads of one net, ``net7170``: a BUFx10 from placement
+repair drives 74 loads 25 to 30 um away. Its output slew is 67 ps, its loads
+see up to 404 ps, through 8.2 kohm of wire in all (segments of 474 and
+422 ohm next to the driver). A larger driver does not help: BUFx12, BUFx16f
+and BUFx24 took the worst load to 401, then 397 ps. ``repair_timing`` then
+stopped with RSZ-0074 on a net whose guides reach 1 of its 8 pins, the fill
+step failed, and the routed database stood. The run was stopped there, before
+its sign-off.
+
+The ECO then gained two repairs (commit f001045):
+
+- A net whose driver puts out less than half the slew that a load sees is
+  bound by its wire. Its loads are split by location into clusters of at most
+  16 pins and 15 um, each behind a BUFx6f at its centre. Other drivers are
+  resized as before.
+- When ``repair_timing`` stops, the cells of the worst ten setup paths are
+  resized one step up, round by round, and a round that makes the worst slack
+  worse is taken back.
+
+Trial on run v5's routed database with its OpenRCX parasitics (a scratch
+session, placement legalised, not routed): three nets split (``net7170`` into
+14 clusters, ``net7967`` with 119 loads into 8, ``net8218`` with 65 loads
+into 12), six AO21x1 drivers resized, 12 cells of the worst paths resized;
+setup -0.3 to +11.4 ps, hold +3.5 ps, slew misses 94 to 0 before routing and
+extraction, and every cell legal with at most 2.5 um of displacement. The
+same clone, taken to commit f001045, then ran ``make signoff`` again: its
+stage keys up to the fill step were unchanged and only the ECO, the final
+report, the GDS and sign-off ran again.
+
 What was not run
 ----------------
 
