@@ -81,3 +81,40 @@ and routing left out; scratch session): 14 resizes of 12 drivers,
 buffers, one of them in three rounds from BUFx10 to BUFx24 (310.3, 305.1,
 then 299.4 ps, a wire-bound net); slew misses 1 to 0, setup +5.0 ps and hold
 +4.1 ps unchanged.
+
+Run v5: a gated net across a video macro
+----------------------------------------
+
+Run v5 (``runs/runs.csv``) built the clock gate clusters with the 40 um bound
+(573 clones). Its ECO mended every data slew miss, and sign-off passed every
+check but one: clock slew at TT, 106.3 ps against 60 ps on 5 of 13,187 clock
+pins, in both modes:
+
+.. code-block:: text
+
+   FAIL  clocks       32 of 34 items passed, 1144 s
+           fail slew/func/TT: 106.32 ps (at most 60), u_repack.g_channel[0].held_address[3]$_DFF_P_/CLK; 5 of 13187 pins over
+
+The worst pin is again in ``u_repack.g_channel[0]``. Its gated net,
+``u_repack.g_channel[0].channel_clk_clone1``, has four flops and spans only
+32.3 um: three lie next to the clock gate at (91.4, 117.7), and
+``held_address[3]`` lies at (68.6, 121.5), in the channel between the video
+macros ``u_repack.g_video[1].u_video_lo`` (x = 46.2 to 62.9) and
+``u_video_hi`` (x = 73.4 to 90.2). The wire to it must cross or pass the
+``u_video_hi`` macro. In run v4 the failing net held the same kind of flop in
+the same channel (``held_data[105]`` at (68.9, 132.8) and ``held_address[3]``
+at (68.6, 121.5)).
+
+An OpenSTA session with the flow's SDC, run v5's final database and sign-off's
+TT parasitics reads 106.3 ps on that net and, of the 836 gated nets, 64.1 ps
+on ``u_repack.u_stage_gate.u_icg_clone3`` (6 flops, 39.9 um) and 63.4 ps on
+``_102378__clone1`` (12 flops, 31.2 um); all others stay at 56.8 ps or
+below. A span bound alone therefore leaves nets of 30 to 40 um near the
+limit, and does not see a macro between the sinks.
+
+Not yet done, and the next step: keep a cluster from spanning a macro (split
+it where a macro lies between its sinks' bounding box and the gate) and bound
+the span lower, judged on the same table after the tree and after
+extraction; and give the ECO a clock repair that moves a far flop of a gated
+net onto a clone of its gate placed beside it. ``signoff/pending`` lists the
+miss.

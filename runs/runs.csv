@@ -26,3 +26,5 @@ v3-ecoB,84dae7f,ECO (stopped),26.0,,2.8,0,,,eco.rst,the same ECO with its placed
 v3-ecoC,84dae7f,ECO (stopped),26.0,,2.8,0,,,eco.rst,the ECO that routes a stopped cell's nets again; stopped in its first route to free memory for run slewA
 slewA,84dae7f,ECO,10.2,0.0,3.4,0,0,18105,slew.rst,run v3's global placement through placement repair with an 80 um wire bound: 520 buffers; 0 slew misses (stage-2 worst 158.7 ps against 338.1); setup -5.4 ps after routing mended by the ECO to +10.2 ps after DRT-1231 and a second route of the stopped cell's nets
 v4,84dae7f,GDS and sign-off,8.1,0.0,3.8,0,0,,eco.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone (60ffa1d; 0be06f5 before sign-off; same stage keys): before the ECO setup +5.0 ps and 1 slew pin; both incremental routes stopped on DRT-1231 and every net was routed again from its guides; SIGNOFF FAIL with 1 slew pin at 0.330 ns and clock slew 89.4 ps at TT on 5 pins; slack routing DRC LVS IR and the rest pass
+v5-eco1,84dae7f,ECO (failed),-0.3,,3.5,0,,,eco.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone of 20cddf4 (clock gate clusters bounded at 40 um; 573 clones): routed with setup -0.3 ps and 94 slew misses on one wire-bound net (BUFx10 to 74 loads; 404 ps); driver resizing reached 397 ps; repair_timing stopped on RSZ-0074 and the routed database stood; run stopped before sign-off
+v5,84dae7f,GDS and sign-off,5.6,0.0,3.8,0,0,10009,clock_slew.rst,the same clone taken to f001045 (stage keys to fill unchanged; ECO final GDS and sign-off again): ECO split 3 wire-bound nets behind 34 BUFx6f, resized 6 drivers, and repair_timing resized 1 cell; DRT-1231 once then clean; setup +5.6 ps hold +3.8 ps 0 slew misses; SIGNOFF FAIL on clock slew only (106.3 ps at TT on 5 pins of one gated net across a video macro); 27 checks pass
