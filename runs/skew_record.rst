@@ -10,10 +10,12 @@ and zero corrupted characters and one BENCH PASS. ``make skew-record-bad``
 changes one payload character on lane 2 and must fail; it reported
 "corrupted characters 4" with 14,343 of 14,344 characters equal, and failed.
 
-The run below used the testbench of commit 5b13a3e. The netlist view is the
-final netlist of run v3 (``6_final.v``), with the platform's cell models, the
-macro models and ``+output_delay_ns=0.1`` for the flop models' output delay.
-The two logs have the same ``skew:`` lines, word for word:
+The run below used the testbench of commit 5b13a3e. It was first run on the
+RTL and the final netlist of run v3, and again on the RTL and the final
+netlist of run v5 (``6_final.v`` of that run's database, in its clean clone),
+with the platform's cell models, the macro models and ``+output_delay_ns=0.1``
+for the flop models' output delay. All four logs have the same ``skew:``
+lines, word for word, and one BENCH PASS each. Run v5's:
 
 .. code-block:: text
 
@@ -59,9 +61,16 @@ The two logs have the same ``skew:`` lines, word for word:
 
 The lanes were aligned by core cycle 2,417. Of 26,028 characters taken in,
 14,344 were the payload of 30 packets, and all 14,344 were delivered and
-compared equal with the reference model. Building took 232 s for the RTL and
-about 20 minutes for the netlist on 4 threads, and the runs 1 s and 95 s.
+compared equal with the reference model. In run v5, building took 310 s for
+the RTL and 1,288 s for the netlist, with sign-off running beside it, and the
+runs under 1 s and 98 s:
+
+.. code-block:: text
+
+   skew_record rtl: pass, build 310 s, run 0 s, log build/sim/skew_record/rtl/base/skew.log
+   skew_record netlist: pass, build 1288 s, run 98 s, log build/sim/skew_record/netlist/base/skew.log
 
 Not run: the record on the final netlist of a signed-off database, which does
-not exist yet, and on the synthesized netlist. Sign-off's own gate-level check
-runs ``test=skew`` on both netlists of each full run.
+not exist yet (run v5 failed sign-off on clock slew alone), and on the
+synthesized netlist. Sign-off's own gate-level check runs ``test=skew`` on
+both netlists of each full run, and passed 24 of 24 in run v5.
