@@ -7,22 +7,26 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Every figure here names its run. The current figures come from run v3, one
-``make signoff SIGNOFF_FLAGS=--record`` of the frozen RTL in a clean clone
-(run table, run v3), and they will be replaced when the block is run again.
-Run v3 ended in SIGNOFF OPEN with three pins over the 0.32 ns slew limit at
-SS. Its views are therefore those of a design that is not signed off.
+Every figure here names its run. The current figures come from run v5, one
+``make signoff SIGNOFF_FLAGS=--record`` of the frozen RTL in a clean clone,
+with its ECO, GDS and sign-off run again at commit f001045 (run table, run
+v5). Run v5 ended in SIGNOFF FAIL on one check, clock slew at TT (106.3 ps
+against 60 ps on 5 of 13,187 clock pins, ``runs/clock_slew.rst``). Its views
+are therefore those of a design that is not signed off. Figures marked run v3
+come from the last run before it, where they were not measured again.
 
 Outline and pins
 ----------------
 
 The outline is fixed. The die is 220.88 x 148.70 um (``SIZE 220.883 BY
 148.703`` in the abstract LEF) and the core 216.54 x 144.18 um. The die area,
-32,846 um2 in run v3, is a goal of sign-off locked at 32,800 to 32,900 um2.
+32,846 um2 in run v5, is a goal of sign-off locked at 32,800 to 32,900 um2.
 The abstract LEF blocks M1 to M7 over the whole die.
 
 The pins below were read from the final database of run v3 and agree with its
-abstract LEF. Positions are in um from the die's lower left corner.
+abstract LEF. The pins are placed by a script (``flow/pins.tcl``) that did not
+change since, and run v5's abstract LEF was read back by ``make
+handoff-check``. Positions are in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +104,7 @@ other. ``rx_clkN`` may stop while ``rx_rst_nN`` is low, and with the lane
 count at 3 ``rx_clk3`` may be absent altogether. In scan shift all five clock
 pins run at 100 MHz.
 
-The clock trees of run v3, from ``make clock-report`` on the final database
+The clock trees of run v5, from ``make clock-report`` on the final database
 with the parasitics that sign-off extracted, are in ps from the clock pin:
 
 .. list-table::
@@ -117,62 +121,65 @@ with the parasitics that sign-off extracted, are in ps from the clock pin:
      - FF skew
    * - ``core_clk``
      - 11,827 and 16 macros
-     - 323.8
-     - 226.7
-     - 63.6
-     - 203.9
-     - 138.7
-     - 44.8
+     - 330.8
+     - 220.6
+     - 75.4
+     - 209.4
+     - 132.2
+     - 57.3
    * - ``rx_clk0``
      - 344
-     - 140.9
-     - 94.0
-     - 30.3
-     - 82.2
-     - 53.9
-     - 19.6
+     - 136.7
+     - 95.1
+     - 24.3
+     - 79.6
+     - 54.2
+     - 16.4
    * - ``rx_clk1``
      - 344
-     - 150.3
-     - 98.0
-     - 35.0
-     - 90.9
-     - 55.6
-     - 26.2
+     - 137.8
+     - 96.6
+     - 24.1
+     - 80.5
+     - 55.0
+     - 16.5
    * - ``rx_clk2``
      - 344
-     - 135.0
-     - 93.9
-     - 24.2
-     - 79.4
-     - 53.3
-     - 17.1
+     - 137.6
+     - 92.9
+     - 28.0
+     - 80.9
+     - 52.1
+     - 20.3
    * - ``rx_clk3``
      - 344
-     - 136.5
-     - 90.4
-     - 29.3
-     - 82.4
-     - 50.7
-     - 23.2
+     - 139.5
+     - 94.3
+     - 27.7
+     - 83.9
+     - 53.6
+     - 21.2
 
 Insertion is the latest sink with the late derate of 5%, earliest the first
 sink with the early derate, and skew the spread of the sinks with the late
 derate on both. The specification limits insertion to 350 ps and skew to
-80 ps on every clock. The SRAM clock pins of ``core_clk`` see 275.3 to
-300.2 ps at SS and 167.3 to 185.8 ps at FF.
+80 ps on every clock. The SRAM clock pins of ``core_clk`` see 271.2 to
+299.0 ps at SS and 163.6 to 184.7 ps at FF. Sign-off's port check puts the
+``core_clk`` port registers within 23.5 ps of their mean at SS (mean
+261.6 ps, limit 47.05 ps) and the lane port registers within 19.6 ps.
 
 The register at the mean ``core_clk`` arrival, to which the core-side
-budgets refer, is ``g_lane[2].u_deskew.fifo[10]`` in run v3's functional
-SDC. Its clock arrives 280.9 ps after the pin at SS and 170.7 ps at FF, with
+budgets refer, was ``g_lane[2].u_deskew.fifo[10]`` in run v3's functional
+SDC; run v5's is named in ``build/handoff/frla_func.sdc``. Its clock arrives 280.9 ps after the pin at SS and 170.7 ps at FF, with
 the late derate, against a mean of 284.1 and 174.2 ps over all 12,546 clock
 pins of ``core_clk`` registers and gates. These four figures come from an
-OpenSTA session of ``flow/timing_corner.tcl`` on the same database and
-parasitics, run for these notes.
+OpenSTA session of ``flow/timing_corner.tcl`` on run v3's database and
+parasitics, run for these notes, and were not measured again on run v5.
 
 The Liberty views carry the trees as minimum and maximum clock-tree paths,
-computed with the flow's own parasitics. For ``core_clk`` they are 238.6 to
-317.5 ps at SS and 146.0 to 203.6 ps at FF, over rise and fall.
+computed with the flow's own parasitics. For ``core_clk`` in run v3 they were
+238.6 to 317.5 ps at SS and 146.0 to 203.6 ps at FF, over rise and fall; run
+v5's views carry their own.
 
 Resets
 ------
@@ -315,19 +322,19 @@ crossings as the feed points of the drop analysis.
      - Feed points
      - Run
    * - VSS
-     - 17.6 mV
+     - 17.5 mV
      - 2.51%
      - 123
-     - v3
+     - v5
    * - VDD
      - 13.4 mV
      - 1.91%
      - 162
-     - v3
+     - v5
 
 The specification limits the drop to 3% on each rail. The router's own grid
 drop adds to ours, and the router's share of the chip-level budget must leave
-the 3% to this block. Run v3's power analysis gave 89.3 mW for the block at
+the 3% to this block. Run v5's power analysis gave 89.7 mW for the block at
 TT with the activity of the sustained workload, 70.4 mW of it in the macros.
 
 Note that the M7 straps over the video macros are not pins. The abstract LEF
@@ -335,7 +342,8 @@ shows only the 20 straps of each net above, and over the north row only the
 seven full-height ones. The drop analysis of run v3 fed every M7 strap that
 the router's straps cross, the 24 VDD and 22 VSS straps over the video macros
 included (62 of the 162 VDD feed points and 36 of the 123 VSS points lie
-over the video row, above y = 105 um). A router that connects only to the LEF's pins feeds
+over the video row, above y = 105 um; run v3's count, with the same grid and
+feed points in run v5). A router that connects only to the LEF's pins feeds
 the north row at 14 points for each net, a case that was not analysed. The
 router must take the straps over the video row from the GDS and drop onto
 them too.
@@ -370,8 +378,9 @@ by the chain's length and inverted when that length is odd.
      - 983
      - inverted
 
-The lengths are those of run v3, where the shift test (``tests/scan_shift.py``)
-flushed a pattern through all 16 chains at 100 MHz. The chains hold 13,137
+The lengths are those of run v5, where the shift test (``tests/scan_shift.py``)
+flushed a pattern through all 16 chains at 100 MHz (1,047 shifts, 16 chains
+traced, 0 failures), as in run v3. The chains hold 13,137
 flops. The other 50 are the first stage of every data synchronizer bit and the
 two flops with a clear in each of the nine reset synchronizers.
 
@@ -430,15 +439,96 @@ session of its own corner.
        as plain text
      - not written
 
-Run v3's hand-off holds the first seven files. The shift constraints were then
-only the sources, ``constraints/frla_shift.sdc`` with
-``constraints/frla_common.tcl``, and the Gray-bus figures come from
-``make gray-report`` (at most 124.0 ps of delay and 38.4 ps of spread at SS,
-62.4 and 17.7 ps at FF, against the specification's 800 and 250 ps).
+Run v5's hand-off holds all nine files (``make handoff`` in run v5's clone,
+on its final database).
+
+Gray pointer buses
+------------------
+
+Each lane's elastic buffer passes its write pointer to ``core_clk`` and its
+read pointer to ``rx_clkN`` as a 4-bit Gray count through a two-stage
+synchronizer. The specification bounds each bit's delay from the launch
+flop's clock pin to the first synchronizer stage at 800 ps, and the spread
+across the four bits of a bus at 250 ps. Run v5's figures, in ps, from
+``make gray-report`` on the final database with sign-off's SS and FF
+parasitics (``build/handoff/frla_gray.txt`` gives every bit):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 30 7 7 6 6
+
+   * - Bus
+     - Launch registers
+     - First synchronizer stage
+     - SS delay
+     - SS spread
+     - FF delay
+     - FF spread
+   * - Lane 0 write
+     - ``g_lane[0].u_elastic.wr_ptr_gray[3:0]`` (bit 3: ``wr_ptr_bin[3]``, merged with it by synthesis)
+     - ``g_lane[0].u_elastic.u_wr_ptr_sync.stage1[3:0]``
+     - 114.2
+     - 21.3
+     - 57.8
+     - 9.7
+   * - Lane 0 read
+     - ``g_lane[0].u_elastic.rd_ptr_gray[3:0]`` (bit 3: ``rd_ptr_bin[3]``, merged with it by synthesis)
+     - ``g_lane[0].u_elastic.u_rd_ptr_sync.stage1[3:0]``
+     - 117.6
+     - 26.6
+     - 59.6
+     - 12.4
+   * - Lane 1 write
+     - ``g_lane[1].u_elastic.wr_ptr_gray[3:0]``
+     - ``g_lane[1].u_elastic.u_wr_ptr_sync.stage1[3:0]``
+     - 113.2
+     - 25.8
+     - 57.3
+     - 12.0
+   * - Lane 1 read
+     - ``g_lane[1].u_elastic.rd_ptr_gray[3:0]``
+     - ``g_lane[1].u_elastic.u_rd_ptr_sync.stage1[3:0]``
+     - 119.1
+     - 30.6
+     - 60.6
+     - 14.9
+   * - Lane 2 write
+     - ``g_lane[2].u_elastic.wr_ptr_gray[3:0]``
+     - ``g_lane[2].u_elastic.u_wr_ptr_sync.stage1[3:0]``
+     - 123.4
+     - 33.2
+     - 62.2
+     - 15.6
+   * - Lane 2 read
+     - ``g_lane[2].u_elastic.rd_ptr_gray[3:0]``
+     - ``g_lane[2].u_elastic.u_rd_ptr_sync.stage1[3:0]``
+     - 115.3
+     - 27.0
+     - 58.4
+     - 12.7
+   * - Lane 3 write
+     - ``g_lane[3].u_elastic.wr_ptr_gray[3:0]``
+     - ``g_lane[3].u_elastic.u_wr_ptr_sync.stage1[3:0]``
+     - 114.7
+     - 24.4
+     - 57.9
+     - 11.3
+   * - Lane 3 read
+     - ``g_lane[3].u_elastic.rd_ptr_gray[3:0]``
+     - ``g_lane[3].u_elastic.u_rd_ptr_sync.stage1[3:0]``
+     - 118.5
+     - 24.7
+     - 59.9
+     - 11.2
+
+At most 123.4 ps of delay and 33.2 ps of spread at SS, and 62.2 and 15.6 ps
+at FF. The delay is the late-derated maximum of a bus's bits; the spread is
+the late-derated delay of its slowest bit less the early-derated delay of its
+fastest.
 
 To rebuild the views alone, run ``make handoff``. ``make signoff`` rebuilds
-them together with sign-off and the project's own reports, whose figures then
-replace those of run v3 here.
+them together with sign-off and the project's own reports, whose figures
+then replace those of run v5 here.
 
 The views have these caveats:
 
@@ -452,8 +542,8 @@ The views have these caveats:
 - The Liberty views and the SPEF rest on the flow's own extraction, not on
   sign-off's, so their clock-tree paths differ from the clock figures above,
   which use sign-off's parasitics (by up to 12 ps for ``core_clk`` at SS).
-- The views come from run v3, which is not signed off. Three D pins of
-  pass-through stage-2 flops, at the end of the stage-to-stage wires, exceed
-  the 0.32 ns slew limit at SS (worst 0.338 ns).
+- The views come from run v5, which is not signed off. Its one miss is clock
+  slew at TT inside the block (106.3 ps against 60 ps on 5 clock pins of
+  ``u_repack.g_channel[0]`` flops); it touches no port.
 - The supply straps over the video macros are in the GDS but not pins of the
   LEF (see Power).

@@ -12,7 +12,7 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Final layout](runs/layout_final.png)
 
-Final layout of run v4: video macros in the north row, island and descriptor
+Final layout of run v5: video macros in the north row, island and descriptor
 macros under the repacker, one deskew macro per lane on the south edge, the
 lanes' rx logic (green, south) beside their pins and the pass-through stages
 (green) at the west and east edges. Flops are dark blue, other logic light
@@ -20,56 +20,57 @@ blue.
 
 ## Release 1.0
 
-Release 1.0 is not made yet, and the design is not signed off. No `signoff
-run` has ended in SIGNOFF PASS. Run v4, one `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone of commit 60ffa1d (taken to commit 0be06f5 before its
-sign-off step, with the same stage keys at both), ended SIGNOFF FAIL with two
-misses, both listed in `signoff/pending`: one pin at 0.330 ns against the
-0.32 ns slew limit at SS, and 89.4 ps of clock slew at TT against 60 ps on five
-repacker flops. Its setup (+8.1 ps), hold, routing, DRC, LVS, IR drop,
-equivalence and every other check passed. Its ECO stage fell back to routing
-every net from its guides, clock nets included, after two stops on DRT-1231
-(`runs/eco.rst`). The make stopped after sign-off, so run v4's own reports,
-simulations and views were not run, and the figures below are still run v3's.
+Release 1.0 is not made, and the design is not signed off: no `signoff run`
+has ended in SIGNOFF PASS. The latest whole run, run v5, ended SIGNOFF FAIL
+on one check, clock slew at TT: 106.3 ps against 60 ps on 5 of 13,187 clock
+pins, the worst on a gated clock net whose flop lies across a video macro
+from its clock gate (`runs/clock_slew.rst`, `signoff/pending`). Every other
+check of sign-off passed, 27 in all, among them setup and hold in both modes
+at SS, TT and FF, slew and capacitance, routing, DRC, LVS, IR drop,
+equivalence, gate-level simulation and the goals.
+
+Run v5 is one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+commit 20cddf4. Its first ECO failed (a wire-bound net that resizing could not
+mend, and `repair_timing` stopping on RSZ-0074), so the run was stopped before
+sign-off. The same clone was taken to commit f001045, which changes only
+`flow/eco.tcl`: the stage keys up to the fill step were unchanged, and the
+ECO, the final report, the GDS and sign-off ran again. The own reports,
+simulations and views then ran in the same clone on the same database, since
+make stops after a failed sign-off. The figures below are run v5's unless a
+row names another run; they are not those of a signed-off design.
 
 ## Targets and results
 
-Figures of whole runs come from run v3 (`make signoff SIGNOFF_FLAGS=--record`
-in a clean clone, FLOW_VARIANT base, 8 threads), whose flow predates the slew
-fix. Figures marked slewA come from that run's global placement taken through
-the current placement repair, routing and ECO stage, measured with the flow's
-own extraction, which uses sign-off's rules (`runs/slew.rst`). The block is
-one flat level, so sign-off's timing is the flat timing.
-
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +26.0 ps (func), +30.4 ps (shift); slewA +10.2 ps after its ECO (-5.4 ps before) | `signoff run`, v3; ECO stage, slewA |
-| Hold slack, func and shift | not negative | +5.0 ps at FF, +10.6 ps at SS; slewA +3.4 ps at FF | same |
-| Slew and capacitance | Liberty and SDC limits | v3: 3 pins over 0.32 ns at SS (worst 0.338 ns); slewA: none, worst 315.0 ps, pass-through stage-2 pins at most 158.7 ps; capacitance passes in both | same |
-| Clock slew | at most 60 ps | passes | `signoff run`, v3 |
-| Core clock insertion, SS / FF | at most 350 ps | 323.8 / 203.9 ps | `make clock-report`, v3 |
-| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 63.6 / 44.8 ps (SRAM pins at 275.3 to 300.2 ps at SS) | same |
-| Lane clocks, insertion and skew, SS | 350 and 80 ps | 135.0 to 150.3 ps, 24.2 to 35.0 ps | same |
-| Gray buses, delay and spread, SS | 800 and 250 ps | at most 124.0 ps and 38.4 ps | `make gray-report` and `build/handoff/frla_gray.txt`, v3 |
-| Gray buses, delay and spread, FF | 800 and 250 ps | at most 62.4 ps and 17.7 ps | same |
-| Static IR drop | at most 3% | 2.51% on VSS (17.6 mV), 1.91% on VDD, fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v3 |
-| Power, test=workload, TT | recorded | 89.3 mW (macros 70.4 mW) | same |
-| Routing, DRC, LVS | clean | 0 opens, shorts and rule violations; 0 DRC beyond the stock block's markers; LVS passes | same |
+| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +5.6 ps (func), +23.4 ps (shift, at an output); ECO from -0.3 ps | `signoff run`, v5 |
+| Hold slack, func and shift | not negative | +3.8 ps at FF, +14.7 ps at SS | same |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.286 ns at SS; worst capacitance 20.84 fF against 23.04 fF | same |
+| Clock slew, TT | at most 60 ps | **missed**: 106.3 ps on 5 of 13,187 pins | same |
+| Port clock skew, core_clk, SS | at most 47.05 ps | 23.5 ps | same |
+| Core clock insertion, SS / FF | at most 350 ps | 330.8 / 209.4 ps | `make clock-report`, v5 |
+| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 75.4 / 57.3 ps (SRAM pins at 271.2 to 299.0 ps at SS) | same |
+| Lane clocks, insertion and skew, SS | 350 and 80 ps | 136.7 to 139.5 ps, 24.1 to 28.0 ps | same |
+| Gray buses, delay and spread, SS | 800 and 250 ps | at most 123.4 ps and 33.2 ps | `make gray-report` and `build/handoff/frla_gray.txt`, v5 |
+| Gray buses, delay and spread, FF | 800 and 250 ps | at most 62.2 ps and 15.6 ps | same |
+| Static IR drop | at most 3% | 2.51% on VSS (17.5 mV), 1.91% on VDD, fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v5 |
+| Power, test=workload, TT | recorded | 89.7 mW (macros 70.4 mW) | same |
+| Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | same |
 | Equivalence and RTL match | proved | both pass | same |
-| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 5,656 of 56,885 endpoints excepted, accounted for in `doc/constraints.rst`) | same |
+| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 5,724 of 56,959 endpoints excepted) | same |
 | Gate-level bench, synthesized and final netlist | all runs | 24 of 24 | same |
-| Bench runs | all pass | 12 of 12 | `signoff run --only bench`, commit 7ac373e, and in CI |
-| Coverage | 90% of lines and branches | 99.24% and 98.49% | `signoff run --only coverage`, commit 5b13a3e |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | `signoff run --only mutants`, commit 5b13a3e, and in CI |
-| Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | `signoff run`, v3 (goal) |
+| Bench (sign-off's bench check) | all pass | 19 of 19 items | same |
+| Coverage | 90% of lines and branches | 99.24% and 98.49% | same |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | same |
+| Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | same (goal) |
 | Macro area | at least 7,995 um2 | 7,996.0 um2 | same (goal) |
 | Die area | 32,800 to 32,900 um2 | 32,846 um2 | same (goal) |
-| SLVT share of cells | at most 25% | 0.3% (185 of 66,012) | `make cell-report`, v3 |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 57.9% final | same |
-| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v3 |
-| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 (338 flops on each lane chain, 982 or 983 on each core chain); a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v3 |
-| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v3 |
-| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v3's final netlist | `make skew-record`, `runs/skew_record.rst` |
+| SLVT share of cells | at most 25% | 0.3% (175 of 66,541) | `make cell-report`, v5 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 58.1% final | same |
+| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v5 |
+| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 (338 flops on each lane chain, 982 or 983 on each core chain), 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v5 |
+| Four-state run, control outputs after reset | none unknown | @@FOUR@@ | `tests/four_state.py`, v5 |
+| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v5's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
 
 The synthesized design has 60,341 cells, the corrected planned size with
 `NUM_LOCATORS` = 2, the lowest value of its range (2 to 4). The original
@@ -84,29 +85,35 @@ reason from a report, a review or a failing test.
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the review table
-(`doc/design_review.rst`), the reference model and the testbench (12 runs,
-coverage and mutants in CI), the frozen RTL, constraints for `func`, `shift`
-and the flow with a review of every exception (`doc/constraints.rst`), and the
-flow from RTL to GDS: scan swap and stitching, floorplan with M7 supply pins,
-placement with an 80 um wire bound, clock trees with the gates represented on
-one register tree and SRAM clock chains, repair at both corners, routing, an
-ECO stage that routes its changes again after the router stops on a pin
-without access point, fill, GDS and the hand-off views (`make handoff`: GDS,
-netlist, abstract LEF, Liberty at SS and FF, SPEF, a standalone SDC for each
-mode and the Gray-bus report, read back by `make handoff-check`).
+(`doc/design_review.rst`), the reference model and the testbench (coverage and
+mutants in CI), the frozen RTL, constraints for `func`, `shift` and the flow
+with a review of every exception (`doc/constraints.rst`), and the flow from
+RTL to GDS: scan swap and stitching, floorplan with M7 supply pins, placement
+with an 80 um wire bound, clock trees with the gates represented on one
+register tree, clock gate clusters bounded at 40 um and SRAM clock chains,
+repair at both corners, routing, an ECO stage on the extracted design (driver
+resizing, splitting of wire-bound nets, setup repair, and a second route of a
+stopped cell's nets or of every net), fill, GDS and the hand-off views
+(`make handoff`: GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, a
+standalone SDC for each mode and the Gray-bus report, read back by
+`make handoff-check`). Data slew, which missed in runs v3 and v4, passes in
+run v5 (worst 0.286 ns against 0.32 ns at SS).
 
 Open:
 
-- Sign-off. No whole run has ended in SIGNOFF PASS. Run v4 failed on one
-  slew pin (0.330 ns) and on clock slew at TT (89.4 ps on five pins), both in
-  `signoff/pending`.
-- The ECO stage is slow when it has to route. In run slewA it mended a setup
-  miss of -5.4 ps after one failed route and a second route of the stopped
-  cell's nets. In run v4 the router stopped twice, on pins of unchanged cells,
-  and the stage fell back to routing every net from its guides, which takes
-  about as long as the first detailed route and 26 GB.
-- The worst slew in run slewA, 315.0 ps against 320 ps, is on a 127-load net
-  in lane 1, not on a long wire. The ECO repairs slew only where it misses.
+- Sign-off. Run v5 missed clock slew at TT on one gated clock net (106.3 ps
+  against 60 ps, 5 pins). Its clock gate clone sits beside three of its four
+  flops, and the fourth lies 23 um away across a video macro. Two other gated
+  nets read 63 and 64 ps in a session with the flow's SDC. The clustering
+  keeps no cluster from spanning a macro, and the ECO has no clock repair
+  (`runs/clock_slew.rst`). The item is in `signoff/pending`.
+- The closure run is not one uninterrupted `make signoff`: run v5's clone was
+  taken from commit 20cddf4 to f001045 after its first ECO failed, with the
+  stage keys up to the fill step unchanged.
+- The ECO stage can be slow. In run v5 the router stopped once on DRT-1231
+  (a scan enable pin of a lane-3 flop) and routed the changed nets clean
+  after a second route of that cell's nets: 42 minutes and 28 GB in all.
+- Hold is thin: +3.8 ps at FF, on a scan input into a pass-through flop.
 - The lane clocks are declared in no clock group. No path joins two of them,
   and sign-off's exception review rejects a group that matches no path
   (`runs/constraints_review.rst`).
@@ -115,8 +122,7 @@ Open:
   the `core_clk` pin reaches 0.1 um past the north edge
   (`doc/integration.rst`).
 - The hand-off shift SDC resolves another `core_clk` reference register than
-  sign-off does, so its shift hold reads 8.8 ps against sign-off's 19.1 ps at
-  SS (`runs/handoff.rst`).
+  sign-off does (`runs/handoff.rst`).
 - Known gaps of the testbench: two mutants survive (a repacker
   video-completion term and the top bit of a deskew search counter), each
   argued in `doc/testbench.rst` to change no output. The locator-pool
