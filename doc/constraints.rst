@@ -343,7 +343,7 @@ any arc, and holds it constant. The script would lift a clock group in the
 same way with ``unset_clock_groups``. The constraints hold none, and one
 added to them fails the review as an exception that the table lacks.
 
-The tables below come from the final database of run v3. ``make
+The tables below come from the final database of run v5. ``make
 exception-doc`` writes them from the reports (``flow/exception_table.tcl``) and
 fails when a mode, a corner or an exception is missing, or when a report holds
 an exception that the review does not list, so a later run
@@ -361,16 +361,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 160 (40 a lane)
-     - 494.9
+     - 504.3
    * - ``func``, FF
      - 160 (40 a lane)
-     - 639.1
+     - 645.5
    * - ``shift``, SS
      - 16 (4 a lane)
-     - 663.5
+     - 664.1
    * - ``shift``, FF
      - 16 (4 a lane)
-     - 732.8
+     - 733.1
 
 .. list-table:: Exception 2, ``set_false_path -hold`` from ``rx_clkN`` to ``core_clk``
    :header-rows: 1
@@ -401,16 +401,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 16 (4 a lane)
-     - 666.7
+     - 667.7
    * - ``func``, FF
      - 16 (4 a lane)
-     - 734.2
+     - 734.8
    * - ``shift``, SS
      - 16 (4 a lane)
-     - 666.7
+     - 667.7
    * - ``shift``, FF
      - 16 (4 a lane)
-     - 734.2
+     - 734.8
 
 .. list-table:: Exception 4, ``set_false_path -hold`` from ``core_clk`` to ``rx_clkN``
    :header-rows: 1
@@ -441,16 +441,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 23
-     - 544.6
+     - 553.3
    * - ``func``, FF
      - 23
-     - 658.8
+     - 662.3
    * - ``shift``, SS
-     - 2,453
-     - 30.4
+     - 2,487
+     - 23.4
    * - ``shift``, FF
-     - 2,453
-     - 168.8
+     - 2,487
+     - 154.2
 
 .. list-table:: Exception 6, ``set_false_path -hold`` from the reset ports
    :header-rows: 1
@@ -466,10 +466,10 @@ NAME"``.
      - 23
      - not checked
    * - ``shift``, SS
-     - 2,453
+     - 2,487
      - not checked
    * - ``shift``, FF
-     - 2,453
+     - 2,487
      - not checked
 
 .. list-table:: Exception 7, ``set_case_analysis 0 scan_en``
@@ -480,10 +480,10 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``func``, SS
-     - 13,936
+     - 13,973
      - held constant
    * - ``func``, FF
-     - 13,936
+     - 13,973
      - held constant
 
 .. list-table:: Exception 8, ``set_case_analysis 0 test_mode``
@@ -494,10 +494,10 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``func``, SS
-     - 2,435
+     - 2,469
      - held constant
    * - ``func``, FF
-     - 2,435
+     - 2,469
      - held constant
 
 .. list-table:: Exception 9, ``set_case_analysis 1 scan_en``
@@ -508,10 +508,10 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``shift``, SS
-     - 13,936
+     - 13,973
      - held constant
    * - ``shift``, FF
-     - 13,936
+     - 13,973
      - held constant
 
 .. list-table:: Exception 10, ``set_case_analysis 1 test_mode``
@@ -522,13 +522,13 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``shift``, SS
-     - 2,435
+     - 2,469
      - held constant
    * - ``shift``, FF
-     - 2,435
+     - 2,469
      - held constant
 
-.. list-table:: Endpoints under a max delay or a false path, run v3
+.. list-table:: Endpoints under a max delay or a false path, run v5
    :header-rows: 1
    :widths: 30 35 35
 
@@ -537,39 +537,41 @@ NAME"``.
      - Timed
    * - ``func``, SS
      - 398
-     - 28,445
+     - 28,482
    * - ``shift``, SS
-     - 4,970
-     - 4,818
+     - 5,038
+     - 4,855
    * - Both modes, SS
-     - 5,368
-     - 33,263
+     - 5,436
+     - 33,337
    * - ``func``, FF
      - 398
-     - 28,445
+     - 28,482
    * - ``shift``, FF
-     - 4,970
-     - 4,818
+     - 5,038
+     - 4,855
    * - Both modes, FF
-     - 5,368
-     - 33,263
+     - 5,436
+     - 33,337
 .. Exception tables end.
 
-Sign-off's record of run v3 counts 5,656 excepted endpoints of 56,885 timed
+Sign-off's record of run v5 counts 5,724 excepted endpoints of 56,959 timed
 (``excepted_endpoints`` and ``timed_endpoints``). Both are summed over the two
 modes at SS. Every max delay and false path counts the endpoints that it
-covers, once for each lane, and case analysis counts none. In
-``func`` the script gives the same figures, 398 excepted and 28,445 timed. In
-``shift`` sign-off counts 5,258 and 28,440, the script 4,970 and 4,818. Plain
-OpenSTA passes no edge through a clock gate whose ``SE`` is held at 1 (see
-`Modes`_), so the registers behind the gates are unclocked in these sessions.
-Among them are the 36 ``rd_data_reg`` endpoints a lane under rows 1 and 2,
-which make up the difference (4 x 36 x 2 = 288). Sign-off times them, and the
+covers, once for each lane, and case analysis counts none. The script gives
+398 excepted and 28,482 timed in ``func``, and 5,038 and 4,855 in ``shift``.
+In run v3, where sign-off's figures were read per mode, its ``func`` figures
+equalled the script's; taken so in run v5, sign-off counts 5,326 excepted and
+28,477 timed in ``shift``. Plain OpenSTA passes no edge through a clock gate
+whose ``SE`` is held at 1 (see `Modes`_), so the registers behind the gates
+are unclocked in these sessions. Among them are the 36 ``rd_data_reg``
+endpoints a lane under rows 1 and 2, which make up the difference of excepted
+endpoints (5,326 - 5,038 = 288 = 4 x 36 x 2). Sign-off times them, and the
 ``shift`` figures of rows 1 and 2 are those of plain OpenSTA.
 
 ``flow/report_lanes.tcl`` (``make lane-report``) finds no path between any
-two lane clocks in either mode at SS on the database of run v3, and reports
-``clock groups: 0``. Every crossing endpoint between ``core_clk`` and a lane
+two lane clocks in either mode at SS on the database of run v5, as on run v3's,
+and reports ``clock groups: 0``. Every crossing endpoint between ``core_clk`` and a lane
 clock is under the 800 ps bound, 176 in ``func`` and 32 in ``shift``, with no
 hold check. The trial with the lane clock groups and sign-off's verdict on it
 are recorded in *Lane clocks and exception review, run v3 database*.
@@ -577,4 +579,5 @@ are recorded in *Lane clocks and exception review, run v3 database*.
 Not reviewed here: the flow SDC, whose exception 11 is in no mode, and the
 hold slack under rows 2, 4 and 6, which no tool checks. The standalone SDCs of
 the hand-off views are read back against the final netlist by ``make
-handoff-check`` (*Hand-off views and their read-back, run v3 database*).
+handoff-check`` (*Hand-off views and their read-back*), last on run v5's
+database, where it passed in 3 sessions and rejected its bad SDC.

@@ -69,7 +69,7 @@ row names another run; they are not those of a signed-off design.
 | Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 58.1% final | same |
 | Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v5 |
 | Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 (338 flops on each lane chain, 982 or 983 on each core chain), 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v5 |
-| Four-state run, control outputs after reset | none unknown | @@FOUR@@ | `tests/four_state.py`, v5 |
+| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass (406 core cycles, 0 with an unknown output); a register without reset is rejected in both | `tests/four_state.py`, v5 |
 | Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v5's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
 
 The synthesized design has 60,341 cells, the corrected planned size with
