@@ -404,7 +404,7 @@ session of its own corner.
    * - View
      - File
      - Content
-     - Run v3
+     - Run v5
    * - Layout
      - ``frla.gds``
      - Full layout, macros included
@@ -432,12 +432,12 @@ session of its own corner.
    * - Constraints, ``shift``
      - ``frla_shift.sdc``
      - The same for mode ``shift``
-     - not written
+     - written
    * - Gray-bus report
      - ``frla_gray.txt``
      - Delay and spread of each of the eight Gray pointer buses at SS and FF,
        as plain text
-     - not written
+     - written
 
 Run v5's hand-off holds all nine files (``make handoff`` in run v5's clone,
 on its final database).

@@ -142,3 +142,34 @@ Both SDCs are resolved at SS. At FF sign-off picks another reference pin for
 ``func``, so a router timing the FF view with these files uses the SS
 reference. The GDS is checked only for being present and not empty, and the
 SPEF only for reading without a message against the netlist.
+
+Run v5
+------
+
+``make handoff`` and ``make handoff-check`` ran in run v5's clone on its final
+database, after its sign-off (which failed on clock slew at TT alone). All
+nine views were written, and the read-back passed in three sessions, with the
+same accepted warnings as on run v3's views:
+
+.. code-block:: text
+
+   == abstract: openroad frla.lef, frla_SS.lib, frla_FF.lib
+      frla.lef: macro frla, 220.88 x 148.70 um, 872 signal pins
+      frla_SS.lib: cell frla, 872 signal pins
+      frla_FF.lib: cell frla, 872 signal pins
+   == frla_func: sta frla.v, frla_func.sdc, frla.spef
+      netlist: 66557 instances, 872 ports
+      worst slack max 5.6
+      worst slack min 14.7
+   == frla_shift: sta frla.v, frla_shift.sdc, frla.spef
+      netlist: 66557 instances, 872 ports
+      worst slack max 23.4
+      worst slack min 23.1
+   handoff_check: passed, 3 sessions
+   handoff-check-bad: the bad SDC was rejected
+
+The standalone ``func`` SDC gives the same worst setup slack as sign-off at SS
+(+5.6 ps) and the same hold slack at SS (+14.7 ps). The ``shift`` SDC's hold,
++23.1 ps, was not compared here with sign-off's ``shift`` hold at SS
+(+14.7 ps, on a scan input), since the two pick their reference register
+differently, as above.
