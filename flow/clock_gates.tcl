@@ -14,14 +14,15 @@
 # stood east of a video macro and one of its four flops in the channel west
 # of it, so the route went round the macro. A cluster is therefore split too
 # where a macro lies inside its sinks' bounding box, on the side of the macro
-# that each sink is on, and the span bound is 30 um, which left 12.3 ps of
-# setup slack after the tree on run v4's placement against 10.5 at 40 um
-# (runs/clock_slew.rst).
+# that each sink is on. Every gate goes to its cluster's centre. With 20 flops
+# and 30 um the worst gated net still read 58.9 ps at global route (TT); with
+# 14 flops and 25 um it read 28.0 ps from placement, against 46.4 ps before,
+# and setup after the tree was +10.5 ps (runs/clock_slew.rst).
 
 source [file join [file dirname [info script]] scan_common.tcl]
 
-set gate_sinks 20
-set gate_span 30.0
+set gate_sinks 14
+set gate_span 25.0
 set gate_master ICGx5_ASAP7_75t_L
 
 set block [ord::get_db_block]
@@ -173,6 +174,10 @@ foreach gate $gates {
   }
   $gate swapMaster $clone_master
   set clusters [split_sinks $sinks $gate_sinks $gate_span]
+
+  # The original gate moves to the centre of its first cluster, also where
+  # the cluster is not split, since the placer may leave it outside its sinks
+  $gate setLocation {*}[gate_location [lindex $clusters 0]]
   if { [llength $clusters] < 2 } {
     continue
   }
@@ -198,8 +203,6 @@ foreach gate $gates {
     incr clones
   }
 
-  # The original gate moves to the centre of its own cluster
-  $gate setLocation {*}[gate_location [lindex $clusters 0]]
 }
 global_connect
 utl::info FLW 974 "[llength $gates] clock gates sized to $gate_master, $clones clones added, $::macro_splits clusters split at a macro, $::gates_off_macro gates moved off a macro"

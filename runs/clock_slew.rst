@@ -117,32 +117,72 @@ limit, and does not see a macro between the sinks.
 Clusters kept off the macros (flow/clock_gates.tcl)
 ---------------------------------------------------
 
-The cluster split now has two more rules. Where a macro lies inside the
-bounding box of a cluster's sinks and has sinks on two opposite sides, the
-cluster is cut on the macro's centre line, so that no gated net has to cross
-or round a macro to reach a flop on its far side. Where a cluster's centre
-falls on a macro, its gate goes to the sink nearest that centre. The span
-bound is 30 um (run v4's placement: 12.3 ps of setup slack after the tree,
-against 10.5 ps at 40 um).
+The cluster split now has more rules. Where a macro lies inside the bounding
+box of a cluster's sinks and has sinks on two opposite sides, the cluster is
+cut on the macro's centre line, so that no gated net has to cross or round a
+macro to reach a flop on its far side. Every gate, split or not, goes to its
+cluster's centre, or where that falls on a macro, to the sink nearest the
+centre. The bounds are 14 flops and 25 um.
 
-Its effect was read after the tree on the database of a build from the same
+Each step was read after the tree on the database of a build from the same
 scripts (synthesis to placement are the same inputs as the next run, at 8
-threads), with ``runs/gated_nets.tcl`` (wires estimated from placement, clock
-wires on M5, TT libraries, ``constraints/frla_func.sdc``):
+threads), with ``runs/gated_nets.tcl`` (TT libraries,
+``constraints/frla_func.sdc``, clock wires on M5; wires estimated from
+placement, or from global routing where named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules
+     - Clones
+     - Gated nets across a macro
+     - Widest span (with the gate)
+     - Worst slew, placement
+     - Worst slew, global route
+     - Setup after the tree
+   * - 20 flops, 30 um, macro cut, split gates moved
+     - 677
+     - 0
+     - 35.6 um
+     - 46.4 ps
+     - 58.9 ps (``_102407_``, 18 flops, 32.7 um, gate left by the placer)
+     - +11.75 ps
+   * - 20 flops, 25 um, every gate moved
+     - 777
+     - 0
+     - 30.8 um
+     - 41.3 ps
+     - not run
+     - +11.78 ps
+   * - 14 flops, 25 um, every gate moved (committed)
+     - 1,142
+     - 0
+     - 29.9 um
+     - 28.0 ps
+     - not run
+     - +10.54 ps
+
+The first rules left 58.9 ps at global route against the limit of 60 ps at
+TT, too close for extracted wires, and legalization had moved some gates up
+to 8 um from their cluster's centre (``g_lane[3].u_elastic.g_entry[4]``,
+clone 1, into a row full of flops). Fewer flops a gate take load and span
+together. With the committed rules the clock trees after the tree, from
+``flow/report_clock_tree.tcl`` at SS on the same database (estimated wires):
+``core_clk`` 234.0 to 315.6 ps, skew 48.1 ps; lane clocks at most 141.0 ps
+and 24.8 ps.
 
 .. code-block:: text
 
-   [INFO FLW-0974] 263 clock gates sized to ICGx5_ASAP7_75t_L, 677 clones added, 96 clusters split at a macro, 0 gates moved off a macro
-   worst slack max 11.75      (after the tree and repair, setup margin 10 ps)
-   worst slack min 9.53
-   gated nets 940, widest span 35.6 um (driver and sinks, half perimeter), nets with a macro inside their box 25
+   [INFO FLW-0974] 263 clock gates sized to ICGx5_ASAP7_75t_L, 1142 clones added, 96 clusters split at a macro, 1 gates moved off a macro
+   gated nets 1405, widest span 29.9 um (driver and sinks, half perimeter), nets with a macro inside their box 25
    slew ps   span um  sinks clock gate
-   46.4      32.7     18    _102407_               (g_lane[0].u_deskew.out_char)
-   41.3      30.6     18    g_lane[3].u_elastic.g_entry[4].u_gate.u_icg_clone1
+   28.0      29.9     9     g_lane[2].u_elastic.g_entry[2].u_gate.u_icg_clone1
+   27.6      28.5     9     g_lane[2].u_elastic.g_entry[3].u_gate.u_icg_clone1
+   27.1      21.2     14    _102401__clone1
 
-The 25 nets whose box still overlaps a macro overlap it at a corner only
-(by 0.9 to 8.4 um across): their sinks lie beside one side of the macro and
-below or above it, none on the opposite side. Three were read pin by pin:
+The nets whose box still overlaps a macro overlap it at a corner only: their
+sinks lie beside one side of the macro and below or above it, none on the
+opposite side. Three were read pin by pin with the 20-flop rules:
 ``u_config.g_queue[2].u_gate.u_icg_clone2`` (nine flops in the channel east
 of ``g_video[3].u_video_lo`` and two below its bottom edge),
 ``u_repack.u_event_gate.u_icg_clone8`` (flops in the channel between the
