@@ -159,7 +159,7 @@ placement, or from global routing where named):
      - 0
      - 29.9 um
      - 28.0 ps
-     - not run
+     - 30.8 ps (``_102401__clone1``, 14 flops, 21.2 um); setup +12.31 ps, no overflow
      - +10.54 ps
 
 The first rules left 58.9 ps at global route against the limit of 60 ps at
