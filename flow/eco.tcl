@@ -212,8 +212,19 @@ proc eco_resize_drivers { slew_margin cap_margin } {
         continue
       }
       set larger [eco_larger_master $master]
-      if { $larger eq "" } {
+      if { $larger eq "" && $value < 0.97 * $limit } {
         utl::warn FLW 987 "$kind at $pin ($value against $limit): [$master getName] has no larger size, left alone"
+        continue
+      }
+      if { $larger eq "" } {
+        # No larger size, and the pin within 3% of its limit or over it: the
+        # loads are split behind buffers, so that the driver sees only the
+        # buffers' inputs (run v6: an AO21x2 driving the enables of a clock
+        # gate and its clones, 353 ps against 320 ps)
+        utl::info FLW 987 "$kind at $pin ($value against $limit): [$master getName] has no larger size, its loads are split"
+        eco_split_net $net $driver_slew $pin $value $limit
+        lappend split $net_name
+        incr resized
         continue
       }
       utl::info FLW 986 "$kind at $pin ($value against $limit): [$inst getName] [$master getName] to [$larger getName]"
