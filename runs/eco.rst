@@ -168,3 +168,27 @@ stopped in its first route to free memory for run slewA, so the stage has not
 yet been shown with new buffers and rerouted nets. The fall-back that routes
 every net again from its guides was reached in run v4, where it routed to 0
 DRC and raised setup from +5.0 to +8.1 ps.
+
+Run v6: a driver with no larger size
+------------------------------------
+
+Run v6 (``runs/runs.csv``) reached the ECO with setup +18.1 ps, hold
++1.9 ps and 131 slew misses on OpenRCX parasitics. The stage split six
+wire-bound nets behind BUFx6f and resized seven drivers, and left one miss:
+
+.. code-block:: text
+
+   [INFO FLW-0990] before the ECO: worst setup 18.1 ps, worst hold 1.9 ps, 131 slew and 0 capacitance violations
+   [INFO FLW-0984] slew at _059546_/B (457.54 against 320.00): net7350 drives 65 loads at 177.045349 ps, split into 9 clusters behind BUFx6f_ASAP7_75t_L
+   [INFO FLW-0984] slew at u_repack.g_pending[4].u_gate.u_icg/SE (423.59 against 320.00): net13768 drives 74 loads at 29.836279 ps, split into 15 clusters behind BUFx6f_ASAP7_75t_L
+   [WARNING FLW-0987] slew at u_repack.g_pending[18].u_gate.u_icg/ENA (353.33 against 320.00): AO21x2_ASAP7_75t_L has no larger size, left alone
+   [INFO FLW-0997] detailed route stopped on u_repack.g_out\[0\].data\[74\]$_DFF_P_/SE, the nets of its cell are routed again
+   [INFO FLW-0997] detailed route stopped again (DRT-1231), every signal net is routed again from its guides
+
+The enable of ``u_repack.g_pending[18]`` feeds the gate and each of its
+clones; with clusters of at most 14 flops there are more clones, and the
+AO21x2 that drives them, the largest AO21, puts out too slow an edge. The
+stage now splits the loads of such a net behind buffers when the pin is over
+its limit or within 3% of it (commit 5320423), as it does a wire-bound net.
+Run v6 was stopped during its second route, so that run v7, with this
+change, had the memory for its own detailed route.

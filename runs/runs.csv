@@ -28,3 +28,4 @@ slewA,84dae7f,ECO,10.2,0.0,3.4,0,0,18105,slew.rst,run v3's global placement thro
 v4,84dae7f,GDS and sign-off,8.1,0.0,3.8,0,0,,eco.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone (60ffa1d; 0be06f5 before sign-off; same stage keys): before the ECO setup +5.0 ps and 1 slew pin; both incremental routes stopped on DRT-1231 and every net was routed again from its guides; SIGNOFF FAIL with 1 slew pin at 0.330 ns and clock slew 89.4 ps at TT on 5 pins; slack routing DRC LVS IR and the rest pass
 v5-eco1,84dae7f,ECO (failed),-0.3,,3.5,0,,,eco.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone of 20cddf4 (clock gate clusters bounded at 40 um; 573 clones): routed with setup -0.3 ps and 94 slew misses on one wire-bound net (BUFx10 to 74 loads; 404 ps); driver resizing reached 397 ps; repair_timing stopped on RSZ-0074 and the routed database stood; run stopped before sign-off
 v5,84dae7f,GDS and sign-off,5.6,0.0,3.8,0,0,10009,clock_slew.rst,the same clone taken to f001045 (stage keys to fill unchanged; ECO final GDS and sign-off again): ECO split 3 wire-bound nets behind 34 BUFx6f, resized 6 drivers, and repair_timing resized 1 cell; DRT-1231 once then clean; setup +5.6 ps hold +3.8 ps 0 slew misses; SIGNOFF FAIL on clock slew only (106.3 ps at TT on 5 pins of one gated net across a video macro); 27 checks pass
+v6,84dae7f,ECO (stopped),18.1,0.0,1.9,0,0,,eco.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of dc8c281 (clock gate clusters of at most 14 flops and 25 um kept off the macros; 1143 clones): after the tree setup +11.2 ps hold +8.0 ps; global route +10.8 ps with no overflow; routed to 0 violations in 48 min; before the ECO setup +18.1 ps hold +1.9 ps and 131 slew misses; the ECO split 6 wire-bound nets and resized 7 drivers but left a clock gate enable driven by an AO21x2 (353 ps against 320 ps; no larger size); its route stopped twice on DRT-1231 and began again from the guides; run stopped there to leave the memory to run v7, which has the ECO fix"

@@ -90,9 +90,11 @@ mutants in CI), the frozen RTL, constraints for `func`, `shift` and the flow
 with a review of every exception (`doc/constraints.rst`), and the flow from
 RTL to GDS: scan swap and stitching, floorplan with M7 supply pins, placement
 with an 80 um wire bound, clock trees with the gates represented on one
-register tree, clock gate clusters bounded at 40 um and SRAM clock chains,
+register tree, clock gate clusters of at most 14 flops and 25 um kept off the
+macros, SRAM clock chains,
 repair at both corners, routing, an ECO stage on the extracted design (driver
-resizing, splitting of wire-bound nets, setup repair, and a second route of a
+resizing, splitting of wire-bound nets and of nets whose driver has no larger
+size, setup repair, and a second route of a
 stopped cell's nets or of every net), fill, GDS and the hand-off views
 (`make handoff`: GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, a
 standalone SDC for each mode and the Gray-bus report, read back by
