@@ -7,13 +7,17 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Every figure here names its run. The current figures come from run v5, one
-``make signoff SIGNOFF_FLAGS=--record`` of the frozen RTL in a clean clone,
-with its ECO, GDS and sign-off run again at commit f001045 (run table, run
-v5). Run v5 ended in SIGNOFF FAIL on one check, clock slew at TT (106.3 ps
-against 60 ps on 5 of 13,187 clock pins, ``runs/clock_slew.rst``). Its views
-are therefore those of a design that is not signed off. Figures marked run v3
-come from the last run before it, where they were not measured again.
+Every figure here names its run. The figures come from run v5 unless marked
+otherwise; they were not yet brought to run v7, the latest whole run (one
+uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 5320423, run table, run v7). Run v7 passed clock slew at TT (44.1 ps
+against 60 ps) and missed the port clock skew of ``core_clk`` at SS (52.9 ps
+against 47.05 ps on 15 of 692 port registers); its own clock report reads
+``core_clk`` at 336.9 ps of insertion and 83.2 ps of skew at SS, 210.4 and
+58.0 ps at FF, and its Gray buses at most 126.9 ps of delay and 34.0 ps of
+spread at SS, 64.1 and 16.3 ps at FF. Neither run is signed off, so these are
+the figures of a design that is not signed off. Figures marked run v3 come
+from an earlier run, where they were not measured again.
 
 Outline and pins
 ----------------

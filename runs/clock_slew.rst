@@ -189,3 +189,30 @@ of ``g_video[3].u_video_lo`` and two below its bottom edge),
 ``g_video[1]`` macros and in the row below them) and
 ``g_lane[1].u_deskew.g_slot[6].u_slot_gate.u_icg`` (flops above the top edge
 of the lane 1 deskew buffer). None of them crosses a macro.
+
+Run v7: clock slew met, port clock skew missed
+----------------------------------------------
+
+Run v7 (``runs/runs.csv``), one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 5320423, built 1,138
+clones with these rules. Sign-off's clock slew at TT, which failed runs v4
+and v5, passed: worst 44.1 ps against 60 ps (``clock_slew_ps`` in its
+report). Its one failing item is new:
+
+.. code-block:: text
+
+   FAIL  clocks       33 of 34 items passed, 720 s
+           fail port_skew/func/SS/core_clk: 0.052901 ns (at most 0.04705), u_tunnel_out.main_word[93]$_DFF_P_/CLK at 0.3143, mean 0.2614; 15 of 692 port registers over
+
+Run v5 had 23.5 ps here. The worst register lies at (148.8, 144.5), under the
+north pins, on ``u_tunnel_out.main_clk_clone12``, a gated net of nine pins
+driven by ``u_tunnel_out.u_main_gate.u_icg_clone12`` at (150.3, 143.9).
+Each gate is balanced on the tree through one of its flops and hung where
+that flop was (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``), so its flops
+come the gate's own delay after the free registers. With more, smaller
+clusters the tunnel-output port registers are behind more clone gates. Which
+of the 15 registers sit behind which gates, and the delay of each gate, have
+not been read yet. Two ways to close it, neither run: let the tree builder
+balance the port registers' gates with a sink offset of the gate's delay, or
+hang those gates one buffer earlier on the tree; the ECO could also move a
+late port register's gate onto an earlier leaf.

@@ -12,7 +12,7 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Final layout](runs/layout_final.png)
 
-Final layout of run v5: video macros in the north row, island and descriptor
+Final layout of run v7: video macros in the north row, island and descriptor
 macros under the repacker, one deskew macro per lane on the south edge, the
 lanes' rx logic (green, south) beside their pins and the pass-through stages
 (green) at the west and east edges. Flops are dark blue, other logic light
@@ -21,43 +21,44 @@ blue.
 ## Release 1.0
 
 Release 1.0 is not made, and the design is not signed off: no `signoff run`
-has ended in SIGNOFF PASS. The latest whole run, run v5, ended SIGNOFF FAIL
-on one check, clock slew at TT: 106.3 ps against 60 ps on 5 of 13,187 clock
-pins, the worst on a gated clock net whose flop lies across a video macro
-from its clock gate (`runs/clock_slew.rst`, `signoff/pending`). Every other
-check of sign-off passed, 27 in all, among them setup and hold in both modes
-at SS, TT and FF, slew and capacitance, routing, DRC, LVS, IR drop,
-equivalence, gate-level simulation and the goals.
+has ended in SIGNOFF PASS. The latest whole run, run v7, is one uninterrupted
+`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 5320423. It
+ended SIGNOFF FAIL on one check, `clocks`, with one item: the port clock skew
+of `core_clk` at SS, 52.9 ps against 47.05 ps on 15 of 692 port registers,
+the worst a tunnel-output register behind a clone of its clock gate
+(`runs/clock_slew.rst`, `signoff/pending`). Clock slew at TT, which failed
+runs v4 and v5, passed at 44.1 ps against 60 ps. Every other check of
+sign-off passed, 27 in all, among them setup and hold in both modes at SS, TT
+and FF, slew and capacitance, routing, DRC, LVS, IR drop, equivalence,
+gate-level simulation and the goals.
 
-Run v5 is one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
-commit 20cddf4. Its first ECO failed (a wire-bound net that resizing could not
-mend, and `repair_timing` stopping on RSZ-0074), so the run was stopped before
-sign-off. The same clone was taken to commit f001045, which changes only
-`flow/eco.tcl`: the stage keys up to the fill step were unchanged, and the
-ECO, the final report, the GDS and sign-off ran again. The own reports,
-simulations and views then ran in the same clone on the same database, since
-make stops after a failed sign-off. The figures below are run v5's unless a
-row names another run; they are not those of a signed-off design.
+make stops after a failed sign-off, so the own reports, simulations and views
+ran after it in the same clone on the same database (`make -k -j4 reports
+reports-bad simulations handoff lane-report lane-report-bad exception-report
+exception-report-bad handoff-check handoff-check-bad`), and the skew record
+beside them. The figures below are run v7's unless a row names another run;
+they are not those of a signed-off design. `runs/signoff.csv` is run v7's
+record.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +5.6 ps (func), +23.4 ps (shift, at an output); ECO from -0.3 ps | `signoff run`, v5 |
-| Hold slack, func and shift | not negative | +3.8 ps at FF, +14.7 ps at SS | same |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over; worst slew 0.286 ns at SS; worst capacitance 20.84 fF against 23.04 fF | same |
-| Clock slew, TT | at most 60 ps | **missed**: 106.3 ps on 5 of 13,187 pins | same |
-| Port clock skew, core_clk, SS | at most 47.05 ps | 23.5 ps | same |
-| Core clock insertion, SS / FF | at most 350 ps | 330.8 / 209.4 ps | `make clock-report`, v5 |
-| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 75.4 / 57.3 ps (SRAM pins at 271.2 to 299.0 ps at SS) | same |
-| Lane clocks, insertion and skew, SS | 350 and 80 ps | 136.7 to 139.5 ps, 24.1 to 28.0 ps | same |
-| Gray buses, delay and spread, SS | 800 and 250 ps | at most 123.4 ps and 33.2 ps | `make gray-report` and `build/handoff/frla_gray.txt`, v5 |
-| Gray buses, delay and spread, FF | 800 and 250 ps | at most 62.2 ps and 15.6 ps | same |
-| Static IR drop | at most 3% | 2.51% on VSS (17.5 mV), 1.91% on VDD, fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v5 |
-| Power, test=workload, TT | recorded | 89.7 mW (macros 70.4 mW) | same |
+| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +26.5 ps (func), +31.6 ps (shift); +24.9 ps before the ECO | `signoff run`, v7 |
+| Hold slack, func and shift | not negative | +5.5 ps at FF, +18.1 ps at SS | same |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items); the ECO left 0 pins within 3% of a limit on its own extraction | same |
+| Clock slew, TT | at most 60 ps | 44.1 ps | same |
+| Port clock skew, core_clk, SS | at most 47.05 ps | **missed**: 52.9 ps on 15 of 692 port registers (mean arrival 261.4 ps) | same |
+| Core clock insertion, SS / FF | at most 350 ps | 336.9 / 210.4 ps | `make clock-report`, v7 |
+| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | **missed** at SS: 83.2 ps; 58.0 ps at FF | same |
+| Lane clocks, insertion and skew, SS | 350 and 80 ps | 127.1 to 132.6 ps, 13.9 to 21.2 ps | same |
+| Gray buses, delay and spread, SS | 800 and 250 ps | at most 126.9 ps and 34.0 ps | `make gray-report`, v7 |
+| Gray buses, delay and spread, FF | 800 and 250 ps | at most 64.1 ps and 16.3 ps | same |
+| Static IR drop | at most 3% | 2.51% (17.5 mV), fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v7 |
+| Power, test=workload, TT | recorded | 91.2 mW (macros 70.4 mW) | same |
 | Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | same |
 | Equivalence and RTL match | proved | both pass | same |
-| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 5,724 of 56,959 endpoints excepted) | same |
+| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 6,776 of 58,089 endpoints excepted) | same |
 | Gate-level bench, synthesized and final netlist | all runs | 24 of 24 | same |
 | Bench (sign-off's bench check) | all pass | 19 of 19 items | same |
 | Coverage | 90% of lines and branches | 99.24% and 98.49% | same |
@@ -65,11 +66,11 @@ row names another run; they are not those of a signed-off design.
 | Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | same (goal) |
 | Macro area | at least 7,995 um2 | 7,996.0 um2 | same (goal) |
 | Die area | 32,800 to 32,900 um2 | 32,846 um2 | same (goal) |
-| SLVT share of cells | at most 25% | 0.3% (175 of 66,541) | `make cell-report`, v5 |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 58.1% final | same |
-| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v5 |
-| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 (338 flops on each lane chain, 982 or 983 on each core chain), 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v5 |
-| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass (406 core cycles, 0 with an unknown output); a register without reset is rejected in both | `tests/four_state.py`, v5 |
+| SLVT share of cells | at most 25% | 0.3% (211 of 67,623) | `make cell-report`, v7 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 58.9% final | same |
+| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v7 |
+| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v7 |
+| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v7 |
 | Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v5's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
 
 The synthesized design has 60,341 cells, the corrected planned size with
@@ -98,24 +99,24 @@ size, setup repair, and a second route of a
 stopped cell's nets or of every net), fill, GDS and the hand-off views
 (`make handoff`: GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, a
 standalone SDC for each mode and the Gray-bus report, read back by
-`make handoff-check`). Data slew, which missed in runs v3 and v4, passes in
-run v5 (worst 0.286 ns against 0.32 ns at SS).
+`make handoff-check`). Data slew, which missed in runs v3 and v4, and clock slew at TT, which missed
+in runs v4 and v5, pass in run v7.
 
 Open:
 
-- Sign-off. Run v5 missed clock slew at TT on one gated clock net (106.3 ps
-  against 60 ps, 5 pins). Its clock gate clone sits beside three of its four
-  flops, and the fourth lies 23 um away across a video macro. Two other gated
-  nets read 63 and 64 ps in a session with the flow's SDC. The clustering
-  keeps no cluster from spanning a macro, and the ECO has no clock repair
-  (`runs/clock_slew.rst`). The item is in `signoff/pending`.
-- The closure run is not one uninterrupted `make signoff`: run v5's clone was
-  taken from commit 20cddf4 to f001045 after its first ECO failed, with the
-  stage keys up to the fill step unchanged.
-- The ECO stage can be slow. In run v5 the router stopped once on DRT-1231
-  (a scan enable pin of a lane-3 flop) and routed the changed nets clean
-  after a second route of that cell's nets: 42 minutes and 28 GB in all.
-- Hold is thin: +3.8 ps at FF, on a scan input into a pass-through flop.
+- Sign-off. Run v7 missed the port clock skew of `core_clk` at SS (52.9 ps
+  against 47.05 ps on 15 of 692 port registers), and the own clock report
+  reads 83.2 ps of `core_clk` skew at SS against 80 ps. The worst register,
+  `u_tunnel_out.main_word[93]`, is behind clone 12 of its clock gate. Each
+  gate is balanced on the tree through one of its flops, so its flops come
+  the gate's delay after the free registers; run v5, with fewer and larger
+  clusters, had 23.5 ps and 75.4 ps. Which of the 15 registers sit behind
+  which gates has not been read yet (`runs/clock_slew.rst`). The item is in
+  `signoff/pending`.
+- The ECO stage can be slow. In run v7 the router stopped twice on DRT-1231
+  (scan enable pins of repacker flops) and then routed every net again from
+  its guides, to 0 violations: about 70 minutes and 27 GB in all.
+- Hold is thin: +5.5 ps at FF in run v7.
 - The lane clocks are declared in no clock group. No path joins two of them,
   and sign-off's exception review rejects a group that matches no path
   (`runs/constraints_review.rst`).
