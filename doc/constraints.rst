@@ -343,7 +343,7 @@ any arc, and holds it constant. The script would lift a clock group in the
 same way with ``unset_clock_groups``. The constraints hold none, and one
 added to them fails the review as an exception that the table lacks.
 
-The tables below come from the final database of run v5. ``make
+The tables below come from the final database of run v7. ``make
 exception-doc`` writes them from the reports (``flow/exception_table.tcl``) and
 fails when a mode, a corner or an exception is missing, or when a report holds
 an exception that the review does not list, so a later run
@@ -361,16 +361,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 160 (40 a lane)
-     - 504.3
+     - 493.1
    * - ``func``, FF
      - 160 (40 a lane)
-     - 645.5
+     - 638.3
    * - ``shift``, SS
      - 16 (4 a lane)
-     - 664.1
+     - 665.2
    * - ``shift``, FF
      - 16 (4 a lane)
-     - 733.1
+     - 733.5
 
 .. list-table:: Exception 2, ``set_false_path -hold`` from ``rx_clkN`` to ``core_clk``
    :header-rows: 1
@@ -401,16 +401,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 16 (4 a lane)
-     - 667.7
+     - 660.7
    * - ``func``, FF
      - 16 (4 a lane)
-     - 734.8
+     - 731.0
    * - ``shift``, SS
      - 16 (4 a lane)
-     - 667.7
+     - 660.7
    * - ``shift``, FF
      - 16 (4 a lane)
-     - 734.8
+     - 731.0
 
 .. list-table:: Exception 4, ``set_false_path -hold`` from ``core_clk`` to ``rx_clkN``
    :header-rows: 1
@@ -441,16 +441,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 23
-     - 553.3
+     - 551.6
    * - ``func``, FF
      - 23
-     - 662.3
+     - 661.7
    * - ``shift``, SS
-     - 2,487
-     - 23.4
+     - 3,013
+     - 31.6
    * - ``shift``, FF
-     - 2,487
-     - 154.2
+     - 3,013
+     - 163.5
 
 .. list-table:: Exception 6, ``set_false_path -hold`` from the reset ports
    :header-rows: 1
@@ -466,10 +466,10 @@ NAME"``.
      - 23
      - not checked
    * - ``shift``, SS
-     - 2,487
+     - 3,013
      - not checked
    * - ``shift``, FF
-     - 2,487
+     - 3,013
      - not checked
 
 .. list-table:: Exception 7, ``set_case_analysis 0 scan_en``
@@ -480,10 +480,10 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``func``, SS
-     - 13,973
+     - 14,538
      - held constant
    * - ``func``, FF
-     - 13,973
+     - 14,538
      - held constant
 
 .. list-table:: Exception 8, ``set_case_analysis 0 test_mode``
@@ -494,10 +494,10 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``func``, SS
-     - 2,469
+     - 2,995
      - held constant
    * - ``func``, FF
-     - 2,469
+     - 2,995
      - held constant
 
 .. list-table:: Exception 9, ``set_case_analysis 1 scan_en``
@@ -508,10 +508,10 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``shift``, SS
-     - 13,973
+     - 14,538
      - held constant
    * - ``shift``, FF
-     - 13,973
+     - 14,538
      - held constant
 
 .. list-table:: Exception 10, ``set_case_analysis 1 test_mode``
@@ -522,13 +522,13 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``shift``, SS
-     - 2,469
+     - 2,995
      - held constant
    * - ``shift``, FF
-     - 2,469
+     - 2,995
      - held constant
 
-.. list-table:: Endpoints under a max delay or a false path, run v5
+.. list-table:: Endpoints under a max delay or a false path, run v7
    :header-rows: 1
    :widths: 30 35 35
 
@@ -537,40 +537,41 @@ NAME"``.
      - Timed
    * - ``func``, SS
      - 398
-     - 28,482
+     - 29,047
    * - ``shift``, SS
-     - 5,038
-     - 4,855
+     - 6,090
+     - 5,420
    * - Both modes, SS
-     - 5,436
-     - 33,337
+     - 6,488
+     - 34,467
    * - ``func``, FF
      - 398
-     - 28,482
+     - 29,047
    * - ``shift``, FF
-     - 5,038
-     - 4,855
+     - 6,090
+     - 5,420
    * - Both modes, FF
-     - 5,436
-     - 33,337
+     - 6,488
+     - 34,467
 .. Exception tables end.
 
-Sign-off's record of run v5 counts 5,724 excepted endpoints of 56,959 timed
+Sign-off's record of run v7 counts 6,776 excepted endpoints of 58,089 timed
 (``excepted_endpoints`` and ``timed_endpoints``). Both are summed over the two
 modes at SS. Every max delay and false path counts the endpoints that it
 covers, once for each lane, and case analysis counts none. The script gives
-398 excepted and 28,482 timed in ``func``, and 5,038 and 4,855 in ``shift``.
-In run v3, where sign-off's figures were read per mode, its ``func`` figures
-equalled the script's; taken so in run v5, sign-off counts 5,326 excepted and
-28,477 timed in ``shift``. Plain OpenSTA passes no edge through a clock gate
-whose ``SE`` is held at 1 (see `Modes`_), so the registers behind the gates
-are unclocked in these sessions. Among them are the 36 ``rd_data_reg``
-endpoints a lane under rows 1 and 2, which make up the difference of excepted
-endpoints (5,326 - 5,038 = 288 = 4 x 36 x 2). Sign-off times them, and the
-``shift`` figures of rows 1 and 2 are those of plain OpenSTA.
+398 excepted and 29,047 timed in ``func``, and 6,090 and 5,420 in ``shift``
+(run v7, SS). In run v5 sign-off's record was 5,724 of 56,959, against the
+script's 398 and 28,482 in ``func`` and 5,038 and 4,855 in ``shift``; there,
+taking sign-off's ``func`` figures as equal to the script's (as read per mode
+in run v3), sign-off counted 5,326 excepted in ``shift``, and the difference
+of 288 = 4 x 36 x 2 was the ``rd_data_reg`` endpoints under rows 1 and 2,
+which plain OpenSTA leaves unclocked behind clock gates whose ``SE`` is held
+at 1 (see `Modes`_) and sign-off times. The same split was not read for run
+v7: 6,776 - 398 = 6,378 in ``shift`` against the script's 6,090 leaves 288
+again, the same four lanes of 36 endpoints under two rows.
 
 ``flow/report_lanes.tcl`` (``make lane-report``) finds no path between any
-two lane clocks in either mode at SS on the database of run v5, as on run v3's,
+two lane clocks in either mode at SS on the database of run v7, as on runs v3 and v5,
 and reports ``clock groups: 0``. Every crossing endpoint between ``core_clk`` and a lane
 clock is under the 800 ps bound, 176 in ``func`` and 32 in ``shift``, with no
 hold check. The trial with the lane clock groups and sign-off's verdict on it
