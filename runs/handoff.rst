@@ -173,3 +173,20 @@ The standalone ``func`` SDC gives the same worst setup slack as sign-off at SS
 +23.1 ps, was not compared here with sign-off's ``shift`` hold at SS
 (+14.7 ps, on a scan input), since the two pick their reference register
 differently, as above.
+
+Run v7
+------
+
+``make handoff`` and ``make handoff-check handoff-check-bad`` ran in run v7's
+clone on its final database, after its sign-off (``make -k -j4``, see
+``runs/reports_v7.txt``). All nine files were written: ``frla.gds``,
+``frla.v``, ``frla.spef``, ``frla_SS.lib``, ``frla_FF.lib``, ``frla.lef``,
+``frla_func.sdc``, ``frla_shift.sdc`` and ``frla_gray.txt``, each timing view
+in a session of its own corner. The read-back printed
+``handoff_check: passed, 3 sessions``; the warnings that it accepted were the
+Liberty's STA-1212 lines (timing groups from an output port), the unconstrained
+endpoints behind the clock gates held by case analysis, and the five reset
+inputs with no input delay, as in run v5. The bad SDC was rejected
+(``handoff-check-bad``: not standalone, and the unknown pin). Run v7 is not
+signed off (port clock skew of ``core_clk``), so these views are those of a
+design that is not signed off.
