@@ -13,6 +13,9 @@ changes one payload character on lane 2 and must fail; it reported
 The run below used the testbench of commit 5b13a3e. It was first run on the
 RTL and the final netlist of run v3, and again on the RTL and the final
 netlist of run v5 (``6_final.v`` of that run's database, in its clean clone),
+and on the RTL and the final netlist of run v7 (``make skew-record``'s command
+in run v7's clone, both ``pass``, the netlist's ``skew:`` lines equal to the
+RTL's word for word, one BENCH PASS),
 with the platform's cell models, the macro models and ``+output_delay_ns=0.1``
 for the flop models' output delay. All four logs have the same ``skew:``
 lines, word for word, and one BENCH PASS each. Run v5's:

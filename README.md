@@ -71,7 +71,7 @@ record.
 | Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v7 |
 | Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v7 |
 | Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v7 |
-| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v5's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
+| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v7's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
 
 The synthesized design has 60,341 cells, the corrected planned size with
 `NUM_LOCATORS` = 2, the lowest value of its range (2 to 4). The original
