@@ -83,6 +83,10 @@ utl::info FLW 980 "$free_buffers buffers of $::free_buffer put before the free f
 # with the median register of the clock. The register leaves lie far from the
 # north row, so a bare wire to one of them would clock the video macros up to
 # 100 ps late, and the gate tree's leaves alone would clock them early.
+# The chain has at least one buffer, so that no SRAM clock pin loads a register
+# leaf: in run v7 the two video[2] macros hung bare on one leaf (0 buffers),
+# which then drove 60 fF at 78 ps of slew and clocked the tunnel-output gates
+# on it 35 ps late, the port clock skew miss of that run (runs/clock_slew.rst).
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -132,7 +136,7 @@ foreach entry $::sram_clocks {
   set driver_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
   set target [median_register_arrival $root]
   set arrival [get_property [get_pins $driver_pin] arrival_max_rise]
-  set stages [expr {max(0, round(($target - $arrival - $first_wire) / $stage_delay))}]
+  set stages [expr {max(1, round(($target - $arrival - $first_wire) / $stage_delay))}]
 
   set pin_box [$clock_pin getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
