@@ -215,4 +215,66 @@ of the 15 registers sit behind which gates, and the delay of each gate, have
 not been read yet. Two ways to close it, neither run: let the tree builder
 balance the port registers' gates with a sink offset of the gate's delay, or
 hang those gates one buffer earlier on the tree; the ECO could also move a
-late port register's gate onto an earlier leaf.
+late port register's gate onto an earlier leaf. The section below read the
+paths, and found another cause.
+
+Run v7's port clock skew: cause and fix
+---------------------------------------
+
+Sign-off's SS sinks and port registers (``timing/func/SS/sta.tsv`` and
+``audit.tsv`` of run v7's sign-off run) were read: of 692 port registers, 23
+lie 45 to 53 ps after the mean of 261.4 ps, all ``u_tunnel_out.main_word``
+bits behind ``u_main_gate`` clones 10, 11 and 12 and ``u_skid_gate`` clone 11.
+Every other port register lies within 20 ps of the mean. The clock path of
+``main_word[93]`` at SS on run v7's final database and sign-off's SS.spef
+(``report_checks -format full_clock_expanded``), against a gated register on
+the neighbouring leaf (columns: fanout, capacitance fF, slew ps, delay ps,
+time ps):
+
+.. code-block:: text
+
+   main_word[93]
+        8   25.5   37.2   39.7 1118.7 ^ clkbuf_5_27__f_core_clk/Y (BUFx12_ASAP7_75t_L)
+                   60.9   15.0 1133.7 ^ clkbuf_leaf_119_core_clk/A (BUFx12_ASAP7_75t_L)
+        7   60.1   78.3   54.1 1187.8 ^ clkbuf_leaf_119_core_clk/Y (BUFx12_ASAP7_75t_L)
+                   82.1    8.9 1196.7 ^ u_tunnel_out.u_main_gate.u_icg_clone12/CLK (ICGx5_ASAP7_75t_L)
+        8    3.9   19.7   35.4 1232.1 ^ u_tunnel_out.u_main_gate.u_icg_clone12/GCLK (ICGx5_ASAP7_75t_L)
+   main_word[76]
+        8   25.5   37.2   39.7 1118.7 ^ clkbuf_5_27__f_core_clk/Y (BUFx12_ASAP7_75t_L)
+                   60.0   14.6 1133.4 ^ clkbuf_leaf_120_core_clk/A (BUFx12_ASAP7_75t_L)
+        7    9.4   20.9   37.4 1170.8 ^ clkbuf_leaf_120_core_clk/Y (BUFx12_ASAP7_75t_L)
+                   21.1    0.8 1171.6 ^ u_tunnel_out.u_main_gate.u_icg_clone9/CLK (ICGx5_ASAP7_75t_L)
+        7    4.3   18.5   26.3 1197.9 ^ u_tunnel_out.u_main_gate.u_icg_clone9/GCLK (ICGx5_ASAP7_75t_L)
+
+``clknet_leaf_119_core_clk`` drives 60 fF where its neighbour drives 9: it
+carries the clock pins of ``u_repack.g_video[2].u_video_lo`` and
+``u_video_hi`` besides four gates. ``flow/cts_post.tcl`` hangs each SRAM
+clock pin on its nearest leaf through as many buffers as bring it to the
+median register arrival, and for these two that number came out 0 (run v7's
+CTS log, FLW-0973: "0 buffers from clknet_leaf_119_core_clk ... clock at
+296 ps for a target of 291 ps"). The leaf's slew rose to 78 ps, its delay by
+17 ps, the wire to the gates by 8 ps and the gates' own delay by 9 ps. The
+clone gates themselves were not the cause.
+
+Fix (commit 74de827): every SRAM clock pin hangs behind at least one BUFx12,
+so that no SRAM pin loads a register leaf. The two video[2] macros are then
+clocked like the other twelve, 20 ps after the median register instead of 5
+(FLW-0973: 312 and 313 ps for a target of 291 ps). The CTS stage was run
+again on run v7's placed database (scratch build, 8 threads) and read at SS
+with placement parasitics by ``runs/sink_arrivals.tcl`` (port registers as
+listed in run v7's sign-off audit) and ``flow/report_clock_tree.tcl``; both
+columns use the same estimate:
+
+=====================================  ============  ============
+core_clk at SS, after the tree         Run v7's CTS  With the fix
+=====================================  ============  ============
+Register sinks, mean                   292.1 ps      292.0 ps
+Register sinks, latest                 332.8 ps      310.6 ps
+Register sinks, spread                 64.2 ps       41.9 ps
+Port register furthest from the mean   40.8 ps       21.4 ps
+Own clock report, skew with SRAMs      (not run)     43.8 ps
+=====================================  ============  ============
+
+Run v7 went from 40.8 ps here to 52.9 ps at sign-off, after routing and
+extraction. The routed and extracted figures with the fix are those of the
+closure run.
