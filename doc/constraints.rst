@@ -343,7 +343,7 @@ any arc, and holds it constant. The script would lift a clock group in the
 same way with ``unset_clock_groups``. The constraints hold none, and one
 added to them fails the review as an exception that the table lacks.
 
-The tables below come from the final database of run v7. ``make
+The tables below come from the final database of run v8. ``make
 exception-doc`` writes them from the reports (``flow/exception_table.tcl``) and
 fails when a mode, a corner or an exception is missing, or when a report holds
 an exception that the review does not list, so a later run
@@ -361,16 +361,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 160 (40 a lane)
-     - 493.1
+     - 498.5
    * - ``func``, FF
      - 160 (40 a lane)
-     - 638.3
+     - 640.4
    * - ``shift``, SS
      - 16 (4 a lane)
-     - 665.2
+     - 664.0
    * - ``shift``, FF
      - 16 (4 a lane)
-     - 733.5
+     - 732.5
 
 .. list-table:: Exception 2, ``set_false_path -hold`` from ``rx_clkN`` to ``core_clk``
    :header-rows: 1
@@ -401,16 +401,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 16 (4 a lane)
-     - 660.7
+     - 660.4
    * - ``func``, FF
      - 16 (4 a lane)
-     - 731.0
+     - 730.8
    * - ``shift``, SS
      - 16 (4 a lane)
-     - 660.7
+     - 660.4
    * - ``shift``, FF
      - 16 (4 a lane)
-     - 731.0
+     - 730.8
 
 .. list-table:: Exception 4, ``set_false_path -hold`` from ``core_clk`` to ``rx_clkN``
    :header-rows: 1
@@ -441,16 +441,16 @@ NAME"``.
      - Worst slack (ps)
    * - ``func``, SS
      - 23
-     - 551.6
+     - 536.3
    * - ``func``, FF
      - 23
-     - 661.7
+     - 655.2
    * - ``shift``, SS
      - 3,013
-     - 31.6
+     - 37.5
    * - ``shift``, FF
      - 3,013
-     - 163.5
+     - 176.5
 
 .. list-table:: Exception 6, ``set_false_path -hold`` from the reset ports
    :header-rows: 1
@@ -528,7 +528,7 @@ NAME"``.
      - 2,995
      - held constant
 
-.. list-table:: Endpoints under a max delay or a false path, run v7
+.. list-table:: Endpoints under a max delay or a false path, run v8
    :header-rows: 1
    :widths: 30 35 35
 
@@ -555,23 +555,23 @@ NAME"``.
      - 34,467
 .. Exception tables end.
 
-Sign-off's record of run v7 counts 6,776 excepted endpoints of 58,089 timed
+Sign-off's record of run v8 counts 6,776 excepted endpoints of 58,089 timed
 (``excepted_endpoints`` and ``timed_endpoints``). Both are summed over the two
 modes at SS. Every max delay and false path counts the endpoints that it
 covers, once for each lane, and case analysis counts none. The script gives
 398 excepted and 29,047 timed in ``func``, and 6,090 and 5,420 in ``shift``
-(run v7, SS). In run v5 sign-off's record was 5,724 of 56,959, against the
+(run v8, SS, the same counts as in run v7). In run v5 sign-off's record was 5,724 of 56,959, against the
 script's 398 and 28,482 in ``func`` and 5,038 and 4,855 in ``shift``; there,
 taking sign-off's ``func`` figures as equal to the script's (as read per mode
 in run v3), sign-off counted 5,326 excepted in ``shift``, and the difference
 of 288 = 4 x 36 x 2 was the ``rd_data_reg`` endpoints under rows 1 and 2,
 which plain OpenSTA leaves unclocked behind clock gates whose ``SE`` is held
-at 1 (see `Modes`_) and sign-off times. The same split was not read for run
-v7: 6,776 - 398 = 6,378 in ``shift`` against the script's 6,090 leaves 288
+at 1 (see `Modes`_) and sign-off times. The same split was not read for runs
+v7 and v8: 6,776 - 398 = 6,378 in ``shift`` against the script's 6,090 leaves 288
 again, the same four lanes of 36 endpoints under two rows.
 
 ``flow/report_lanes.tcl`` (``make lane-report``) finds no path between any
-two lane clocks in either mode at SS on the database of run v7, as on runs v3 and v5,
+two lane clocks in either mode at SS on the database of run v8, as on runs v3, v5 and v7,
 and reports ``clock groups: 0``. Every crossing endpoint between ``core_clk`` and a lane
 clock is under the 800 ps bound, 176 in ``func`` and 32 in ``shift``, with no
 hold check. The trial with the lane clock groups and sign-off's verdict on it
@@ -580,5 +580,5 @@ are recorded in *Lane clocks and exception review, run v3 database*.
 Not reviewed here: the flow SDC, whose exception 11 is in no mode, and the
 hold slack under rows 2, 4 and 6, which no tool checks. The standalone SDCs of
 the hand-off views are read back against the final netlist by ``make
-handoff-check`` (*Hand-off views and their read-back*), last on run v5's
+handoff-check`` (*Hand-off views and their read-back*), last on run v8's
 database, where it passed in 3 sessions and rejected its bad SDC.

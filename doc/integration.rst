@@ -7,30 +7,24 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Every figure here names its run. The figures come from run v5 unless marked
-otherwise; they were not yet brought to run v7, the latest whole run (one
-uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
-commit 5320423, run table, run v7). Run v7 passed clock slew at TT (44.1 ps
-against 60 ps) and missed the port clock skew of ``core_clk`` at SS (52.9 ps
-against 47.05 ps on 15 of 692 port registers); its own clock report reads
-``core_clk`` at 336.9 ps of insertion and 83.2 ps of skew at SS, 210.4 and
-58.0 ps at FF, and its Gray buses at most 126.9 ps of delay and 34.0 ps of
-spread at SS, 64.1 and 16.3 ps at FF. Neither run is signed off, so these are
-the figures of a design that is not signed off. Figures marked run v3 come
-from an earlier run, where they were not measured again.
+Every figure here names its run. They come from run v8 unless marked
+otherwise: one uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of commit 74de827, which ended in SIGNOFF PASS (run table, run
+v8). The hand-off views of release 1.0 are that run's.
 
 Outline and pins
 ----------------
 
 The outline is fixed. The die is 220.88 x 148.70 um (``SIZE 220.883 BY
 148.703`` in the abstract LEF) and the core 216.54 x 144.18 um. The die area,
-32,846 um2 in run v5, is a goal of sign-off locked at 32,800 to 32,900 um2.
+32,846 um2 in run v8, is a goal of sign-off locked at 32,800 to 32,900 um2.
 The abstract LEF blocks M1 to M7 over the whole die.
 
-The pins below were read from the final database of run v3 and agree with its
-abstract LEF. The pins are placed by a script (``flow/pins.tcl``) that did not
-change since, and run v5's abstract LEF was read back by ``make
-handoff-check``. Positions are in um from the die's lower left corner.
+The pins below were read from the final database of run v8
+(``runs/integration_figures.tcl``), whose abstract LEF ``make handoff-check``
+read back with the same 872 signal pins. The pins are placed by
+``flow/pins.tcl``. Positions are of the pin's centre, in um from the die's
+lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -51,20 +45,20 @@ handoff-check``. Positions are in um from the die's lower left corner.
        ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - 69
      - M5
-     - x = 86.50 to 109.37
+     - x = 86.51 to 109.36
    * - North
      - ``tun_data[127:0]``, ``tun_valid``, ``tun_sop``, ``tun_eop``,
        ``tun_ready``
      - 132
      - M5
-     - x = 111.46 to 124.06
+     - x = 111.47 to 124.04
    * - South
      - Lane N: ``rx_clkN``, ``rx_dataN[35:0]``, ``rx_validN``,
        ``rx_rst_nN`` (39 pins a lane, west to east in that order)
      - 156
      - M5
-     - Lane 0 at x = 24.38 to 28.06, lane 1 at 75.07 to 78.74, lane 2 at
-       129.02 to 132.70, lane 3 at 183.07 to 186.74
+     - Lane 0 at x = 24.40 to 28.04, lane 1 at 75.08 to 78.73, lane 2 at
+       129.04 to 132.68, lane 3 at 183.08 to 186.73
    * - West
      - ``pt_in_data[255:0]``, ``pt_in_valid``
      - 257
@@ -108,7 +102,7 @@ other. ``rx_clkN`` may stop while ``rx_rst_nN`` is low, and with the lane
 count at 3 ``rx_clk3`` may be absent altogether. In scan shift all five clock
 pins run at 100 MHz.
 
-The clock trees of run v5, from ``make clock-report`` on the final database
+The clock trees of run v8, from ``make clock-report`` on the final database
 with the parasitics that sign-off extracted, are in ps from the clock pin:
 
 .. list-table::
@@ -125,65 +119,70 @@ with the parasitics that sign-off extracted, are in ps from the clock pin:
      - FF skew
    * - ``core_clk``
      - 11,827 and 16 macros
-     - 330.8
-     - 220.6
-     - 75.4
-     - 209.4
-     - 132.2
-     - 57.3
+     - 324.0
+     - 220.2
+     - 71.0
+     - 208.3
+     - 132.6
+     - 56.6
    * - ``rx_clk0``
      - 344
-     - 136.7
-     - 95.1
-     - 24.3
-     - 79.6
-     - 54.2
-     - 16.4
+     - 130.4
+     - 94.3
+     - 19.9
+     - 76.2
+     - 55.2
+     - 11.9
    * - ``rx_clk1``
      - 344
-     - 137.8
-     - 96.6
-     - 24.1
-     - 80.5
-     - 55.0
-     - 16.5
+     - 130.6
+     - 94.8
+     - 19.7
+     - 75.7
+     - 54.7
+     - 12.3
    * - ``rx_clk2``
      - 344
-     - 137.6
-     - 92.9
-     - 28.0
-     - 80.9
-     - 52.1
-     - 20.3
+     - 132.0
+     - 99.7
+     - 13.3
+     - 77.1
+     - 56.4
+     - 11.0
    * - ``rx_clk3``
      - 344
-     - 139.5
-     - 94.3
-     - 27.7
-     - 83.9
-     - 53.6
-     - 21.2
+     - 127.1
+     - 91.0
+     - 21.1
+     - 75.3
+     - 52.2
+     - 14.9
 
 Insertion is the latest sink with the late derate of 5%, earliest the first
 sink with the early derate, and skew the spread of the sinks with the late
 derate on both. The specification limits insertion to 350 ps and skew to
-80 ps on every clock. The SRAM clock pins of ``core_clk`` see 271.2 to
-299.0 ps at SS and 163.6 to 184.7 ps at FF. Sign-off's port check puts the
-``core_clk`` port registers within 23.5 ps of their mean at SS (mean
-261.6 ps, limit 47.05 ps) and the lane port registers within 19.6 ps.
+80 ps on every clock. The SRAM clock pins of ``core_clk`` see 272.9 to
+324.0 ps at SS and 164.1 to 208.3 ps at FF; the latest, at both corners, are
+the two ``g_video[2]`` macros, whose clock pins hang behind one buffer on a
+leaf of their own branch. Sign-off's port check puts the ``core_clk`` port
+registers within 29.4 ps of their mean at SS (mean 260.8 ps, limit
+47.05 ps), and the lane port registers within 8.2 ps of theirs (limit
+150 ps).
 
 The register at the mean ``core_clk`` arrival, to which the core-side
-budgets refer, was ``g_lane[2].u_deskew.fifo[10]`` in run v3's functional
-SDC; run v5's is named in ``build/handoff/frla_func.sdc``. Its clock arrives 280.9 ps after the pin at SS and 170.7 ps at FF, with
-the late derate, against a mean of 284.1 and 174.2 ps over all 12,546 clock
-pins of ``core_clk`` registers and gates. These four figures come from an
-OpenSTA session of ``flow/timing_corner.tcl`` on run v3's database and
-parasitics, run for these notes, and were not measured again on run v5.
+budgets refer, is ``g_lane[3].u_deskew.fifo[190]`` in sign-off's ``func``
+timing at SS and in ``build/handoff/frla_func.sdc``. Its clock arrives
+260.8 ps after the pin at SS, against a mean of 260.8 ps over the clock pins
+of the ``core_clk`` registers (sign-off's reference row and
+``clock_arrival_core_clk_func_SS_ns``). At FF sign-off picks
+``g_lane[2].u_deskew.correct_mask[9]``, at 158.6 ps against a mean of
+158.6 ps; the hand-off SDC is resolved at SS only (see the caveats under
+Hand-off views).
 
 The Liberty views carry the trees as minimum and maximum clock-tree paths,
-computed with the flow's own parasitics. For ``core_clk`` in run v3 they were
-238.6 to 317.5 ps at SS and 146.0 to 203.6 ps at FF, over rise and fall; run
-v5's views carry their own.
+computed with the flow's own parasitics. For ``core_clk`` in run v8 they are
+231.8 to 324.8 ps at SS and 139.6 to 211.5 ps at FF, over rise and fall
+(``frla_SS.lib`` and ``frla_FF.lib``).
 
 Resets
 ------
@@ -329,17 +328,18 @@ crossings as the feed points of the drop analysis.
      - 17.5 mV
      - 2.51%
      - 123
-     - v5
+     - v8
    * - VDD
      - 13.4 mV
      - 1.91%
      - 162
-     - v5
+     - v8
 
 The specification limits the drop to 3% on each rail. The router's own grid
 drop adds to ours, and the router's share of the chip-level budget must leave
-the 3% to this block. Run v5's power analysis gave 89.7 mW for the block at
+the 3% to this block. Run v8's power analysis gave 91.3 mW for the block at
 TT with the activity of the sustained workload, 70.4 mW of it in the macros.
+Both rails' worst drop lies at ``u_repack.u_video_queue`` (89.4, 95.6 um).
 
 Note that the M7 straps over the video macros are not pins. The abstract LEF
 shows only the 20 straps of each net above, and over the north row only the
@@ -347,7 +347,7 @@ seven full-height ones. The drop analysis of run v3 fed every M7 strap that
 the router's straps cross, the 24 VDD and 22 VSS straps over the video macros
 included (62 of the 162 VDD feed points and 36 of the 123 VSS points lie
 over the video row, above y = 105 um; run v3's count, with the same grid and
-feed points in run v5). A router that connects only to the LEF's pins feeds
+the same 162 and 123 feed points in runs v5 to v8). A router that connects only to the LEF's pins feeds
 the north row at 14 points for each net, a case that was not analysed. The
 router must take the straps over the video row from the GDS and drop onto
 them too.
@@ -382,9 +382,9 @@ by the chain's length and inverted when that length is odd.
      - 983
      - inverted
 
-The lengths are those of run v5, where the shift test (``tests/scan_shift.py``)
-flushed a pattern through all 16 chains at 100 MHz (1,047 shifts, 16 chains
-traced, 0 failures), as in run v3. The chains hold 13,137
+The lengths are those of run v8, where the shift test (``tests/scan_shift.py``)
+flushed a pattern through all 16 chains at 100 MHz on the final netlist
+(1,047 shifts, 16 chains traced, 0 failures), as in runs v3, v5 and v7. The chains hold 13,137
 flops. The other 50 are the first stage of every data synchronizer bit and the
 two flops with a clear in each of the nine reset synchronizers.
 
@@ -408,7 +408,7 @@ session of its own corner.
    * - View
      - File
      - Content
-     - Run v5
+     - Run v8
    * - Layout
      - ``frla.gds``
      - Full layout, macros included
@@ -443,8 +443,10 @@ session of its own corner.
        as plain text
      - written
 
-Run v5's hand-off holds all nine files (``make handoff`` in run v5's clone,
-on its final database).
+Run v8's hand-off holds all nine files (``make handoff``, run by run v8's
+``make signoff`` after its sign-off passed, on its final database), and
+``make handoff-check`` read them back in three sessions without an error
+(``runs/handoff.rst``).
 
 Gray pointer buses
 ------------------
@@ -453,7 +455,7 @@ Each lane's elastic buffer passes its write pointer to ``core_clk`` and its
 read pointer to ``rx_clkN`` as a 4-bit Gray count through a two-stage
 synchronizer. The specification bounds each bit's delay from the launch
 flop's clock pin to the first synchronizer stage at 800 ps, and the spread
-across the four bits of a bus at 250 ps. Run v5's figures, in ps, from
+across the four bits of a bus at 250 ps. Run v8's figures, in ps, from
 ``make gray-report`` on the final database with sign-off's SS and FF
 parasitics (``build/handoff/frla_gray.txt`` gives every bit):
 
@@ -471,68 +473,68 @@ parasitics (``build/handoff/frla_gray.txt`` gives every bit):
    * - Lane 0 write
      - ``g_lane[0].u_elastic.wr_ptr_gray[3:0]`` (bit 3: ``wr_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 114.2
-     - 21.3
-     - 57.8
-     - 9.7
+     - 119.1
+     - 25.2
+     - 60.2
+     - 11.2
    * - Lane 0 read
      - ``g_lane[0].u_elastic.rd_ptr_gray[3:0]`` (bit 3: ``rd_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 117.6
-     - 26.6
-     - 59.6
-     - 12.4
+     - 115.6
+     - 25.6
+     - 58.6
+     - 12.0
    * - Lane 1 write
      - ``g_lane[1].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 113.2
-     - 25.8
-     - 57.3
-     - 12.0
+     - 115.9
+     - 28.1
+     - 58.5
+     - 13.1
    * - Lane 1 read
      - ``g_lane[1].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 119.1
-     - 30.6
-     - 60.6
-     - 14.9
+     - 115.6
+     - 26.9
+     - 58.6
+     - 12.7
    * - Lane 2 write
      - ``g_lane[2].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 123.4
-     - 33.2
-     - 62.2
-     - 15.6
+     - 120.6
+     - 30.0
+     - 61.1
+     - 14.3
    * - Lane 2 read
      - ``g_lane[2].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 115.3
-     - 27.0
-     - 58.4
-     - 12.7
+     - 115.2
+     - 27.5
+     - 58.7
+     - 13.1
    * - Lane 3 write
      - ``g_lane[3].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 114.7
-     - 24.4
-     - 57.9
-     - 11.3
+     - 125.0
+     - 32.0
+     - 63.2
+     - 15.0
    * - Lane 3 read
      - ``g_lane[3].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 118.5
-     - 24.7
-     - 59.9
-     - 11.2
+     - 127.3
+     - 33.8
+     - 64.3
+     - 16.2
 
-At most 123.4 ps of delay and 33.2 ps of spread at SS, and 62.2 and 15.6 ps
+At most 127.3 ps of delay and 33.8 ps of spread at SS, and 64.3 and 16.2 ps
 at FF. The delay is the late-derated maximum of a bus's bits; the spread is
 the late-derated delay of its slowest bit less the early-derated delay of its
 fastest.
 
 To rebuild the views alone, run ``make handoff``. ``make signoff`` rebuilds
 them together with sign-off and the project's own reports, whose figures
-then replace those of run v5 here.
+then replace those of run v8 here.
 
 The views have these caveats:
 
@@ -545,9 +547,16 @@ The views have these caveats:
   time the transition of every input it drives, clock pins included.
 - The Liberty views and the SPEF rest on the flow's own extraction, not on
   sign-off's, so their clock-tree paths differ from the clock figures above,
-  which use sign-off's parasitics (by up to 12 ps for ``core_clk`` at SS).
-- The views come from run v5, which is not signed off. Its one miss is clock
-  slew at TT inside the block (106.3 ps against 60 ps on 5 clock pins of
-  ``u_repack.g_channel[0]`` flops); it touches no port.
+  which use sign-off's parasitics (by up to 12 ps for ``core_clk`` at SS in
+  run v8).
+- The views come from run v8, which signed off. Its hold slack at FF is
+  thin: +1.7 ps, on a scan input inside ``u_config`` (from
+  ``g_queue[2].entry_word[39]`` to ``g_queue[3].entry_word[35]``). It touches
+  no port, but a router that times the block flat should expect hold
+  inside it a few ps worse than alone.
+- ``frla_shift.sdc`` takes its core-side budgets from another reference
+  register than sign-off's ``shift`` timing, so its ``shift`` hold at the
+  inputs reads differently (``runs/handoff.rst``). Both SDCs are resolved at
+  SS.
 - The supply straps over the video macros are in the GDS but not pins of the
   LEF (see Power).

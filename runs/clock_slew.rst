@@ -278,3 +278,20 @@ Own clock report, skew with SRAMs      (not run)     43.8 ps
 Run v7 went from 40.8 ps here to 52.9 ps at sign-off, after routing and
 extraction. The routed and extracted figures with the fix are those of the
 closure run.
+
+Run v8, with the fix (one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of 74de827), passed sign-off. Its
+``clocks`` check, from the run's report:
+
+.. code-block:: text
+
+   PASS  clocks       34 of 34 items passed, 821 s
+   port_skew/func/SS/core_clk: 0.029364 ns (at most 0.04705), u_tunnel_out.main_word[93]$_DFF_P_/CLK at 0.2901, mean 0.2608; 0 of 692 port registers over
+   slew/func/TT: 43.102 ps (at most 60), g_lane[1].u_lane_rx.wr_data[12]$_DFF_P_/CLK; 0 of 13187 pins over
+
+The own clock report reads ``core_clk`` at 324.0 ps of insertion and 71.0 ps
+of skew at SS (run v7: 336.9 and 83.2 ps), and 208.3 and 56.6 ps at FF
+(``runs/reports_v8.txt``). The latest ``core_clk`` sinks at both corners are
+now the two ``g_video[2]`` macros, behind their buffers. Hold at FF fell from
++5.5 ps in run v7 to +1.7 ps, on a scan input in ``u_config``
+(``runs/eco.rst``).

@@ -192,3 +192,43 @@ stage now splits the loads of such a net behind buffers when the pin is over
 its limit or within 3% of it (commit 5320423), as it does a wire-bound net.
 Run v6 was stopped during its second route, so that run v7, with this
 change, had the memory for its own detailed route.
+
+Run v8: the stage in the signed-off run
+---------------------------------------
+
+Run v8 (``runs/runs.csv``, the run of release 1.0) reached the ECO with
+setup -3.0 ps, hold +0.8 ps, no slew or capacitance miss and 35 pins within
+3% of a limit, on OpenRCX parasitics. From its log (``runs/reports_v8.txt``):
+
+.. code-block:: text
+
+   [INFO FLW-0990] before the ECO: worst setup -3.0 ps, worst hold 0.8 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0985] 35 pins within 3% of their slew or capacitance limit
+   [INFO FLW-0998] 41 new or resized cells placed two sites apart from their neighbours
+   [INFO FLW-0992] 26 nets to route again
+   [ERROR DRT-1231] Pin u_config.g_counter\[18\].count\[27\]$_SDFFE_PP0P_/SE does not have access point
+   [INFO FLW-0997] detailed route stopped on u_config.g_counter\[18\].count\[27\]$_SDFFE_PP0P_/SE, the nets of its cell are routed again
+   [ERROR DRT-1231] Pin g_lane\[3\].u_elastic.g_entry\[1\].entry_data\[32\]$_DFF_P_/D does not have access point
+   [INFO FLW-0997] detailed route stopped again (DRT-1231), every signal net is routed again from its guides
+   [INFO FLW-0990] after the ECO: worst setup 22.0 ps, worst hold 1.7 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0985] 0 pins within 3% of their slew or capacitance limit
+   [INFO FLW-0994] the ECO stands: 6_1_fill.odb is the repaired database
+
+The stage split four nets behind BUFx6f, resized drivers and swapped one
+cell's threshold voltage for the setup miss. The figures after it equal
+sign-off's: setup +22.0 ps at SS, hold +1.7 ps at FF. The route from the
+guides took 48 min 36 s (peak 28.5 GB), the stage 80 minutes in all.
+
+The router's own report disagrees with the final layout. The last of its 64
+iterations printed ``Number of violations = 543`` and ``6_0_eco_drc.rpt``
+lists them: 225 shorts, 158 end-of-line keep-outs, 122 metal spacings and
+the rest. Run v7's route from the guides ended at 309 in the same way. The
+ECO does not read that count. Sign-off's routing check, which runs the
+router's checker on the final layout's wires at tile sizes of 17 and
+21.3 um and keeps only the markers found at both, found 147 and 54 markers
+and none at both ("0 violations"), and sign-off's LVS, which traces the
+GDS's metal to the cells' pins, passed. ``drt::check_drc`` on run v8's
+``6_final.odb`` over the box (10, 90) to (35, 105) um, which holds 35 of the
+543 reported markers (23 of them shorts), found 13 markers, none of them a
+short and none at a reported place; they lie on a gcell edge at
+x = 31.92 um.

@@ -190,3 +190,46 @@ inputs with no input delay, as in run v5. The bad SDC was rejected
 (``handoff-check-bad``: not standalone, and the unknown pin). Run v7 is not
 signed off (port clock skew of ``core_clk``), so these views are those of a
 design that is not signed off.
+
+Run v8, the signed-off run
+--------------------------
+
+``make signoff`` of run v8 (a clean clone of commit 74de827, SIGNOFF PASS)
+went on after the passing sign-off to ``make handoff``, ``make
+handoff-check`` and ``make handoff-check-bad`` on the same final database.
+All nine files were written (``frla.gds``, ``frla.v``, ``frla.spef``,
+``frla_SS.lib``, ``frla_FF.lib``, ``frla.lef``, ``frla_func.sdc``,
+``frla_shift.sdc``, ``frla_gray.txt``), each timing view in a session of its
+own corner. The read-back, from run v8's log:
+
+.. code-block:: text
+
+   == abstract: openroad frla.lef, frla_SS.lib, frla_FF.lib
+      frla.lef: macro frla, 220.88 x 148.70 um, 872 signal pins
+      frla_SS.lib: cell frla, 872 signal pins
+      frla_FF.lib: cell frla, 872 signal pins
+   == frla_func: sta frla.v, frla_func.sdc, frla.spef
+      netlist: 68026 instances, 872 ports
+      accepted: Warning: There are 5 input ports missing set_input_delay.
+      worst slack max 22.0
+      worst slack min 17.2
+      WARNING STA-1212: 30
+   == frla_shift: sta frla.v, frla_shift.sdc, frla.spef
+      netlist: 68026 instances, 872 ports
+      accepted: Warning: There are 5 input ports missing set_input_delay.
+      accepted: Warning: There are 14183 unconstrained endpoints.
+      worst slack max 37.5
+      worst slack min 24.3
+      WARNING STA-1212: 30
+   handoff_check: passed, 3 sessions
+   handoff-check-bad: the bad SDC was rejected
+
+The ``func`` view gives sign-off's SS figures of run v8: setup +22.0 ps and
+hold +17.2 ps (``setup_slack_func_SS_ns`` 0.022026, ``hold_slack_func_SS_ns``
+0.017192), and takes its core-side budgets from the same register as
+sign-off's ``func`` timing at SS, ``g_lane[3].u_deskew.fifo[190]$_DFFE_PP_/CLK``.
+The ``shift`` view's setup, +37.5 ps, equals sign-off's ``shift`` setup at
+SS; its hold, +24.3 ps, is not sign-off's +19.5 ps, because plain OpenSTA
+picks ``u_repack.fifo_count[1]$_SDFF_PN0_/CLK`` as the ``shift`` reference
+register (see *Open and unchecked* above). These are the views of a
+signed-off design.

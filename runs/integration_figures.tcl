@@ -37,6 +37,9 @@ if { $::env(FRLA_CORNER) eq "slow" } {
 }
 
 # Reference register of the core-side budgets, and the mean arrival over all core_clk clock pins
+# at_mean_arrival picks the register from the clock arrivals, which are right only once the SPEF is
+# in, so the SDC is read again after it, as sign-off and the hand-off views read it.
+read_sdc $::env(FRLA_SDC)
 set reference [lindex $::core_arrival [expr {[lsearch $::core_arrival -reference_pin] + 1}]]
 set reference_name [get_full_name $reference]
 puts [format "reference %s arrival %.1f ps (late, rising), mean core_clk arrival %.1f ps, corner %s" \

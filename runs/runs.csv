@@ -30,3 +30,4 @@ v5-eco1,84dae7f,ECO (failed),-0.3,,3.5,0,,,eco.rst,make signoff SIGNOFF_FLAGS=--
 v5,84dae7f,GDS and sign-off,5.6,0.0,3.8,0,0,10009,clock_slew.rst,the same clone taken to f001045 (stage keys to fill unchanged; ECO final GDS and sign-off again): ECO split 3 wire-bound nets behind 34 BUFx6f, resized 6 drivers, and repair_timing resized 1 cell; DRT-1231 once then clean; setup +5.6 ps hold +3.8 ps 0 slew misses; SIGNOFF FAIL on clock slew only (106.3 ps at TT on 5 pins of one gated net across a video macro); 27 checks pass
 v6,84dae7f,ECO (stopped),18.1,0.0,1.9,0,0,,eco.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of dc8c281 (clock gate clusters of at most 14 flops and 25 um kept off the macros; 1143 clones): after the tree setup +11.2 ps hold +8.0 ps; global route +10.8 ps with no overflow; routed to 0 violations in 48 min; before the ECO setup +18.1 ps hold +1.9 ps and 131 slew misses; the ECO split 6 wire-bound nets and resized 7 drivers but left a clock gate enable driven by an AO21x2 (353 ps against 320 ps; no larger size); its route stopped twice on DRT-1231 and began again from the guides; run stopped there to leave the memory to run v7, which has the ECO fix"
 v7,84dae7f,GDS and sign-off,26.5,0.0,5.5,0,0,10244,clock_slew.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 5320423, uninterrupted (clock gate clusters of at most 14 flops and 25 um kept off the macros, 1138 clones; ECO splits the loads of a driver with no larger size): before the ECO setup +24.9 ps hold +4.1 ps 8 slew misses; ECO split 5 nets and resized drivers; DRT-1231 twice then every net routed again from its guides (about 70 min in all); after it setup +26.5 ps hold +5.5 ps 0 slew 0 near-limit pins; SIGNOFF FAIL on clocks only: port clock skew of core_clk 52.9 ps against 47.05 ps on 15 of 692 port registers (gated tunnel-output registers); clock slew at TT passes at 44.1 ps; 27 checks pass"
+v8,84dae7f,GDS and sign-off,22.0,0.0,1.7,0,0,10272,clock_slew.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 74de827, uninterrupted (every SRAM clock pin behind at least one buffer): after the tree setup +11.6 ps hold +9.7 ps; global route no overflow, repair left setup +11.4 ps and hold +5.7 ps (RSZ-0064 within the 10 ps margin); routed to 0 violations in 49 min; before the ECO setup -3.0 ps hold +0.8 ps 0 slew misses 35 near-limit pins; ECO resized drivers and one cell; DRT-1231 twice then every net routed again from its guides (80 min in all); after it setup +22.0 ps hold +1.7 ps 0 slew 0 capacitance; SIGNOFF PASS, 28 checks pass: port clock skew of core_clk 29.4 ps against 47.05 ps, clock slew at TT 43.1 ps, clock skew 58.0 ps"

@@ -13,12 +13,16 @@ changes one payload character on lane 2 and must fail; it reported
 The run below used the testbench of commit 5b13a3e. It was first run on the
 RTL and the final netlist of run v3, and again on the RTL and the final
 netlist of run v5 (``6_final.v`` of that run's database, in its clean clone),
-and on the RTL and the final netlist of run v7 (``make skew-record``'s command
+on the RTL and the final netlist of run v7 (``make skew-record``'s command
 in run v7's clone, both ``pass``, the netlist's ``skew:`` lines equal to the
-RTL's word for word, one BENCH PASS),
+RTL's word for word, one BENCH PASS), and on the RTL and the final netlist of
+run v8, the signed-off run (the same command in run v8's clone, beside its
+``make signoff``; both ``pass``, the 14 ``skew:`` lines of each log equal to
+run v7's),
 with the platform's cell models, the macro models and ``+output_delay_ns=0.1``
-for the flop models' output delay. All four logs have the same ``skew:``
-lines, word for word, and one BENCH PASS each. Run v5's:
+for the flop models' output delay. The four logs of runs v3 and v5 have the
+same ``skew:`` lines, word for word, and one BENCH PASS each, and those of
+runs v7 and v8 print the same lines again. Run v5's:
 
 .. code-block:: text
 
@@ -73,7 +77,13 @@ runs under 1 s and 98 s:
    skew_record rtl: pass, build 310 s, run 0 s, log build/sim/skew_record/rtl/base/skew.log
    skew_record netlist: pass, build 1288 s, run 98 s, log build/sim/skew_record/netlist/base/skew.log
 
-Not run: the record on the final netlist of a signed-off database, which does
-not exist yet (run v5 failed sign-off on clock slew alone), and on the
-synthesized netlist. Sign-off's own gate-level check runs ``test=skew`` on
-both netlists of each full run, and passed 24 of 24 in run v5.
+Run v8's, whose final database signed off:
+
+.. code-block:: text
+
+   skew_record rtl: pass, build 247 s, run 0 s, log build/sim/skew_record/rtl/base/skew.log
+   skew_record netlist: pass, build 1043 s, run 89 s, log build/sim/skew_record/netlist/base/skew.log
+
+Not run by this script: the record on the synthesized netlist. Sign-off's own
+gate-level check runs ``test=skew`` on both netlists of each full run, and
+passed 24 of 24 in runs v5, v7 and v8.

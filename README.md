@@ -12,7 +12,7 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Final layout](runs/layout_final.png)
 
-Final layout of run v7: video macros in the north row, island and descriptor
+Final layout of run v8, the signed-off run of release 1.0: video macros in the north row, island and descriptor
 macros under the repacker, one deskew macro per lane on the south edge, the
 lanes' rx logic (green, south) beside their pins and the pass-through stages
 (green) at the west and east edges. Flops are dark blue, other logic light
@@ -20,42 +20,41 @@ blue.
 
 ## Release 1.0
 
-Release 1.0 is not made, and the design is not signed off: no `signoff run`
-has ended in SIGNOFF PASS. The latest whole run, run v7, is one uninterrupted
-`make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 5320423. It
-ended SIGNOFF FAIL on one check, `clocks`, with one item: the port clock skew
-of `core_clk` at SS, 52.9 ps against 47.05 ps on 15 of 692 port registers,
-the worst a tunnel-output register behind a clone of its clock gate
-(`runs/clock_slew.rst`, `signoff/pending`). Clock slew at TT, which failed
-runs v4 and v5, passed at 44.1 ps against 60 ps. Every other check of
-sign-off passed, 27 in all, among them setup and hold in both modes at SS, TT
-and FF, slew and capacitance, routing, DRC, LVS, IR drop, equivalence,
-gate-level simulation and the goals.
+This is release 1.0 of `frla`, and the design is signed off. The release
+rests on run v8, one uninterrupted `make signoff SIGNOFF_FLAGS=--record` in
+a clean clone of commit 74de827 (24 December 2026, 03:31 to 07:00 UTC on 8
+threads), which ended in SIGNOFF PASS:
 
-make stops after a failed sign-off, so the own reports, simulations and views
-ran after it in the same clone on the same database (`make -k -j4 reports
-reports-bad simulations handoff lane-report lane-report-bad exception-report
-exception-report-bad handoff-check handoff-check-bad`), and the skew record
-beside them. The figures below are run v7's unless a row names another run;
-they are not those of a signed-off design. `runs/signoff.csv` is run v7's
-record.
+```
+SIGNOFF PASS frla: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+The same `make signoff` then ran the project's own reports and simulations,
+wrote the hand-off views into `build/handoff` and read them back, and every
+one passed and rejected its bad input (`runs/reports_v8.txt`). The skew record
+ran beside it on the RTL and on run v8's final netlist. The commits after
+74de827 change only documents and records, no input of any stage.
+`runs/signoff.csv` is run v8's record, and every figure below is run v8's
+unless its row names another run. Before this run, run v7 (commit 5320423)
+failed sign-off on the port clock skew of `core_clk` alone (52.9 ps against
+47.05 ps); its cause and fix are in `runs/clock_slew.rst`.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +26.5 ps (func), +31.6 ps (shift); +24.9 ps before the ECO | `signoff run`, v7 |
-| Hold slack, func and shift | not negative | +5.5 ps at FF, +18.1 ps at SS | same |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items); the ECO left 0 pins within 3% of a limit on its own extraction | same |
-| Clock slew, TT | at most 60 ps | 44.1 ps | same |
-| Port clock skew, core_clk, SS | at most 47.05 ps | **missed**: 52.9 ps on 15 of 692 port registers (mean arrival 261.4 ps) | same |
-| Core clock insertion, SS / FF | at most 350 ps | 336.9 / 210.4 ps | `make clock-report`, v7 |
-| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | **missed** at SS: 83.2 ps; 58.0 ps at FF | same |
-| Lane clocks, insertion and skew, SS | 350 and 80 ps | 127.1 to 132.6 ps, 13.9 to 21.2 ps | same |
-| Gray buses, delay and spread, SS | 800 and 250 ps | at most 126.9 ps and 34.0 ps | `make gray-report`, v7 |
-| Gray buses, delay and spread, FF | 800 and 250 ps | at most 64.1 ps and 16.3 ps | same |
-| Static IR drop | at most 3% | 2.51% (17.5 mV), fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v7 |
-| Power, test=workload, TT | recorded | 91.2 mW (macros 70.4 mW) | same |
+| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +22.0 ps (func), +37.5 ps (shift); -3.0 ps before the ECO | `signoff run`, v8 |
+| Hold slack, func and shift | not negative | +1.7 ps at FF, +17.2 ps at SS (func) | same |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items; worst data slew 297.1 ps against 320 ps); the ECO left 0 pins within 3% of a limit on its own extraction | same |
+| Clock slew, TT | at most 60 ps | 43.1 ps | same |
+| Port clock skew, core_clk, SS | at most 47.05 ps | 29.4 ps (mean arrival 260.8 ps); lanes at most 8.2 ps against 150 ps | same |
+| Core clock insertion, SS / FF | at most 350 ps | 324.0 / 208.3 ps | `make clock-report`, v8 |
+| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 71.0 / 56.6 ps | same |
+| Lane clocks, insertion and skew, SS | 350 and 80 ps | 127.1 to 132.0 ps, 13.3 to 21.1 ps | same |
+| Gray buses, delay and spread, SS | 800 and 250 ps | at most 127.3 ps and 33.8 ps | `make gray-report`, v8 |
+| Gray buses, delay and spread, FF | 800 and 250 ps | at most 64.3 ps and 16.2 ps | same |
+| Static IR drop | at most 3% | 2.51% (17.5 mV) on VSS, 1.91% on VDD, fed at the router's M8 crossings (21.6 um, assumed) | `signoff run`, v8 |
+| Power, test=workload, TT | recorded | 91.3 mW (macros 70.4 mW) | same |
 | Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | same |
 | Equivalence and RTL match | proved | both pass | same |
 | Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 6,776 of 58,089 endpoints excepted) | same |
@@ -66,12 +65,13 @@ record.
 | Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | same (goal) |
 | Macro area | at least 7,995 um2 | 7,996.0 um2 | same (goal) |
 | Die area | 32,800 to 32,900 um2 | 32,846 um2 | same (goal) |
-| SLVT share of cells | at most 25% | 0.3% (211 of 67,623) | `make cell-report`, v7 |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 58.9% final | same |
-| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v7 |
-| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v7 |
-| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v7 |
-| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v7's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
+| SLVT share of cells | at most 25% | 0.3% (207 of 68,010) | `make cell-report`, v8 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 59.0% final | same |
+| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v8 |
+| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v8 |
+| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v8 |
+| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v8's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
+| Hand-off views and read-back | every view, no error | 9 files; read back in 3 sessions, a bad SDC rejected | `make handoff handoff-check`, v8 |
 
 The synthesized design has 60,341 cells, the corrected planned size with
 `NUM_LOCATORS` = 2, the lowest value of its range (2 to 4). The original
@@ -85,38 +85,38 @@ reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the review table
+Closed: sign-off (run v8, SIGNOFF PASS at every target of the
+specification), the specification and interface (`doc/`), the review table
 (`doc/design_review.rst`), the reference model and the testbench (coverage and
 mutants in CI), the frozen RTL, constraints for `func`, `shift` and the flow
-with a review of every exception (`doc/constraints.rst`), and the flow from
-RTL to GDS: scan swap and stitching, floorplan with M7 supply pins, placement
-with an 80 um wire bound, clock trees with the gates represented on one
-register tree, clock gate clusters of at most 14 flops and 25 um kept off the
-macros, SRAM clock chains,
-repair at both corners, routing, an ECO stage on the extracted design (driver
-resizing, splitting of wire-bound nets and of nets whose driver has no larger
-size, setup repair, and a second route of a
-stopped cell's nets or of every net), fill, GDS and the hand-off views
+with a review of every exception on run v8's final database
+(`doc/constraints.rst`), and the flow from RTL to GDS: scan swap and
+stitching, floorplan with M7 supply pins, placement with an 80 um wire bound,
+clock trees with the gates represented on one register tree, clock gate
+clusters of at most 14 flops and 25 um kept off the macros, SRAM clock chains
+of at least one buffer, repair at both corners, routing, an ECO stage on the
+extracted design (driver resizing, splitting of wire-bound nets and of nets
+whose driver has no larger size, setup and hold repair, and a second route of
+a stopped cell's nets or of every net), fill, GDS and the hand-off views
 (`make handoff`: GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, a
 standalone SDC for each mode and the Gray-bus report, read back by
-`make handoff-check`). Data slew, which missed in runs v3 and v4, and clock slew at TT, which missed
-in runs v4 and v5, pass in run v7.
+`make handoff-check`), with the integration notes (`doc/integration.rst`).
+Data slew (missed in runs v3 and v4), clock slew at TT (runs v4 and v5) and
+the port clock skew of `core_clk` (run v7) pass in run v8.
 
-Open:
+Open, with the figures of run v8:
 
-- Sign-off. Run v7 missed the port clock skew of `core_clk` at SS (52.9 ps
-  against 47.05 ps on 15 of 692 port registers), and the own clock report
-  reads 83.2 ps of `core_clk` skew at SS against 80 ps. The worst register,
-  `u_tunnel_out.main_word[93]`, is behind clone 12 of its clock gate. Each
-  gate is balanced on the tree through one of its flops, so its flops come
-  the gate's delay after the free registers; run v5, with fewer and larger
-  clusters, had 23.5 ps and 75.4 ps. Which of the 15 registers sit behind
-  which gates has not been read yet (`runs/clock_slew.rst`). The item is in
-  `signoff/pending`.
-- The ECO stage can be slow. In run v7 the router stopped twice on DRT-1231
-  (scan enable pins of repacker flops) and then routed every net again from
-  its guides, to 0 violations: about 70 minutes and 27 GB in all.
-- Hold is thin: +5.5 ps at FF in run v7.
+- Hold is thin: +1.7 ps at FF, on a scan input in `u_config`
+  (`g_queue[2].entry_word[39]` to `g_queue[3].entry_word[35]`). Repair at
+  global route stopped at +5.7 ps within its 10 ps margin (RSZ-0064), and
+  the ECO repairs hold only where it misses.
+- The ECO stage is slow. In run v8 its router stopped twice on DRT-1231 (a
+  scan enable pin in `u_config`, then a D pin in lane 3) and then routed
+  every net again from its guides: 80 minutes and 28.5 GB in all. That
+  route's own last iteration reported 543 markers (`6_0_eco_drc.rpt`, 225 of
+  them shorts; run v7's reported 309), and the ECO does not read that count.
+  Sign-off's routing check, the router's checker on the final wires at two
+  tile sizes, found 0, and LVS passed (`runs/eco.rst`).
 - The lane clocks are declared in no clock group. No path joins two of them,
   and sign-off's exception review rejects a group that matches no path
   (`runs/constraints_review.rst`).
@@ -174,8 +174,9 @@ simulations`), writes the hand-off views (`make handoff`, into
 read-back (`make lane-report exception-report handoff-check`). Each own check
 is shown to reject its bad input in `tests/cases/`. With
 `SIGNOFF_FLAGS=--record` it also writes `runs/signoff.csv`, the figures that
-later runs are held to. It takes about three hours on 8 threads, and up to an
-hour more when the ECO stage has to route, with up to 29 GB of memory. The
+later runs are held to. It takes about three and a half hours on 8 threads
+(run v8: 3 h 29 min, 80 minutes of it in the ECO stage), with up to 29 GB of
+memory. The
 skew record runs on its own (`make skew-record`, about 25 minutes). Other
 targets: `make synth`, `make synth-units`, `make place`, `make cts`,
 `make route`, `make eco`, `make gds`, `make check-floorplan`.
