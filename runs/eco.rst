@@ -231,4 +231,10 @@ GDS's metal to the cells' pins, passed. ``drt::check_drc`` on run v8's
 ``6_final.odb`` over the box (10, 90) to (35, 105) um, which holds 35 of the
 543 reported markers (23 of them shorts), found 13 markers, none of them a
 short and none at a reported place; they lie on a gcell edge at
-x = 31.92 um.
+x = 31.92 um. The same check over the whole die (default grid of 0.57 um
+gcells, 6 threads) found 891 markers: no short, none overlapping any of the
+543 reported ones, 884 within 0.04 um of a gcell edge, where the checker
+parts a via from its wire (sign-off's routing check drops such markers by
+comparing tile sizes), and 7 end-of-line keep-outs of zero width. Why the
+router's last report lists shorts that its final wires do not hold was not
+found; the weakness stands as listed in README.
