@@ -45,7 +45,7 @@ failed sign-off on the port clock skew of `core_clk` alone (52.9 ps against
 |---|---|---|---|
 | Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +22.0 ps (func), +37.5 ps (shift); -3.0 ps before the ECO | `signoff run`, v8 |
 | Hold slack, func and shift | not negative | +1.7 ps at FF, +17.2 ps at SS (func) | same |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items; worst data slew 297.1 ps against 320 ps); the ECO left 0 pins within 3% of a limit on its own extraction | same |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items; worst data slew 310.1 ps at SS against 320 ps); the ECO left 0 pins within 3% of a limit on its own extraction | same |
 | Clock slew, TT | at most 60 ps | 43.1 ps | same |
 | Port clock skew, core_clk, SS | at most 47.05 ps | 29.4 ps (mean arrival 260.8 ps); lanes at most 8.2 ps against 150 ps | same |
 | Core clock insertion, SS / FF | at most 350 ps | 324.0 / 208.3 ps | `make clock-report`, v8 |
