@@ -102,3 +102,21 @@ between them is in ``runs/runs.csv``: the slew fix at its cause
 (``runs/slew.rst``), clock gate clusters kept off the macros
 (``runs/clock_slew.rst``), the working ECO stage (``runs/eco.rst``) and the
 SRAM clock chains of at least one buffer (``runs/clock_slew.rst``).
+
+At the release commit
+---------------------
+
+The commits after 74de827 change documents and records only. To show that
+none of them is an input of a stage, run v8's clone was brought to commit
+5ad423e and ``make signoff`` was run again in it, without
+``SIGNOFF_FLAGS=--record`` (07:09 UTC). It printed no "inputs changed" line,
+so every stage's key was unchanged and no stage ran, and ``signoff run``
+judged the same database again, now comparing ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is a second sign-off of run v8's database, not a build from a clean
+clone of the release commit; that build was not run again.

@@ -33,7 +33,12 @@ The same `make signoff` then ran the project's own reports and simulations,
 wrote the hand-off views into `build/handoff` and read them back, and every
 one passed and rejected its bad input (`runs/reports_v8.txt`). The skew record
 ran beside it on the RTL and on run v8's final netlist. The commits after
-74de827 change only documents and records, no input of any stage.
+74de827 change only documents and records, no input of any stage: with the
+same clone brought to commit 5ad423e, `make signoff` printed no "inputs
+changed", rebuilt nothing and ran `signoff run` again on the same database,
+which passed with the record compared (`SIGNOFF PASS frla: 29 passed`,
+`record` 16 of 16 items). The run, its verdict lines and the figures before
+and after closure are in `runs/release_1_0.rst`.
 `runs/signoff.csv` is run v8's record, and every figure below is run v8's
 unless its row names another run. Before this run, run v7 (commit 5320423)
 failed sign-off on the port clock skew of `core_clk` alone (52.9 ps against
