@@ -118,5 +118,10 @@ judged the same database again, now comparing ``runs/signoff.csv``:
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same ``make`` then ran the own reports, simulations, hand-off views and
+read-back again, all passing and rejecting their bad inputs; the verdict
+lines of the clock, Gray, cell, lane and exception reports equal run v8's
+word for word, and the log ended with ``rc=0`` at 07:50 UTC.
+
 This is a second sign-off of run v8's database, not a build from a clean
 clone of the release commit; that build was not run again.
