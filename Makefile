@@ -30,7 +30,9 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   FRLA_VERILOG_FILES="$(abspath $(FRLA_VERILOG_FILES))" FRLA_SDC=$(FRLA_SDC)
 
-SETTINGS = $(NUM_LOCATORS) $(DONT_USE_CELLS) $(FRLA_SDC) $(CORE_UTILIZATION) $(FRLA_VERILOG_FILES)
+# Paths are hashed relative to the checkout, so that a clone elsewhere has the same keys
+SETTINGS = $(NUM_LOCATORS) $(DONT_USE_CELLS) $(patsubst $(CURDIR)/%,%,$(FRLA_SDC)) $(CORE_UTILIZATION) \
+  $(FRLA_VERILOG_FILES)
 
 # From the clock tree on, both corners and the late settings
 ORFS_LATE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config_late.mk CORNERS="slow fast"
@@ -266,9 +268,14 @@ signoff-run: $(RESULTS)/$(gds_result) signoff/frla.power.toml $(REPORTS)/layout_
 signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
 	FRLA_ODB=$< FRLA_OUT=$@ openroad -no_init -no_splash -exit flow/power_sources.tcl >$(LOGS)/power_sources.log 2>&1
 
-signoff: signoff-run
+# The own reports, simulations and views run also after a failed sign-off run,
+# so that every result is there, and make fails at the end.
+signoff:
+	@status=0; \
+	$(MAKE) signoff-run || { status=1; echo "signoff: signoff run failed, the own reports run all the same"; }; \
 	$(MAKE) -k reports reports-bad simulations handoff lane-report lane-report-bad \
-	  exception-report exception-report-bad handoff-check handoff-check-bad
+	  exception-report exception-report-bad handoff-check handoff-check-bad || status=1; \
+	exit $$status
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, one
 # standalone SDC for each mode and the Gray-bus report, in build/handoff.

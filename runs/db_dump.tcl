@@ -1,0 +1,34 @@
+# Canonical dump of a database: cells, nets and wires in name order
+# Run: FRLA_ODB=... FRLA_OUT=... openroad -no_init -no_splash -exit runs/db_dump.tcl
+
+read_db $::env(FRLA_ODB)
+set block [ord::get_db_block]
+set out [open $::env(FRLA_OUT) w]
+
+set lines {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  lappend lines "cell [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]"
+}
+foreach line [lsort $lines] {
+  puts $out $line
+}
+
+set lines {}
+foreach net [$block getNets] {
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  set wire [$net getWire]
+  set shapes ""
+  if { $wire ne "NULL" } {
+    set shapes [lsort [lmap box [$wire getShapes] {
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]]
+  }
+  lappend lines "net [$net getName] [$net getSigType] {$pins} [llength $shapes] {$shapes}"
+}
+foreach line [lsort $lines] {
+  puts $out $line
+}
+close $out
