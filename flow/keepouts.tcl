@@ -1,31 +1,5 @@
 # Keep-outs, placed after the tap cells
 
-# Tap and end cap cells in name order
-# The tapcell command creates some end caps in another order on every run, so
-# their database ids, and the detailed placer's results that follow the ids,
-# differed between two runs of one commit. The cells are destroyed in id order
-# and created again in name order, which gives the same ids on every run.
-set block [ord::get_db_block]
-set physical {}
-foreach inst [$block getInsts] {
-  if { [regexp {^(TAP|PHY_EDGE)_} [$inst getName]] } {
-    lassign [$inst getLocation] x y
-    lappend physical [list [$inst getId] [$inst getName] [[$inst getMaster] getName] $x $y \
-                        [$inst getOrient] [$inst getPlacementStatus]]
-  }
-}
-foreach cell [lsort -integer -index 0 $physical] {
-  odb::dbInst_destroy [$block findInst [lindex $cell 1]]
-}
-foreach cell [lsort -index 1 $physical] {
-  lassign $cell id name master x y orient status
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-}
-utl::info FLW 931 "[llength $physical] tap and end cap cells created again in name order"
-
 proc um { value } {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -85,7 +85,8 @@ proc port_flops { pattern } {
       }
     }
   }
-  return [lsort -unique $flops]
+  set names [lsort -unique [lmap flop $flops {$flop getName}]]
+  return [lmap name $names {[ord::get_db_block] findInst $name}]
 }
 
 # Pass-through stages at the west and east edges, at mid-height

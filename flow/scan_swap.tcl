@@ -70,7 +70,11 @@ foreach inst [$block getInsts] {
 }
 
 # Ties left without loads
-foreach tie [lsort -unique $ties] {
+# They are removed in name order, so that the database reuses their ids in the
+# same order on every run.
+set tie_names [lsort -unique [lmap tie $ties {$tie getName}]]
+foreach name $tie_names {
+  set tie [$block findInst $name]
   set output [lindex [$tie getITerms] end]
   foreach iterm [$tie getITerms] {
     if { [[$iterm getMTerm] getIoType] == "OUTPUT" } {
