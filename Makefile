@@ -155,11 +155,21 @@ CHECK = FRLA_ODB=$(RESULTS)/$(detail_place_result) openroad -no_init -no_splash 
 check-floorplan: $(RESULTS)/$(detail_place_result)
 	$(CHECK)
 
-# The same check must reject a design with a turned queue macro and a pin on the wrong edge
+# The same check must reject a design with a turned queue macro and a pin on
+# the wrong edge, and one with a pin and an obstruction past the die.
+# $(call floorplan_must_reject,CASE,VERDICT;VERDICT...)
+define floorplan_must_reject
+	@if FRLA_PATCH=tests/cases/$(1).tcl $(CHECK) >$(LOGS)/$(1).log 2>&1; then \
+	   echo "$(1): the bad input passed"; exit 1; \
+	 elif echo '$(2)' | tr ';' '\n' | while read -r verdict; do \
+	        grep -Eq "^FAIL $$verdict" $(LOGS)/$(1).log || exit 1; done; then \
+	   grep "^FAIL" $(LOGS)/$(1).log; echo "$(1): the bad input was rejected"; \
+	 else echo "$(1): the check failed without the expected verdicts, see $(LOGS)/$(1).log"; exit 1; fi
+endef
+
 check-floorplan-bad: $(RESULTS)/$(detail_place_result)
-	@if FRLA_PATCH=tests/cases/floorplan_bad.tcl $(CHECK); then \
-	   echo "check-floorplan-bad: the bad input passed"; exit 1; \
-	 else echo "check-floorplan-bad: the bad input was rejected"; fi
+	$(call floorplan_must_reject,floorplan_bad,u_repack.u_video_queue.u_ram is turned R180;pin pt_in_data\[0\] is on the north edge)
+	$(call floorplan_must_reject,floorplan_pin_outside,pin core_clk reaches past the die;pin core_clk is off the M5 routing grid;obstruction reaches past the die)
 
 check: check-floorplan check-floorplan-bad
 

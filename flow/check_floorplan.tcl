@@ -218,6 +218,70 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Pins, obstructions and special wires inside the die
+# The abstract LEF's obstruction covers every shape of the block, so a shape
+# past the die's edge makes the macro larger than its SIZE.
+proc outside { box } {
+  global die
+  return [expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+                [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]}]
+}
+
+proc describe { box } {
+  set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+  return [format "%s (%.3f %.3f %.3f %.3f)" $layer [microns [$box xMin]] \
+    [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  foreach bpin [$bterm getBPins] {
+    foreach pin_box [$bpin getBoxes] {
+      set layer [$pin_box getTechLayer]
+      if { [outside $pin_box] } {
+        fail "pin $name reaches past the die: [describe $pin_box]"
+      }
+      set inside_width [expr {min([$pin_box xMax], [$die xMax]) - max([$pin_box xMin], [$die xMin])}]
+      set inside_height [expr {min([$pin_box yMax], [$die yMax]) - max([$pin_box yMin], [$die yMin])}]
+      set inside_area [expr {max($inside_width, 0) * max($inside_height, 0) / double($dbu * $dbu)}]
+      if { $inside_area < [$layer getArea] } {
+        fail [format "pin %s has %.4f um2 inside the die, under the %s minimum of %.4f um2" \
+          $name $inside_area [$layer getName] [$layer getArea]]
+      }
+      if { [$bterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set tracks [$block findTrackGrid $layer]
+      if { [$layer getDirection] == "VERTICAL" } {
+        set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set grid [$tracks getGridX]
+      } else {
+        set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set grid [$tracks getGridY]
+      }
+      if { $centre ni $grid } {
+        fail "pin $name is off the [$layer getName] routing grid: [describe $pin_box]"
+      }
+    }
+  }
+}
+
+foreach obstruction [$block getObstructions] {
+  if { [outside [$obstruction getBBox]] } {
+    fail "obstruction reaches past the die: [describe [$obstruction getBBox]]"
+  }
+}
+
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire_box [$swire getWires] {
+      if { [outside $wire_box] } {
+        fail "special wire of [$net getName] reaches past the die: [describe $wire_box]"
+      }
+    }
+  }
+}
+
 # Scan: flops, gates and chains
 set scan_flops [dict create]
 foreach inst [$block getInsts] {

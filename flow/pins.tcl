@@ -42,7 +42,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # North: core clock at the centre, configuration and test to its west,
 # tunnel output to its east
-place_pin -pin_name core_clk -layer M5 -location [list $center_x $die_uy] -pin_size {0.024 0.2}
+# place_pin centres the pin on the location, so the core clock is set half
+# its height below the edge to keep it inside the die, and on the M5 track
+# nearest the centre.
+set clock_height 0.2
+set tracks [$block findTrackGrid [[$block getTech] findLayer M5]]
+set clock_x [$die xMin]
+foreach track [$tracks getGridX] {
+  if { abs($track / double($dbu) - $center_x) < abs($clock_x / double($dbu) - $center_x) } {
+    set clock_x $track
+  }
+}
+place_pin -pin_name core_clk -layer M5 -pin_size [list 0.024 $clock_height] \
+  -location [list [expr {$clock_x / double($dbu)}] [expr {$die_uy - $clock_height / 2}]]
 set_io_pin_constraint -pin_names [concat [ports {cfg_* core_rst_n scan_en test_mode}] \
   [bus scan_in 16] [bus scan_out 16]] -region top:[expr {$center_x - 24.0}]-[expr {$center_x - 1.0}]
 set_io_pin_constraint -pin_names [ports tun_*] \
@@ -53,3 +65,35 @@ set_io_pin_constraint -pin_names [concat [bus pt_in_data 256] pt_in_valid] \
   -region left:[expr {$middle_y - 20.0}]-[expr {$middle_y + 20.0}] -group -order
 set_io_pin_constraint -pin_names [concat [bus pt_out_data 256] pt_out_valid] \
   -region right:[expr {$middle_y - 20.0}]-[expr {$middle_y + 20.0}] -group -order
+
+# Supply pins on every M7 strap
+# pdngen makes pins of the core grid's straps only, and the denser straps over
+# the video macros would be left out of the abstract, so the router's M8 would
+# never drop onto them. Each M7 strap without a pin shape gets one, in the same
+# pin as the core straps.
+foreach net_name {VDD VSS} {
+  set bterm [$block findBTerm $net_name]
+  if { $bterm == "NULL" || [llength [$bterm getBPins]] != 1 } {
+    utl::error FLW 931 "$net_name does not have exactly one block pin after the power grid"
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  set pinned {}
+  foreach box [$bpin getBoxes] {
+    lappend pinned [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set added 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] != "M7" } {
+        continue
+      }
+      set shape [list M7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if { $shape ni $pinned } {
+        odb::dbBox_create $bpin [$box getTechLayer] {*}[lrange $shape 1 end]
+        lappend pinned $shape
+        incr added
+      }
+    }
+  }
+  utl::info FLW 932 "$net_name: [llength $pinned] pin shapes on M7, $added of them over the macro grids"
+}
