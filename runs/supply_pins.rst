@@ -59,6 +59,11 @@ placement ``make check-floorplan check-floorplan-bad`` printed::
     FAIL obstruction reaches past the die: M7 (219.883 74.351 221.383 76.351)
     floorplan_pin_outside: the bad input was rejected
 
+The router's pin access step alone (``set_routing_layers -signal M2-M7;
+pin_access``, 4 threads) printed ``[WARNING DRT-0421] Term core_clk has no
+pins on routing grid`` on run v8's ``3_place.odb`` and no DRT-0421 on the
+fresh one, where it completed (40,714 groups, 5 min 12 s, 0.54 GB).
+
 The older bad case (``floorplan_bad``, a turned queue macro and a pass-through
 pin on the north edge) is still rejected, and the target now also requires
 its two expected FAIL lines. Run v8's own ``3_place.odb`` fails the new check
@@ -190,8 +195,8 @@ in run v8::
 Not checked
 -----------
 
-The block was not routed again. Whether DRT-0421 is gone for ``core_clk`` is
-therefore not seen, and the copy used for the drop keeps run v8's clock pin
-and its route. DRC and LVS were not run with the new pin shapes; the GDS of
+The block was not routed again, so the clock pin was seen by the router's pin
+access step only, and the copy used for the drop keeps run v8's clock pin and
+its route. DRC and LVS were not run with the new pin shapes; the GDS of
 run v8 has none of them. The router's M8 straps are still an assumption, as
 in run v8.
