@@ -26,7 +26,8 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The eight 256x64 macros draw 1.6 W/mm2 over the north row, so the M7 straps
 # over them are twice as dense and tied down to the core grid's M6. The grid
 # has no M5 or M6 of its own, because pdngen would then cut the core straps
-# around it and leave it floating.
+# around it and leave it floating. pdngen makes no pins of a macro grid, so
+# flow/pins.tcl adds these straps to the supply pins.
 define_pdn_grid -name video -voltage_domains CORE -macro -cells fakeram_256x64 \
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe -grid video -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4 -offset 1.0
