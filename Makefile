@@ -271,14 +271,18 @@ signoff: signoff-run
 	  exception-report exception-report-bad handoff-check handoff-check-bad
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, one
-# standalone SDC for each mode and the Gray-bus report, in build/handoff.
-# Each timing view is written in a session of its own corner, and each SDC in
-# a session of its own mode. HANDOFF_RESULTS names another routed database.
+# standalone SDC for each mode and corner and the Gray-bus report, in
+# build/handoff. Each timing view is written in a session of its own corner,
+# and each SDC in a session of its own mode and corner that reads what
+# sign-off's timing of that mode and corner read (HANDOFF_SIGNOFF), in the
+# same order. HANDOFF_RESULTS names another routed database.
 HANDOFF = build/handoff
 HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_LOGS ?= $(LOGS)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_RUN)
 HANDOFF_RUN = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 FRLA_ODB=$(HANDOFF_RESULTS)/$(final_result) \
-  FRLA_SPEF=$(HANDOFF_RESULTS)/6_final.spef FRLA_OUT=$(HANDOFF) openroad -no_init -no_splash -exit -threads 4
+  FRLA_SPEF=$(HANDOFF_RESULTS)/6_final.spef FRLA_SIGNOFF=$(abspath $(HANDOFF_SIGNOFF)) FRLA_OUT=$(HANDOFF) \
+  openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: handoff handoff-check handoff-check-bad
 handoff: $(HANDOFF_RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tcl flow/report_gray.tcl
@@ -286,12 +290,12 @@ handoff: $(HANDOFF_RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tc
 	cp $(HANDOFF_RESULTS)/6_final.gds $(HANDOFF)/frla.gds
 	cp $(HANDOFF_RESULTS)/6_final.v $(HANDOFF)/frla.v
 	cp $(HANDOFF_RESULTS)/6_final.spef $(HANDOFF)/frla.spef
-	@for session in "slow:func:lib lef" "fast:func:lib" "slow:func:sdc" "slow:shift:sdc"; do \
+	@for session in "slow:func:lib lef" "fast:func:lib" "slow:func:sdc" "fast:func:sdc" "slow:shift:sdc" "fast:shift:sdc"; do \
 	  corner=$${session%%:*}; rest=$${session#*:}; mode=$${rest%%:*}; views=$${rest#*:}; \
 	  log=$(HANDOFF_LOGS)/handoff_$${corner}_$${mode}_$$(echo $$views | tr ' ' _).log; \
-	  FRLA_SDC=$(CURDIR)/constraints/frla_$$mode.sdc FRLA_CORNER=$$corner FRLA_VIEWS="$$views" $(HANDOFF_RUN) \
-	    flow/handoff.tcl >$$log 2>&1 || { tail -5 $$log; exit 1; }; \
-	  grep "^wrote" $$log; \
+	  FRLA_SDC=$(CURDIR)/constraints/frla_$$mode.sdc FRLA_MODE=$$mode FRLA_CORNER=$$corner FRLA_VIEWS="$$views" \
+	    $(HANDOFF_RUN) flow/handoff.tcl >$$log 2>&1 || { grep "^FAIL" $$log; tail -5 $$log; exit 1; }; \
+	  grep -E "^(wrote|handoff:)" $$log; \
 	done
 	@status=0; echo "Gray pointer buses of frla at SS and FF (flow/report_gray.tcl)" >$(HANDOFF)/frla_gray.txt; \
 	for corner in slow fast; do \
@@ -305,21 +309,31 @@ handoff: $(HANDOFF_RESULTS)/$(gds_result) flow/handoff.tcl flow/timing_corner.tc
 	  grep -q "^report_gray: passed at corner fast" $(HANDOFF)/frla_gray.txt || status=1; \
 	echo "wrote $(HANDOFF)/frla_gray.txt"; exit $$status
 
-# Each view read back in a fresh session, as the router reads it
+# Each view read back in a fresh session, as the router reads it, with the
+# worst slacks against sign-off's and the supply pins against the feed points
 # When handoff is a goal of the same make, the read-back waits for it, also under -j.
 HANDOFF_FIRST = $(filter handoff,$(MAKECMDGOALS))
+HANDOFF_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh flow/handoff_check.tcl $(HANDOFF) $(HANDOFF_LOGS) \
+  $(HANDOFF_SIGNOFF) signoff/frla.power.toml
 handoff-check: | $(HANDOFF_FIRST)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh flow/handoff_check.tcl $(HANDOFF) $(HANDOFF_LOGS)
+	$(HANDOFF_CHECK)
 
-# An SDC that names a flop the netlist lacks and sources a helper must fail the read-back
+# Three inputs that the read-back must reject: an SDC that sources a helper and
+# names a flop the netlist lacks, the SS constraints of func read as its FF
+# view, and a sign-off report whose shift hold figure at SS was changed
 handoff-check-bad: | $(HANDOFF_FIRST)
-	@if PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 tclsh flow/handoff_check.tcl $(HANDOFF) $(HANDOFF_LOGS) \
-	     tests/cases/handoff_unknown_pin.sdc >$(HANDOFF_LOGS)/handoff_check_bad.log 2>&1; then \
-	   echo "handoff-check-bad: the bad SDC passed"; exit 1; \
-	 elif grep -Eq "^FAIL handoff_unknown_pin: Warning [0-9]+: .*no_such_flop" $(HANDOFF_LOGS)/handoff_check_bad.log && \
-	      grep -q "^FAIL handoff_unknown_pin.sdc is not standalone" $(HANDOFF_LOGS)/handoff_check_bad.log; then \
-	   grep "^FAIL" $(HANDOFF_LOGS)/handoff_check_bad.log; echo "handoff-check-bad: the bad SDC was rejected"; \
-	 else echo "handoff-check-bad: failed without the expected verdicts, see $(HANDOFF_LOGS)/handoff_check_bad.log"; exit 1; fi
+	@status=0; bad=$(HANDOFF_LOGS)/handoff_check_bad.log; \
+	$(HANDOFF_CHECK) func/SS=tests/cases/handoff_unknown_pin.sdc func/FF=$(HANDOFF)/frla_func_SS.sdc >$$bad 2>&1 && status=1; \
+	$(HANDOFF_CHECK) -report tests/cases/handoff_report_changed.json shift/SS=$(HANDOFF)/frla_shift_SS.sdc >>$$bad 2>&1 && status=1; \
+	grep "^FAIL" $$bad | cut -c1-200; \
+	if [ $$status = 1 ]; then echo "handoff-check-bad: a bad input passed, see $$bad"; exit 1; fi; \
+	for verdict in "^FAIL handoff_unknown_pin_as_func_SS: Warning [0-9]+: .*no_such_flop" \
+	    "^FAIL handoff_unknown_pin.sdc is not standalone" \
+	    "^FAIL frla_func_SS_as_func_FF: core_clk counts from .*, which sign-off's func timing at FF does not" \
+	    "^FAIL frla_shift_SS: worst hold slack .* hold_slack_shift_SS_ns .* apart"; do \
+	  grep -Eq "$$verdict" $$bad || { echo "handoff-check-bad: no verdict like '$$verdict', see $$bad"; status=1; }; \
+	done; \
+	[ $$status = 0 ] && echo "handoff-check-bad: the bad inputs were rejected"; exit $$status
 
 # Exceptions of both modes at both corners, and the lane clocks at SS, on the final database
 # EXCEPTION_RUN names the run in the tables; make exception-doc writes them into doc/constraints.rst.

@@ -1,6 +1,6 @@
 # One read-back session of the hand-off views, as the router reads them
-# Run: FRLA_HANDOFF=DIR FRLA_READ=abstract openroad -no_init -no_splash -exit flow/handoff_read.tcl
-#      FRLA_HANDOFF=DIR FRLA_READ=sdc FRLA_READ_SDC=FILE sta -no_init -no_splash -exit flow/handoff_read.tcl
+# Run: FRLA_HANDOFF=DIR FRLA_READ=abstract FRLA_POWER=TOML openroad -no_init -no_splash -exit flow/handoff_read.tcl
+#      FRLA_HANDOFF=DIR FRLA_READ=sdc FRLA_READ_SDC=FILE FRLA_READ_CORNER=SS|FF sta -no_init -no_splash -exit flow/handoff_read.tcl
 
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set handoff $::env(FRLA_HANDOFF)
@@ -50,12 +50,64 @@ switch -- $::env(FRLA_READ) {
         fail "$library.lib and frla.lef differ: [llength $missing] LEF pins not in the Liberty, [llength $extra] the other way ([lrange [concat $missing $extra] 0 4])"
       }
     }
+
+    # Supply pins against the feed points of the drop analysis
+    # Sign-off feeds the grid at these points, so the router must reach each of them through a pin of its net.
+    set stream [open $::env(FRLA_POWER)]
+    set power [read $stream]
+    close $stream
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach net {VDD VSS} {
+      set term [$master findMTerm $net]
+      if { $term eq "NULL" } {
+        fail "frla.lef has no pin $net"
+        continue
+      }
+      set shapes {}
+      foreach pin [$term getMPins] {
+        foreach box [$pin getGeometry] {
+          lappend shapes [list [[$box getTechLayer] getName] \
+            {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $units}}]]
+        }
+      }
+      set start [string first "sources.$net " $power]
+      set end [string first "\n\]" $power $start]
+      if { $start < 0 || $end < 0 } {
+        fail "[file tail $::env(FRLA_POWER)] has no list sources.$net"
+        continue
+      }
+      set list [string range $power $start $end]
+      set points [regexp -all -inline {\[\s*"(\w+)"\s*,\s*([-\d.]+)\s*,\s*([-\d.]+)\s*\]} $list]
+      puts "supply $net: [llength $shapes] pin shapes in frla.lef, [expr {[llength $points] / 4}] feed points in [file tail $::env(FRLA_POWER)]"
+      set fed [dict create]
+      foreach {match layer x y} $points {
+        set on ""
+        foreach shape $shapes {
+          lassign $shape shape_layer x1 y1 x2 y2
+          if { $shape_layer eq $layer && $x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2 } {
+            set on $shape
+            break
+          }
+        }
+        if { $on eq "" } {
+          fail "$net feed point $layer ($x, $y) lies on no $net pin shape of frla.lef"
+        } else {
+          dict incr fed $on
+        }
+      }
+      foreach shape $shapes {
+        lassign $shape layer x1 y1 x2 y2
+        puts [format "supply %s %s %8.3f %8.3f %8.3f %8.3f  %2d feed points" $net $layer $x1 $y1 $x2 $y2 \
+          [expr {[dict exists $fed $shape] ? [dict get $fed $shape] : 0}]]
+      }
+    }
   }
   sdc {
-    # Cells and macros at SS, the first file of each library family as the flow reads them
+    # Cells and macros at the corner, the first file of each library family as the flow reads them
+    set corner $::env(FRLA_READ_CORNER)
     foreach vt {LVT SLVT RVT} {
       set families {}
-      foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+      foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
         regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $library] match family
         if { $family ni $families } {
           lappend families $family
@@ -81,8 +133,8 @@ switch -- $::env(FRLA_READ) {
     puts "parasitics: frla.spef"
 
     check_setup -verbose
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
   }
   default {
     error "FRLA_READ is '$::env(FRLA_READ)', not abstract or sdc"
