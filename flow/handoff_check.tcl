@@ -88,6 +88,28 @@ proc signoff_references { mode corner } {
   return [lsort -unique $references]
 }
 
+# Libraries of sign-off's timing of a mode and corner, from its saved script
+# In shift the platform's clock gates pass no clock with SE held at 1, so a reader with those files leaves the
+# gated registers, and every port budget that counts from one of them, untimed. Sign-off's SEQ copies pass it.
+proc signoff_libraries { mode corner } {
+  set script $::signoff/timing/$mode/$corner/sta.tcl
+  if { ![file readable $script] } {
+    fail "sign-off's script of $mode at $corner cannot be read ($script)"
+    return {}
+  }
+  set stream [open $script]
+  set text [read $stream]
+  close $stream
+  if { ![regexp -line {^set ::so::libs (.*)$} $text match value] } {
+    fail "sign-off's script of $mode at $corner lists no libraries"
+    return {}
+  }
+  set reader [interp create -safe]
+  set libraries [$reader eval [list subst $value]]
+  interp delete $reader
+  return $libraries
+}
+
 # Standalone constraints with sign-off's references
 # The router has neither the shared constraints nor the sign-off helpers, so an SDC may source nothing.
 set sessions {}
@@ -146,11 +168,12 @@ foreach session $sessions {
   set ::env(FRLA_READ_SDC) $sdc
   set ::env(FRLA_READ_CORNER) $corner
   set ::env(FRLA_POWER) $power
+  set ::env(FRLA_READ_LIBS) [expr {$name eq "abstract" ? "" : [signoff_libraries $mode $corner]}]
   set command [list timeout $limit $tool -no_init -no_splash -exit]
   if { $tool eq "openroad" } {
     lappend command -threads 4
   }
-  puts "== $name: $tool [expr {$sdc eq "" ? "frla.lef, frla_SS.lib, frla_FF.lib, [file tail $power]" : "frla.v, [file tail $sdc], frla.spef at $corner"}]"
+  puts "== $name: $tool [expr {$sdc eq "" ? "frla.lef, frla_SS.lib, frla_FF.lib, [file tail $power]" : "sign-off's $corner libraries, frla.v, [file tail $sdc], frla.spef"}]"
   set status [catch {exec {*}$command $flow_dir/handoff_read.tcl >$log 2>@1} result options]
   set stream [open $log]
   set output [read $stream]
@@ -164,7 +187,7 @@ foreach session $sessions {
   set listing ""
   foreach line [split $output \n] {
     if { $listing ne "" && [regexp {^\s+(\S+)$} $line match item] } {
-      if { $listing ne "*" && $item ni $listing } {
+      if { $item ni $listing } {
         fail "$name: $item is listed without an input delay"
       }
       continue
@@ -181,18 +204,14 @@ foreach session $sessions {
       }
     } elseif { [regexp {^(Error|Warning):} $line] } {
       # check_setup reports in this form
-      # The reset ports are timed by their bound alone. In shift, plain OpenSTA passes no clock edge through a
-      # clock gate whose SE is held at 1, so the registers behind the gates are unclocked; sign-off times them.
+      # The reset ports are timed by their bound alone
       if { [regexp {^Warning: There (is|are) \d+ input ports? missing set_input_delay} $line] } {
         puts "   accepted: $line"
         set listing {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}
-      } elseif { $mode eq "shift" && [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?} $line] } {
-        puts "   accepted: $line"
-        set listing *
       } else {
         fail "$name: $line"
       }
-    } elseif { [regexp {^(FAIL |frla|macros|netlist|constraints|parasitics|worst slack|supply \w+:)} $line] } {
+    } elseif { [regexp {^(FAIL |frla|libraries|netlist|constraints|parasitics|worst slack|supply \w+:)} $line] } {
       puts "   $line"
     }
   }

@@ -1,6 +1,6 @@
 # One read-back session of the hand-off views, as the router reads them
 # Run: FRLA_HANDOFF=DIR FRLA_READ=abstract FRLA_POWER=TOML openroad -no_init -no_splash -exit flow/handoff_read.tcl
-#      FRLA_HANDOFF=DIR FRLA_READ=sdc FRLA_READ_SDC=FILE FRLA_READ_CORNER=SS|FF sta -no_init -no_splash -exit flow/handoff_read.tcl
+#      FRLA_HANDOFF=DIR FRLA_READ=sdc FRLA_READ_SDC=FILE FRLA_READ_CORNER=SS|FF FRLA_READ_LIBS=LIST sta -no_init -no_splash -exit flow/handoff_read.tcl
 
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set handoff $::env(FRLA_HANDOFF)
@@ -103,25 +103,15 @@ switch -- $::env(FRLA_READ) {
     }
   }
   sdc {
-    # Cells and macros at the corner, the first file of each library family as the flow reads them
-    set corner $::env(FRLA_READ_CORNER)
-    foreach vt {LVT SLVT RVT} {
-      set families {}
-      foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]] {
-        regexp {^asap7sc7p5t_([A-Z]+)_} [file tail $library] match family
-        if { $family ni $families } {
-          lappend families $family
-          read_liberty $library
-        }
-      }
+    # Cells and macros as sign-off's timing of this mode and corner read them
+    if { [llength $::env(FRLA_READ_LIBS)] == 0 } {
+      fail "no libraries given for the corner"
+      exit 1
     }
-    set stream [open $handoff/frla.v]
-    set macros [lsort -unique [regexp -all -inline -line {^\s*fakeram\w+} [read $stream]]]
-    close $stream
-    foreach macro $macros {
-      read_liberty $platform_dir/lib/NLDM/[string trim $macro].lib
+    foreach library $::env(FRLA_READ_LIBS) {
+      read_liberty $library
     }
-    puts "macros: [llength $macros] types"
+    puts "libraries: [llength $::env(FRLA_READ_LIBS)] files of sign-off's $::env(FRLA_READ_CORNER) timing"
 
     # Netlist, constraints and parasitics
     read_verilog $handoff/frla.v
