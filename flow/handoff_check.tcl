@@ -211,16 +211,14 @@ foreach session $sessions {
       } else {
         fail "$name: $line"
       }
-    } elseif { [regexp {^(FAIL |frla|libraries|netlist|constraints|parasitics|worst slack|supply \w+:)} $line] } {
+    } elseif { [regexp {^(FAIL |frla|libraries|netlist|constraints|parasitics|worst slack|supply )} $line] } {
       puts "   $line"
     }
   }
   dict for {key count} $counts {
     puts "   $key: $count"
   }
-  if { [regexp -line {^FAIL } $output] } {
-    incr failures
-  }
+  incr failures [regexp -all -line {^FAIL } $output]
   if { $name eq "abstract" } {
     if { ![regexp -line {^supply VSS: } $output] } {
       fail "abstract: the session ended before the supply pins"
