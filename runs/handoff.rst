@@ -129,7 +129,9 @@ netlist lacks. It fails as it should:
 Open and unchecked
 ------------------
 
-The ``shift`` SDC is not resolved as sign-off resolves it. With the registers
+This section describes run v3's views; the constraints for each mode and
+corner on run v8 (last section) close both points. The ``shift`` SDC is not
+resolved as sign-off resolves it. With the registers
 behind the clock gates unclocked, ``at_mean_arrival core_clk`` picks
 ``g_lane[3].u_decode.out_chars[17]$_DFF_P_/CLK`` in plain OpenSTA, where
 sign-off's ``shift`` timing at SS uses ``u_repack.g_pending[5].data[30]``.
@@ -233,3 +235,225 @@ SS; its hold, +24.3 ps, is not sign-off's +19.5 ps, because plain OpenSTA
 picks ``u_repack.fifo_count[1]$_SDFF_PN0_/CLK`` as the ``shift`` reference
 register (see *Open and unchecked* above). These are the views of a
 signed-off design.
+
+Run v8, constraints for each mode and corner
+--------------------------------------------
+
+``make handoff`` now writes four standalone SDCs, ``frla_func_SS.sdc``,
+``frla_func_FF.sdc``, ``frla_shift_SS.sdc`` and ``frla_shift_FF.sdc``, in
+place of the two that were resolved at SS. It ran on run v8's final database
+(``HANDOFF_RESULTS`` at run v8's results, ``HANDOFF_SIGNOFF`` at a copy of
+run v8's sign-off ``report.json`` and ``timing/<mode>/<SS|FF>/sta.tcl`` and
+``sta.tsv``), with no flow stage and no sign-off run again.
+``make handoff-check`` and ``make handoff-check-bad`` then read these views
+back.
+
+Why the reference differed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing of each mode and corner is one OpenROAD session
+(``timing/<mode>/<corner>/sta.tcl``). It reads that corner's Liberty, the
+database and its own SPEF, sources the SDC from the project's root with
+``::clock_tree_built`` set, propagates the clocks, sets on-chip variation and
+reads the SPEF again. It writes the register that it took for each clock as a
+``reference`` line in ``sta.tsv``. We compared run v8's hand-off session with
+it input by input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 20
+
+   * - Input
+     - Run v8's hand-off session
+     - Sign-off's session
+     - Effect on the reference
+   * - Database
+     - ``6_final.odb``
+     - ``layout/final.odb``, the same bytes
+     - None
+   * - Parasitics
+     - ``6_final.spef``
+     - ``parasitics/SS.spef`` and ``FF.spef``, the same nets and values as
+       ``6_final.spef`` (ASAP7 has one rule set)
+     - None
+   * - Order
+     - SDC read before the SPEF and again after it
+     - SPEF, SDC, SPEF again
+     - None at SS (second session below)
+   * - Corners
+     - SS only, for both modes
+     - One session for each mode and corner
+     - No FF file existed
+   * - Derates, loads, drivers
+     - From the same SDC
+     - The same
+     - None
+   * - SEQ Liberty
+     - The platform's files
+     - Sign-off's copies, in which the ten clock-gate cells of each file have
+       no ``when : "(ENA) + (!ENA * SE)"`` on the clock arc
+     - The cause in ``shift``
+
+Two sessions on run v8's database, each changing one input, settled it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Session, ``shift`` at SS
+     - ``core_clk`` reference
+   * - Sign-off's order and SPEF, the platform's SEQ files
+     - ``u_repack.fifo_count[1]$_SDFF_PN0_/CLK``, and the lane clocks on
+       ``u_lane_rx.wr_data`` registers, exactly run v8's ``frla_shift.sdc``
+   * - Run v8's hand-off order, sign-off's SEQ copies
+     - ``g_lane[3].u_deskew.fifo[190]$_DFFE_PP_/CLK``, sign-off's
+
+With the platform's clock gates, OpenSTA passes no clock through a gate whose
+``SE`` is held at 1, so in ``shift`` every register behind a gate drops out of
+the mean and another register lies nearest to it. Which one that is follows
+the gated registers' arrivals, so a rebuild can match sign-off by chance.
+
+Each SDC session now reads the libraries, the database and the SPEF named in
+sign-off's ``sta.tcl`` of the same mode and corner, in sign-off's order, and
+then compares the reference pins of the file that it wrote with sign-off's
+``reference`` lines. A difference stops ``make handoff``. On run v8 all four
+files took sign-off's five references:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Clock
+     - ``func`` and ``shift`` at SS
+     - ``func`` and ``shift`` at FF
+   * - ``core_clk``
+     - ``g_lane[3].u_deskew.fifo[190]$_DFFE_PP_``
+     - ``g_lane[2].u_deskew.correct_mask[9]$_SDFFCE_PN0P_``
+   * - ``rx_clk0``
+     - ``g_lane[0].u_elastic.g_entry[0].entry_data[34]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[0].entry_data[10]$_DFF_P_``
+   * - ``rx_clk1``
+     - ``g_lane[1].u_elastic.g_entry[7].entry_data[24]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[1].entry_data[19]$_DFF_P_``
+   * - ``rx_clk2``
+     - ``g_lane[2].u_elastic.g_entry[2].entry_data[25]$_DFF_P_``
+     - ``g_lane[2].u_elastic.g_entry[2].entry_data[25]$_DFF_P_``
+   * - ``rx_clk3``
+     - ``g_lane[3].u_elastic.g_entry[1].entry_data[5]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[6].entry_data[6]$_DFF_P_``
+
+The Liberty views and the LEF were written as before. ``frla.lef`` and
+``frla_SS.lib`` equal run v8's files byte for byte, and ``frla_FF.lib`` holds
+the same lines in another order. The Gray-bus report passed at both corners.
+
+Read-back against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read-back now runs five sessions: the abstract, and one OpenSTA session
+for each SDC at its corner, with the libraries of sign-off's timing of that
+mode and corner, ``frla.v`` and ``frla.spef``. It first checks each SDC's
+reference pins against sign-off's ``reference`` lines, and then each session's
+worst slack against sign-off's figures ``setup_slack_<mode>_<corner>_ns`` and
+``hold_slack_<mode>_<corner>_ns`` in ``report.json``. A figure is sign-off's
+worst item of its side (``setup``, ``output_setup`` and ``recovery``, or
+``hold``, ``output_hold`` and ``removal``), as ``report_worst_slack`` gives
+it. More than 1 ps apart fails. On run v8's views and report:
+
+.. code-block:: text
+
+   verdict session                        mode   corner check    hand-off   sign-off
+   pass   frla_func_SS                   func   SS     setup        22.0       22.0
+   pass   frla_func_SS                   func   SS     hold         17.2       17.2
+   pass   frla_func_FF                   func   FF     setup       223.4      223.4
+   pass   frla_func_FF                   func   FF     hold          1.7        1.7
+   pass   frla_shift_SS                  shift  SS     setup        37.5       37.5
+   pass   frla_shift_SS                  shift  SS     hold         19.5       19.5
+   pass   frla_shift_FF                  shift  FF     setup       176.5      176.5
+   pass   frla_shift_FF                  shift  FF     hold          1.7        1.7
+
+Each slack equals sign-off's figure to the last digit of the report (for
+example 37.524 ps against 0.037524 ns). The only warnings left are the Liberty's
+STA-1212 lines and the five reset inputs without an input delay. No endpoint
+is unconstrained in ``shift`` any more, so that warning is no longer accepted.
+
+A first read-back with the platform's Liberty failed in ``shift``: 81.9 and
+24.3 ps at SS, 403.6 and 7.6 ps at FF, with 14,658 unconstrained endpoints.
+``g_lane[3].u_deskew.fifo[190]`` is itself behind a clock gate, so with those
+files every port budget that counts from it is untimed as well. A router that
+times ``shift`` must therefore use clock-gate models that pass the clock with
+``SE`` held at 1, as sign-off's copies do.
+
+Supply pins and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract session lists every ``VDD`` and ``VSS`` shape of ``frla.lef``
+(layer and rectangle) with the number of feed points of
+``signoff/frla.power.toml`` on it, and fails for each feed point that lies on
+no shape of its own net. Run v8's LEF fails, as expected:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Net
+     - LEF pin shapes
+     - Feed points
+     - On a pin shape
+     - On none
+   * - ``VDD``
+     - 20, M7
+     - 162
+     - 114
+     - 48
+   * - ``VSS``
+     - 20, M7
+     - 123
+     - 101
+     - 22
+
+Every point that misses lies above y = 102.5 um, at y = 113.4 or 135.0 um
+(``VDD``) and 124.2 um (``VSS``). Thirteen of the 20 M7 pin shapes of each net
+stop at y = 102.528 um, and the straps over the video macros, such as
+``VDD`` at x = 132.2 um, are no pins at all. These 70 points are the
+read-back's only failures (``handoff_check: 70 failures``, with every slack
+row passed). The check stays in until the
+floorplan makes every strap that the drop analysis feeds a LEF pin.
+
+Rejected inputs
+~~~~~~~~~~~~~~~
+
+``make handoff-check-bad`` gives the read-back three bad inputs and expects a
+verdict for each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Input
+     - Verdict on run v8's views
+   * - ``tests/cases/handoff_unknown_pin.sdc`` as ``func`` at SS
+     - Not standalone (``source /opt/signoff/sdc.tcl``), pin
+       ``u_config.no_such_flop/CLK`` not found, and none of sign-off's five
+       references
+   * - ``frla_func_SS.sdc`` as ``func`` at FF
+     - Four of five references are not sign-off's FF references. Its setup
+       slack, 224.1 ps against 223.4 ps, is within 1 ps, so the reference
+       check alone catches it
+   * - ``tests/cases/handoff_report_changed.json`` (run v8's figures, with
+       ``hold_slack_shift_SS_ns`` raised to 0.024312) against
+       ``frla_shift_SS.sdc``
+     - ``FAIL frla_shift_SS: worst hold slack 19.5 ps, sign-off's
+       hold_slack_shift_SS_ns 24.3 ps, 4.8 ps apart (at most 1 ps)``
+
+All three were rejected (``handoff-check-bad: the bad inputs were
+rejected``).
+
+Open
+~~~~
+
+The views and the check now depend on a sign-off run of the same database:
+without ``build/signoff/frla/timing`` the SDC sessions and the read-back fail.
+The hand-off still ships one SPEF, which serves both corners because sign-off's
+SS and FF extractions are the same. A router reading ``shift`` with the
+platform's clock-gate models sees the untimed registers and budgets above.
+The GDS is still checked only for being present and not empty.
