@@ -1,7 +1,7 @@
 # Hand-off views of the final database at one corner
 # Run: FRLA_ODB=... FRLA_CORNER=slow|fast FRLA_SPEF=... FRLA_VIEWS="lib lef" FRLA_OUT=DIR
 #        openroad -no_init -no_splash -exit flow/handoff.tcl
-#      FRLA_MODE=func|shift FRLA_CORNER=slow|fast FRLA_SIGNOFF=SIGNOFF_DIR FRLA_VIEWS=sdc FRLA_OUT=DIR
+#      FRLA_ODB=... FRLA_MODE=func|shift FRLA_CORNER=slow|fast FRLA_SIGNOFF=SIGNOFF_DIR FRLA_VIEWS=sdc FRLA_OUT=DIR
 #        openroad -no_init -no_splash -exit flow/handoff.tcl
 #
 # Each corner runs in a session of its own, so that its timing view holds only that corner's delays, and each
@@ -34,6 +34,12 @@ if { $views eq "sdc" } {
   interp delete $reader
   if { [lmap file $signoff(sdc) {file tail $file}] ne [list frla_$mode.sdc] } {
     error "sign-off's $mode timing read [lmap file $signoff(sdc) {file tail $file}], not frla_$mode.sdc"
+  }
+
+  # The hand-off database must be the one that sign-off timed
+  if { [catch {exec cmp -s $::env(FRLA_ODB) $signoff(odb)}] } {
+    puts "FAIL sign-off timed $signoff(odb), which is not $::env(FRLA_ODB)"
+    exit 1
   }
 
   # Libraries, database and parasitics

@@ -316,7 +316,9 @@ the gated registers' arrivals, so a rebuild can match sign-off by chance.
 Each SDC session now reads the libraries, the database and the SPEF named in
 sign-off's ``sta.tcl`` of the same mode and corner, in sign-off's order, and
 then compares the reference pins of the file that it wrote with sign-off's
-``reference`` lines. A difference stops ``make handoff``. On run v8 all four
+``reference`` lines. A difference stops ``make handoff``, and so does a
+hand-off database that is not byte for byte the one that sign-off timed
+(given ``5_route.odb`` of run v8, the session stopped there). On run v8 all four
 files took sign-off's five references:
 
 .. list-table::
