@@ -86,8 +86,13 @@ foreach lane {0 1 2 3} {
 # Its paths get the 800 ps bound of the crossings, and removal is not checked because the release is synchronized.
 set reset_ports [get_ports {core_rst_n rx_rst_n*}]
 
+# The bounds end at the registers and the output ports. With test_mode at 1 a reset also reaches the enable of
+# almost every clock gate, which is never sampled there because SE holds the gate open, and the clock tree step
+# clones the gates by placement, so an open end would make the coverage follow the placement.
+set reset_ends [concat [all_registers] [all_outputs]]
+
 # Reset ports bounded at 800 ps
-set_max_delay -ignore_clock_latency 800 -from $reset_ports
+set_max_delay -ignore_clock_latency 800 -from $reset_ports -to $reset_ends
 
 # No hold or removal check from reset ports
-set_false_path -hold -from $reset_ports
+set_false_path -hold -from $reset_ports -to $reset_ends

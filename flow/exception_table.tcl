@@ -19,8 +19,8 @@ set titles {
   2  {``set_false_path -hold`` from ``rx_clkN`` to ``core_clk``}
   3  {``set_max_delay -ignore_clock_latency 800`` from ``core_clk`` to ``rx_clkN``}
   4  {``set_false_path -hold`` from ``core_clk`` to ``rx_clkN``}
-  5  {``set_max_delay -ignore_clock_latency 800`` from the reset ports}
-  6  {``set_false_path -hold`` from the reset ports}
+  5  {``set_max_delay -ignore_clock_latency 800`` from the reset ports to the registers and outputs}
+  6  {``set_false_path -hold`` from the reset ports to the registers and outputs}
   7  {``set_case_analysis 0 scan_en``}
   8  {``set_case_analysis 0 test_mode``}
   9  {``set_case_analysis 1 scan_en``}

@@ -1,6 +1,7 @@
 # Endpoints and worst slack under each timing exception of one mode, at one corner
 # Run: FRLA_ODB=... FRLA_SDC=constraints/frla_MODE.sdc FRLA_MODE=func|shift FRLA_CORNER=slow|fast FRLA_SPEF=...
 #   openroad -no_init -no_splash -exit -threads 4 flow/report_exceptions.tcl
+# FRLA_ENDPOINTS=FILE also lists the endpoints of each row and the timed ones, a line each.
 
 source [file join [file dirname [file normalize [info script]]] timing_corner.tcl]
 
@@ -34,8 +35,8 @@ foreach lane {0 1 2 3} {
   lappend expected 3 "set_max_delay 800 -ignore_clock_latency -from core_clk -to rx_clk$lane"
   lappend expected 4 "set_false_path -hold -from core_clk -to rx_clk$lane"
 }
-lappend expected 5 "set_max_delay 800 -ignore_clock_latency -from $reset_ports"
-lappend expected 6 "set_false_path -hold -from $reset_ports"
+lappend expected 5 "set_max_delay 800 -ignore_clock_latency -from $reset_ports -to {all_registers all_outputs}"
+lappend expected 6 "set_false_path -hold -from $reset_ports -to {all_registers all_outputs}"
 if { $mode eq "func" } {
   lappend expected 7 "set_case_analysis 0 scan_en" 8 "set_case_analysis 0 test_mode"
 } else {
@@ -65,6 +66,13 @@ proc names { objects } {
 
 proc braced { items } {
   expr {[llength $items] == 1 ? [lindex $items 0] : "{$items}"}
+}
+
+# The reset bounds end at every register and output, which the key names as such
+set register_ends [names [concat [all_registers] [all_outputs]]]
+proc ends_key { objects } {
+  set objects [names $objects]
+  expr {$objects eq $::register_ends ? "{all_registers all_outputs}" : [braced $objects]}
 }
 
 # Each exception command is evaluated with its own arguments, so that the objects are those the timer holds.
@@ -155,10 +163,10 @@ foreach line [split $text \n] {
       } else {
         set key "$command $value $flags"
         if { $from ne "" } {
-          append key " -from [braced [names $from]]"
+          append key " -from [ends_key $from]"
         }
         if { $to ne "" } {
-          append key " -to [braced [names $to]]"
+          append key " -to [ends_key $to]"
         }
         regsub -all {\s+} [string trim $key] " " key
         lappend entries [dict replace $entry key $key]
@@ -209,6 +217,20 @@ proc worst { path_ends } {
   format %.1f [tcl::mathfunc::min {*}[lmap path_end $path_ends {get_property $path_end slack}]]
 }
 
+# Endpoint lists, for a comparison of two constraint sets or databases
+if { [info exists ::env(FRLA_ENDPOINTS)] && $::env(FRLA_ENDPOINTS) ne "" } {
+  set endpoint_list [open $::env(FRLA_ENDPOINTS) w]
+} else {
+  set endpoint_list ""
+}
+proc listed { row pins } {
+  if { $::endpoint_list ne "" } {
+    foreach pin $pins {
+      puts $::endpoint_list "$row $pin"
+    }
+  }
+}
+
 # Coverage
 # A max delay covers the endpoints of the paths that it bounds, with their slack. A false path, a clock group and a
 # case analysis leave no path to report, so each is lifted for a moment and the paths it removes are counted;
@@ -231,6 +253,7 @@ foreach entry $entries {
       set count [llength [endpoints $bounded]]
       set slack [worst $bounded]
       set kind path
+      listed $row [endpoints $bounded]
     }
     set_false_path {
       set kind path
@@ -270,6 +293,7 @@ foreach line [lsearch -all -inline -not -exact $lifted ""] {
       set path_ends [find_timing_paths {*}[path_query $result_entry] -path_delay min -unconstrained \
                        -group_path_count $many -endpoint_path_count 1]
       set count [llength [endpoints $path_ends]]
+      listed $row [endpoints $path_ends]
     } else {
       set pins {}
       foreach from_group [dict get $result_entry groups] {
@@ -306,7 +330,12 @@ set timed {}
 foreach delay {max min} {
   lappend timed {*}[endpoints [find_timing_paths -path_delay $delay -group_path_count $many -endpoint_path_count 1]]
 }
-set timed [llength [lsort -unique $timed]]
+set timed [lsort -unique $timed]
+listed timed $timed
+set timed [llength $timed]
+if { $endpoint_list ne "" } {
+  close $endpoint_list
+}
 
 # Table
 puts ""
