@@ -222,11 +222,23 @@ crossing path.
 
 The reset ports ``core_rst_n`` and ``rx_rst_n0`` to ``rx_rst_n3`` are asserted
 asynchronously and released through ``frla_reset_sync``, so they have no
-input delay. They get the same 800 ps bound and no hold or removal check. In
-``func`` their paths end at the clear pins of the reset synchronizer flops,
-and at the bypass gates that ``test_mode`` blocks. In ``shift`` and in the
-flow, ``test_mode`` lets them through to the synchronous reset of every flop,
-and the flow builds their buffer trees to the same bound.
+input delay. They get the same 800 ps bound and no hold or removal check,
+both ending at the registers and the output ports. In ``func`` their paths
+end at the clear pins of the 18 reset synchronizer flops. In ``shift`` and in
+the flow, ``test_mode`` lets them through to the synchronous reset of every
+flop, and the flow builds their buffer trees to the same bound.
+
+With ``test_mode`` at 1 a reset port also reaches the enable (``ENA``) of
+most clock gates, since a gate opens while its registers are reset. We leave
+those enables out of the bound. In ``shift`` ``SE`` holds every gate open,
+so ``ENA`` is never sampled, and in ``func`` the reset stops at its
+synchronizers. The clock tree step also clones each gate by placement
+(``flow/clock_gates.tcl``), and every clone has its own ``ENA``. While the
+bound had no end, its coverage in ``shift`` was 1,757 register and port
+endpoints plus the 202 gates that the reset reaches and their clones, which
+was 1,054 in run v8 and 1,057 in a later build of the same inputs. Named
+ends keep it at 1,757 on any placement. Each ``ENA`` is still timed from the
+registers that drive it, and only the reset's path into it is unconstrained.
 
 Exceptions
 ----------
@@ -278,8 +290,9 @@ four commands.
        (common, all)
      - Asynchronous assertion, synchronized release, bounded like the
        crossings
-     - ``func``: clear pins of the nine synchronizers and bypass-gate
-       inputs. ``shift`` and flow: also the synchronous resets
+     - Registers and outputs. ``func``: clear pins of the nine
+       synchronizers. ``shift`` and flow: also the synchronous resets and
+       three outputs, but no clock gate enable
      - ``signoff`` crossings (reset entry in ``func``), bench tests of each
        reset alone in mid-traffic
    * - 6
@@ -343,7 +356,8 @@ any arc, and holds it constant. The script would lift a clock group in the
 same way with ``unset_clock_groups``. The constraints hold none, and one
 added to them fails the review as an exception that the table lacks.
 
-The tables below come from the final database of run v8. ``make
+The tables below come from the final database of run v8, read with the
+constraints in which the reset bounds end at the registers and outputs. ``make
 exception-doc`` writes them from the reports (``flow/exception_table.tcl``) and
 fails when a mode, a corner or an exception is missing, or when a report holds
 an exception that the review does not list, so a later run
@@ -432,7 +446,7 @@ NAME"``.
      - 16 (4 a lane)
      - not checked
 
-.. list-table:: Exception 5, ``set_max_delay -ignore_clock_latency 800`` from the reset ports
+.. list-table:: Exception 5, ``set_max_delay -ignore_clock_latency 800`` from the reset ports to the registers and outputs
    :header-rows: 1
    :widths: 30 40 30
 
@@ -440,19 +454,19 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``func``, SS
-     - 23
-     - 536.3
+     - 18
+     - 557.9
    * - ``func``, FF
-     - 23
-     - 655.2
+     - 18
+     - 673.7
    * - ``shift``, SS
-     - 3,013
+     - 1,757
      - 37.5
    * - ``shift``, FF
-     - 3,013
+     - 1,757
      - 176.5
 
-.. list-table:: Exception 6, ``set_false_path -hold`` from the reset ports
+.. list-table:: Exception 6, ``set_false_path -hold`` from the reset ports to the registers and outputs
    :header-rows: 1
    :widths: 30 40 30
 
@@ -460,16 +474,16 @@ NAME"``.
      - Endpoints
      - Worst slack (ps)
    * - ``func``, SS
-     - 23
+     - 18
      - not checked
    * - ``func``, FF
-     - 23
+     - 18
      - not checked
    * - ``shift``, SS
-     - 3,013
+     - 1,757
      - not checked
    * - ``shift``, FF
-     - 3,013
+     - 1,757
      - not checked
 
 .. list-table:: Exception 7, ``set_case_analysis 0 scan_en``
@@ -528,7 +542,7 @@ NAME"``.
      - 2,995
      - held constant
 
-.. list-table:: Endpoints under a max delay or a false path, run v8
+.. list-table:: Endpoints under a max delay or a false path, run v8 database
    :header-rows: 1
    :widths: 30 35 35
 
@@ -536,23 +550,23 @@ NAME"``.
      - Excepted
      - Timed
    * - ``func``, SS
-     - 398
-     - 29,047
+     - 388
+     - 29,042
    * - ``shift``, SS
-     - 6,090
+     - 3,578
      - 5,420
    * - Both modes, SS
-     - 6,488
-     - 34,467
+     - 3,966
+     - 34,462
    * - ``func``, FF
-     - 398
-     - 29,047
+     - 388
+     - 29,042
    * - ``shift``, FF
-     - 6,090
+     - 3,578
      - 5,420
    * - Both modes, FF
-     - 6,488
-     - 34,467
+     - 3,966
+     - 34,462
 .. Exception tables end.
 
 Sign-off's record of run v8 counts 6,776 excepted endpoints of 58,089 timed
@@ -560,15 +574,20 @@ Sign-off's record of run v8 counts 6,776 excepted endpoints of 58,089 timed
 modes at SS. Every max delay and false path counts the endpoints that it
 covers, once for each lane, and case analysis counts none. The script gives
 398 excepted and 29,047 timed in ``func``, and 6,090 and 5,420 in ``shift``
-(run v8, SS, the same counts as in run v7). In run v5 sign-off's record was 5,724 of 56,959, against the
+(run v8, SS, the same counts as in run v7), with the reset bounds not yet
+ending at the registers and outputs. With those ends the script gives 388
+and 29,042 in ``func`` and 3,578 and 5,420 in ``shift`` on the same
+database. The five ``func`` endpoints that left are bypass-gate inputs
+whose output ``test_mode`` holds constant, so nothing behind them was timed. In run v5 sign-off's record was 5,724 of 56,959, against the
 script's 398 and 28,482 in ``func`` and 5,038 and 4,855 in ``shift``; there,
 taking sign-off's ``func`` figures as equal to the script's (as read per mode
 in run v3), sign-off counted 5,326 excepted in ``shift``, and the difference
 of 288 = 4 x 36 x 2 was the ``rd_data_reg`` endpoints under rows 1 and 2,
 which plain OpenSTA leaves unclocked behind clock gates whose ``SE`` is held
-at 1 (see `Modes`_) and sign-off times. The same split was not read for runs
-v7 and v8: 6,776 - 398 = 6,378 in ``shift`` against the script's 6,090 leaves 288
-again, the same four lanes of 36 endpoints under two rows.
+at 1 (see `Modes`_) and sign-off times. Sign-off's audit of run v8 shows the
+same split (``timing/shift/SS/audit.tsv``: 40 endpoints a lane under rows 1
+and 2, 3,013 under rows 5 and 6), so 6,776 - 398 = 6,378 in ``shift``
+against the script's 6,090 leaves 288 again.
 
 ``flow/report_lanes.tcl`` (``make lane-report``) finds no path between any
 two lane clocks in either mode at SS on the database of run v8, as on runs v3, v5 and v7,

@@ -188,3 +188,113 @@ the ``func`` and ``shift`` SDCs are again those of run v3, so we expect its
 verdict, but sign-off was not run on them. Also not checked are the flow SDC (exception 11 is in no
 mode) and the ``shift`` endpoints behind the clock gates, which only sign-off
 times.
+
+Reset bounds and clock gate clones, run v8 database
+---------------------------------------------------
+
+A clean rebuild of run v8's inputs on another machine failed sign-off's
+``record`` check: 6,790 excepted endpoints against the recorded 6,776, all 14
+of them in ``shift``. Its placement differed from run v8's. The rebuild's
+own files were not kept, so the cause was found on run v8's databases and on
+a second clean rebuild on this machine (called build A below), each at the
+clock tree and at global route, with ``flow/report_exceptions.tcl`` and
+estimated parasitics.
+
+Only the reset bounds (rows 5 and 6) changed between the placements. With
+``test_mode`` at 1 the reset ports reach, besides the synchronous resets,
+the ``ENA`` pin of 202 clock gates and of every clone that the clock tree
+step makes of them by placement (``flow/clock_gates.tcl``). The bounds had
+no end, so their coverage in ``shift`` was 1,757 + 202 + the number of those
+clones, and each row counted it once:
+
+.. code-block:: text
+
+   exception   5      3013           37.5  set_max_delay 800 -ignore_clock_latency -from {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}
+   exception   6      3013    not checked  set_false_path -hold -from {core_rst_n rx_rst_n0 rx_rst_n1 rx_rst_n2 rx_rst_n3}
+
+On run v8's final database (sign-off's SS parasitics) the 3,013 endpoints
+were 1,736 ``D`` pins of scan flops, 18 clear pins of synchronizer flops,
+three outputs (``tun_valid``, ``pt_out_valid``, ``cfg_ready``) and 1,256
+``ENA`` pins, 1,054 of them on clones. Build A had 1,057 such clones, nine
+gates with one clone more or less than in run v8, and 3,016 endpoints. The
+other machine's 14 are 2 x 7, seven clones more than run v8 under both rows.
+Every other endpoint of the two rows was the same pin on both placements.
+
+The ``ENA`` pins need no reset bound. In ``shift`` ``SE`` holds every gate
+open, so ``ENA`` is never sampled, and in ``func`` the reset stops at its
+synchronizers. Both bounds now end at ``[all_registers]`` and
+``[all_outputs]`` (``constraints/frla_common.tcl``), with the reason above
+them. Each ``ENA`` is still timed from the registers that drive it, and
+the reset's path into it is now unconstrained. The review names the ends
+``{all_registers all_outputs}`` in its key, and
+``FRLA_ENDPOINTS`` makes it list the endpoints of each row, which the
+comparisons below were made from.
+
+.. list-table:: Endpoints of rows 5 and 6 in ``shift``, SS, each row
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Database, parasitics
+     - Before
+     - After
+     - Timed, before and after
+   * - run v8 ``4_cts.odb``, estimated
+     - 3,013
+     - 1,757
+     - 5,420
+   * - build A ``4_cts.odb``, estimated
+     - 3,016
+     - 1,757
+     - 5,424
+   * - run v8 ``5_1_grt.odb``, estimated
+     - 3,013
+     - 1,757
+     - 5,420
+   * - build A ``5_1_grt.odb``, estimated
+     - 3,016
+     - 1,757
+     - 5,424
+   * - run v8 ``6_final.odb``, sign-off's SPEF
+     - 3,013
+     - 1,757
+     - 5,420
+
+After the change the 1,757 endpoints are the same pins on both placements.
+In ``func`` the reset reaches no clock gate, and rows 5 and 6 count 23
+before and 18 after on build A's ``5_1_grt.odb`` as on run v8's databases.
+The timed count still follows the clones (5,424 against 5,420), because
+every ``ENA`` is an endpoint of its own. Sign-off holds that figure to 2%,
+not to an exact count.
+
+On run v8's final database with sign-off's SS parasitics, the new
+constraints except no endpoint that the old ones did not, in either mode,
+and no endpoint timed before is lost in ``shift``. In ``func`` rows 5 and 6
+went from 23 to 18 endpoints. The five that left (``_064200_/A``,
+``_083079_/B``, ``_084194_/B``, ``_086373_/B``, ``_087258_/B``) are
+bypass-gate inputs whose output ``test_mode`` holds constant, and they were
+endpoints only under the bound, so the ``func`` timed count went from
+29,047 to 29,042. The worst slack of row 5 is unchanged in ``shift`` (37.5
+ps at SS, at ``tun_valid``) and moved from 536.3 to 557.9 ps in ``func``.
+``make exception-report exception-doc EXCEPTION_RUN="run v8 database"``
+then wrote the tables of the constraints document, and ``make
+exception-report-bad`` rejected all four bad inputs.
+
+.. list-table:: Run v8 final database, SS, ``flow/report_exceptions.tcl``
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode
+     - Excepted, before
+     - Excepted, after
+     - Timed, before
+     - Timed, after
+   * - ``func``
+     - 398
+     - 388
+     - 29,047
+     - 29,042
+   * - ``shift``
+     - 6,090
+     - 3,578
+     - 5,420
+     - 5,420
