@@ -87,8 +87,8 @@ foreach lane {0 1 2 3} {
 set reset_ports [get_ports {core_rst_n rx_rst_n*}]
 
 # The bounds end at the registers and the output ports. With test_mode at 1 a reset also reaches the enable of
-# almost every clock gate, which is never sampled there because SE holds the gate open, and the clock tree step
-# clones the gates by placement, so an open end would make the coverage follow the placement.
+# most clock gates, which is not sampled in shift because SE holds the gate open, and the clock tree step clones
+# the gates by placement, so bounds without an end would cover a number of enables that follows the placement.
 set reset_ends [concat [all_registers] [all_outputs]]
 
 # Reset ports bounded at 800 ps
