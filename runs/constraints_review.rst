@@ -298,3 +298,27 @@ exception-report-bad`` rejected all four bad inputs.
      - 3,578
      - 5,420
      - 5,420
+
+``signoff run signoff/frla.toml -j 2 -D variant=base --only
+sdc,constrained,exceptions`` then ran on run v8's final database with the
+new constraints (28 minutes) and printed:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 1672 s
+   PASS  constrained  19 of 19 items passed, 1673 s
+   PASS  sdc          26 of 26 items passed, 1674 s
+   figures: timed_endpoints=58084 exceptions=10 excepted_endpoints=4254 max_delays_ns=0.8
+
+Sign-off counts 4,254 = 388 + 4 x 88 + 2 x 1,757 in place of run v8's
+6,776, and 58,084 timed endpoints in place of 58,089, the five bypass-gate
+inputs of ``func`` fewer. Both follow from the netlist alone now, but
+``runs/signoff.csv`` still holds run v8's 6,776, which ``record`` compares
+exactly, so the next recorded sign-off must write it again. Since
+``frla_common.tcl`` is an input of synthesis, ``make signoff`` builds the
+design again from synthesis. Not run: the slack, ``record`` and the other
+sign-off checks with the new constraints, and the hand-off views apart from
+the read-back of a ``shift`` SDC written from them (``handoff_check.tcl``,
+passed, worst slack 37.5 ps max and 24.3 ps min). The flow SDC reads the
+same bounds, so the flow no longer builds the reset's paths into the clock
+gate enables to 800 ps; no build has run with it yet.
