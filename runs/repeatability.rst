@@ -1,0 +1,127 @@
+Repeatability of the flow
+=========================
+
+A clean rebuild of release 1.0 (commit 5934b62) on another machine gave
+another database from placement on, and its sign-off failed the ``record``
+check on the excepted endpoints (6,790 against run v8's 6,776). An ECO runs
+on the database that ``make`` rebuilds, so that database must be the same on
+every rebuild of one commit.
+
+Two runs on one machine
+-----------------------
+
+We built two clean clones of 5934b62 side by side on this machine, at 8
+threads each, and dumped every stage's database in name order with
+``runs/db_dump.tcl`` (each cell's master, location, orientation and status,
+and each net's pins and wire shapes). Run v8's own databases were dumped the
+same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage result
+     - Clone A
+     - Clone B
+     - Run v8
+   * - ``1_2_yosys.v`` (file)
+     - 429d1d8e
+     - 429d1d8e
+     - 429d1d8e
+   * - ``2_floorplan``
+     - 9f6e6f60
+     - 9f6e6f60
+     - 9f6e6f60
+   * - ``3_3_place_gp``
+     - 46b15d69
+     - 46b15d69
+     - 46b15d69
+   * - ``3_4_place_resized``
+     - d60b4d16
+     - d60b4d16
+     - d60b4d16
+   * - ``3_place`` (detailed placement)
+     - daca21d6
+     - b93b10d8
+     - 8a9768fe
+
+So two runs on one machine disagree too, and the first result that differs
+is detailed placement. About 26,600 cells stand elsewhere. The detailed
+placer's own log shows it from its first line of figures:
+
+::
+
+   A: total displacement      20532.0 u
+   B: total displacement      20532.5 u
+
+Run twice on the same input database, in two sessions, the detailed placer
+gave the same result both times, so the placer repeats and its input
+differs. The dumps of ``3_4_place_resized`` match, but the databases do not:
+the object ids of some cells and pins differ. We traced the ids back stage by
+stage by creating 3,000 cells in a copy of each database and comparing the
+ids that they got, which shows the order of the database's free id lists.
+``1_synth`` gave the same ids in both clones and ``2_1_floorplan`` did not.
+
+Cause
+-----
+
+The scan swap (``flow/scan_swap.tcl``) removes the tie cells that are left
+without loads once every clock gate's test enable is on ``scan_en``. It
+removed them in the order of ``lsort -unique`` on their object handles, whose
+text holds the object's address, and that changes from one run to the next.
+The freed ids went onto the database's free lists in that order, and every
+cell created later (the tap and end cap cells first, then the repair buffers)
+took its id from them. Since the placer repeats on one database and its two
+inputs differ only in ids, its result follows the order of the ids. Run v8's
+detailed placement differs from both clones' on the same dumps before it, so
+v8 and the rebuild of 5934b62 most likely differed for the same reason.
+
+Fix
+---
+
+The ties are removed in name order (commit ea37fbb), and the port flops of a
+placement region are kept in name order as well, since that list was sorted
+the same way. An earlier attempt that created the end caps again in name
+order after the tapcell step (commit 5c9b63b) left the pin ids in another
+order and was taken back. The stage keys of the Makefile also hashed the
+absolute path of the flow SDC, so a clone in another folder rebuilt every
+stage; they now hash the path relative to the checkout.
+
+Two clean clones of ea37fbb built side by side on this machine at 8 threads
+(clones E and F, in two folders) then agreed at every stage that was built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage result
+     - Clone E
+     - Clone F
+   * - stage keys (all)
+     - c4577436
+     - c4577436
+   * - ``2_floorplan`` ids and free lists
+     - same
+     - same
+   * - ``3_place``
+     - 63a1bf4c
+     - 63a1bf4c
+   * - ``4_cts``
+     - 8d401234
+     - 8d401234
+   * - ``5_1_grt``
+     - 60e40d95
+     - 60e40d95
+   * - ``route.guide`` (file)
+     - 9608f771
+     - 9608f771
+
+Both global-route logs read the same repair lines (445 hold endpoints, 210
+hold buffers). Detailed routing, the ECO and sign-off were not compared on
+these clones, because two detailed routes at 26 GB each do not fit side by
+side on this machine. The release runs of release 1.1 compare them.
+
+Not checked
+-----------
+
+Another machine was not tried. The flow pins every tool to 8 threads
+(``NUM_CORES``), and nothing found here depends on the machine, but the
+routed result of another machine is compared only when a run there is made.
