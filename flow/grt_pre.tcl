@@ -63,5 +63,60 @@ if { [info commands global_route_stock] == "" } {
       lappend args -allow_congestion
     }
     uplevel 1 [list global_route_stock {*}$args]
+    if { [string match "*congestion_post_repair_timing*" $args] } {
+      check_hold_after_legalization
+    }
   }
+}
+
+# Hold repair
+# The stock repair stops after its second pass with RSZ-0064 and leaves
+# endpoints under HOLD_SLACK_MARGIN at FF (run v8: 5.7 ps at
+# u_passthrough.out_data[100]/SI, whose second buffer the pass took out
+# again). Hold repair therefore runs again, up to four times, until every
+# endpoint clears the margin plus 2 ps, the guard for the legalization and
+# rerouting that follow.
+set ::hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 2}]
+
+proc worst_hold {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+proc repair_hold_again { target } {
+  set worst [worst_hold]
+  for {set round 1} {$round <= 4 && $worst < $target} {incr round} {
+    utl::info FLW 981 [format "hold repair round %d from %.2f ps to %.1f ps" $round $worst $target]
+    repair_timing_stock -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $target -verbose
+    set last $worst
+    set worst [worst_hold]
+    if { $worst <= $last } {
+      break
+    }
+  }
+  utl::info FLW 982 [format "worst hold %.2f ps after repair, target %.1f ps" $worst $target]
+}
+
+if { [info commands repair_timing_stock] == "" } {
+  rename repair_timing repair_timing_stock
+  proc repair_timing { args } {
+    uplevel 1 [list repair_timing_stock {*}$args]
+    repair_hold_again $::hold_target
+  }
+}
+
+# Legalization and rerouting after the repair move the hold buffers and their
+# wires, so hold is checked once more on the rerouted nets.
+proc check_hold_after_legalization { } {
+  estimate_parasitics -global_routing
+  set worst [worst_hold]
+  utl::info FLW 983 [format "worst hold %.2f ps after legalization" $worst]
+  if { $worst >= $::env(HOLD_SLACK_MARGIN) + 1 } {
+    return
+  }
+  global_route_stock -start_incremental
+  repair_hold_again $::hold_target
+  detailed_placement
+  global_route_stock -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  utl::info FLW 983 [format "worst hold %.2f ps after legalization" [worst_hold]]
 }
