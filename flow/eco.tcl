@@ -6,10 +6,13 @@
 # rules and timed at both corners. Where setup, hold, slew or capacitance
 # miss, the misses are repaired on the extracted parasitics, the cells that
 # did not change stay where they are, only the nets whose pins changed or
-# moved are routed again, and the result is extracted and timed once more.
-# It replaces 6_1_fill.odb only if it misses less than the routed database.
+# moved are routed again (flow/eco_route.py), every other net keeps its wires
+# exactly (flow/eco_wires.py), and the result is extracted and timed once
+# more. It replaces 6_1_fill.odb only if it misses less than the routed
+# database and its route ended clean.
 
 set block [ord::get_db_block]
+set eco_dir [file dirname [file normalize [info script]]]
 set results $::env(RESULTS_DIR)
 
 # Margins of the repair, in the SDC's units (ps); slew and capacitance in percent
@@ -307,7 +310,7 @@ set before [eco_misses "before the ECO"]
 lassign $before setup hold slews caps
 set near [llength [eco_near_limits $near_margin $near_margin]]
 utl::info FLW 985 "$near pins within $near_margin% of their slew or capacitance limit"
-if { $setup >= 0 && $hold >= 0 && $slews == 0 && $caps == 0 && $near == 0 } {
+if { $setup >= 0 && $hold >= $hold_margin && $slews == 0 && $caps == 0 && $near == 0 } {
   utl::info FLW 991 "nothing to repair, the routed database stands"
   return
 }
@@ -340,7 +343,9 @@ if { $setup < 0 } {
     eco_setup_resize $setup_margin
   }
 }
-if { $hold < 0 } {
+# Hold is repaired up to its margin at both corners. The flow SDC leaves
+# scan_en and test_mode free, so shift paths are repaired with functional ones.
+if { $hold < $hold_margin } {
   if { [catch {repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose} message] } {
     utl::warn FLW 982 "hold repair stopped ($message)"
   }
@@ -379,7 +384,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Nets whose pins changed, or whose cells changed or moved, lose their wires
-set rerouted 0
+set rerouted {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -404,75 +409,79 @@ foreach net [$block getNets] {
   if { !$changed && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort -integer $pins]) } {
     set changed 1
   }
-  if { $changed && [$net getWire] != "NULL" } {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if { $changed } {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $name
   }
 }
-utl::info FLW 992 "$rerouted nets to route again"
+set channel [open $results/6_0_eco_nets.txt w]
+puts $channel [join $rerouted "\n"]
+close $channel
+utl::info FLW 992 "[llength $rerouted] nets to route again: [join $rerouted]"
 global_route -end_incremental
 
 orfs_write_db $results/6_0_eco_placed.odb
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
+# Route of the changed nets alone
+# A detailed route of the whole block rips up and reroutes every net near a
+# violation and needs access to every pin, and in runs v3 to v8 it stopped on
+# DRT-1231 at pins of cells that the ECO had not touched (runs/eco.rst). The
+# route runs instead in a session of its own, in which every net that keeps its
+# wire is special, so only the changed nets are routed.
+# The held wires are fixed, so a violation against them that remains after a
+# few rounds stays: on run v8's placed ECO 4 were left from the 5th to the 16th
+# iteration at 40 s each. The route therefore ends after 20 iterations.
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 20 -verbose 1]
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
   lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
 }
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-# The router can stop on a pin that has no access point (DRT-1231), also on
-# a cell whose nets and neighbours did not change (runs/eco.rst). The nets of
-# that cell then lose their wires and the route runs again. If it stops a
-# second time, every signal wire is taken up and the design is routed again
-# from the global route guides, which are unchanged outside the ECO.
-set log_file $::env(LOG_DIR)/6_1_fill.tmp.log
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  if { ![catch {detailed_route {*}$route_args} message] } {
-    break
-  }
-  if { $attempt == 3 } {
-    utl::warn FLW 993 "the ECO's detailed route failed three times ($message), the routed database stands"
-    return
-  }
-  set pin ""
-  if { [file exists $log_file] } {
-    set channel [open $log_file]
-    foreach line [split [read $channel] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line match pin
-    }
-    close $channel
-  }
-  set inst "NULL"
-  if { $pin ne "" } {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  }
-  if { $attempt == 1 && $inst != "NULL" } {
-    utl::info FLW 997 "detailed route stopped on $pin, the nets of its cell are routed again"
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  } else {
-    utl::info FLW 997 "detailed route stopped again ($message), every signal net is routed again from its guides"
-    foreach net [$block getNets] {
-      if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    set attempt 2
+set route_log $::env(LOG_DIR)/6_0_eco_route.log
+set ::env(FRLA_ECO_PLACED) $results/6_0_eco_placed.odb
+set ::env(FRLA_ECO_ROUTED) $results/6_0_eco.odb
+set ::env(FRLA_ECO_ROUTE_ARGS) $route_args
+file delete -force $results/6_0_eco.odb
+catch {exec /usr/bin/time -v $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+         -python $eco_dir/eco_route.py >$route_log 2>@1}
+set channel [open $route_log]
+set route_text [read $channel]
+close $channel
+foreach line [split $route_text "\n"] {
+  if { [regexp {FLW-097[0-5]|Elapsed \(wall|Maximum resident} $line] } {
+    puts [string range $line 0 400]
   }
 }
-if { ![design_is_routed] } {
-  utl::warn FLW 993 "the ECO left unrouted nets, the routed database stands"
+if { ![regexp {FLW-0975\] wrote \S+, status 0} $route_text]
+     || ![regexp {FLW-0972\] detailed route ended with (\d+) violations} $route_text match violations] } {
+  utl::warn FLW 993 "the ECO's route failed ($route_log), the routed database stands"
   return
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
+if { $violations != 0 } {
+  utl::warn FLW 993 "the ECO's route ended with $violations violations ($::env(REPORTS_DIR)/6_0_eco_drc.rpt), the routed database stands"
+  return
+}
 
-orfs_write_db $results/6_0_eco.odb
+# Held nets, wire by wire, against the routed database
+set ::env(FRLA_WIRES_BEFORE) $results/5_route.odb
+set ::env(FRLA_WIRES_AFTER) $results/6_0_eco.odb
+set ::env(FRLA_WIRES_CHANGED) $results/6_0_eco_nets.txt
+set ::env(FRLA_WIRES_REPORT) $::env(REPORTS_DIR)/6_0_eco_wires.rpt
+catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -python $eco_dir/eco_wires.py \
+         >$::env(LOG_DIR)/6_0_eco_wires.log 2>@1}
+set channel [open $::env(LOG_DIR)/6_0_eco_wires.log]
+set wires_text [read $channel]
+close $channel
+if { ![regexp {FLW-0976\][^\n]*} $wires_text wires_line] } {
+  regexp {FLW-0977\][^\n]*} $wires_text wires_line
+  utl::warn FLW 993 "the ECO changed wires of nets that it did not route again ([expr {[info exists wires_line] ? $wires_line : "no result, see $::env(LOG_DIR)/6_0_eco_wires.log"}]), the routed database stands"
+  return
+}
+utl::info FLW 976 [string range $wires_line 7 end]
+
 eco_extract $results/6_0_eco.odb 6_0_eco_after
 lassign [eco_misses "after the ECO"] new_setup new_hold new_slews new_caps
 

@@ -1,0 +1,108 @@
+# ECO route in a session of its own: only the nets without wires are routed
+#
+# Run as: openroad -python -exit flow/eco_route.py, with FRLA_ECO_PLACED (the
+# placed database, whose changed nets have lost their wires), FRLA_ECO_ROUTED
+# (the result) and FRLA_ECO_ROUTE_ARGS set.
+
+import os
+
+import odb
+from openroad import Design, Tech
+
+placed = os.environ["FRLA_ECO_PLACED"]
+routed = os.environ["FRLA_ECO_ROUTED"]
+route_args = os.environ.get("FRLA_ECO_ROUTE_ARGS", "")
+
+
+def say(kind, number, text):
+    print(f"[{kind} FLW-{number:04d}] {text}", flush=True)
+
+
+tech = Tech()
+design = Design(tech)
+design.evalTclString(f"set_thread_count {os.environ.get('NUM_CORES', '8')}")
+design.readDb(placed)
+block = design.getBlock()
+
+
+# Wire shapes as special boxes
+def wire_shapes(wire):
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                x, y = shape.getViaXY()
+                shapes.append((via, x, y))
+            else:
+                shapes.append((shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return shapes
+
+
+# Held nets
+# Every net that keeps its wire is made special for the route, with its shapes
+# as special wires, so that the router neither rips it up nor needs access to
+# its pins. Its own dbWire is detached meanwhile and attached again after the
+# route, so that it comes back exactly as it was.
+held = []
+for net in block.getNets():
+    if net.isSpecial() or net.getWire() is None:
+        continue
+    wire = net.getWire()
+    swire = odb.dbSWire.create(net, "ROUTED")
+    for shape in wire_shapes(wire):
+        odb.dbSBox.create(swire, *shape, "NONE")
+    wire.detach()
+    net.setSpecial()
+    guides = []
+    for guide in net.getGuides():
+        box = guide.getBox()
+        guides.append((guide.getLayer(), guide.getViaLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                       guide.isCongested(), guide.isJumper(), guide.isConnectedToTerm()))
+    net.clearGuides()
+    held.append((net, wire, guides))
+
+to_route = [net.getName() for net in block.getNets()
+            if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
+say("INFO", 970, f"{len(held)} nets held as special wires, {len(to_route)} nets to route: {' '.join(sorted(to_route))}")
+
+# The guides of held nets are kept aside too, since the router rejects the
+# guides of a special net (DRT-0218)
+status = 0
+if design.evalTclString(f"catch {{detailed_route {route_args}}} message") != "0":
+    say("WARNING", 971, f"detailed route stopped: {design.evalTclString('set message')}")
+    status = 1
+else:
+    violations = int(design.evalTclString("detailed_route_num_drvs"))
+    say("INFO", 972, f"detailed route ended with {violations} violations")
+
+# Held nets back as they were
+for net, wire, guides in held:
+    for swire in list(net.getSWires()):
+        odb.dbSWire.destroy(swire)
+    net.clearSpecial()
+    for layer, via_layer, x1, y1, x2, y2, congested, jumper, connected in guides:
+        guide = odb.dbGuide.create(net, layer, via_layer, odb.Rect(x1, y1, x2, y2), congested)
+        guide.setIsJumper(jumper)
+        guide.setIsConnectedToTerm(connected)
+    if net.getWire() is not None:
+        say("WARNING", 973, f"{net.getName()} was given a wire by the router")
+        status = 1
+        continue
+    wire.attach(net)
+
+if status == 0:
+    unrouted = [name for name in to_route if block.findNet(name).getWire() is None]
+    if unrouted:
+        say("WARNING", 974, f"{len(unrouted)} nets left without wires: {' '.join(unrouted)}")
+        status = 1
+
+design.evalTclString(f'filler_placement "{os.environ["FILL_CELLS"]}"')
+design.evalTclString("global_connect")
+design.writeDb(routed)
+say("INFO", 975, f"wrote {routed}, status {status}")
