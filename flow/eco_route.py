@@ -67,6 +67,26 @@ for net in block.getNets():
     net.clearGuides()
     held.append((net, wire, guides))
 
+# Access points
+# The router writes the access points of its pin access back at its end, and
+# with those of the first route still stored it crashed there (signal 11 in
+# dbITerm::setAccessPoint). They are cleared, the router computes them again.
+for inst in block.getInsts():
+    for iterm in inst.getITerms():
+        iterm.clearPrefAccessPoints()
+design.evalTclString("""
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < [llength [$mpin getPinAccess]]} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+}""")
+
 to_route = [net.getName() for net in block.getNets()
             if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
 say("INFO", 970, f"{len(held)} nets held as special wires, {len(to_route)} nets to route: {' '.join(sorted(to_route))}")
