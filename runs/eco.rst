@@ -5,46 +5,263 @@ ECO stage on the routed database
 extracts the routed design with the platform's OpenRCX rules in a session of
 its own, times it at SS and FF, and stops there when nothing misses. Otherwise
 it repairs what misses on those parasitics, legalizes only new and resized
-cells, takes up the wires of the nets whose pins changed or moved, routes them
-again, extracts again, and keeps the result only if it misses less. In run v3
-its detailed route stopped every time on a pin without access point
-(DRT-1231), so the routed database stood (``runs/routing.rst``).
+cells, takes up the wires of the nets whose pins changed or moved, routes those
+nets alone, checks that every other net kept its wires, extracts again, and
+keeps the result only if it misses less and its route ended clean.
 
-Cause
------
+Repairs and margins
+-------------------
 
-Run ecoA repeated run v3's ECO on run v3's routed database (3 slew misses)
-with three changes: only the classes that miss are repaired (so no hold
-buffers while hold passes), new and resized cells keep two sites from their
-neighbours, and ``pin_access`` runs again before the route. The repair put 16
-buffers on the pass-through, and the router stopped on the same pin as in run
-v3:
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Starts the repair
+     - Repaired to
+   * - Setup, SS
+     - worst slack below 0
+     - +5 ps (``repair_timing``, else the worst paths' cells resized)
+   * - Hold, SS and FF
+     - worst slack below +5 ps
+     - +5 ps, setup kept at 0 or above
+   * - Slew and capacitance
+     - a pin within 3% of its limit
+     - 10% below the limit (drivers resized, wire-bound nets split)
+
+Hold is repaired to its margin at both corners. The flow SDC leaves
+``scan_en`` and ``test_mode`` free, so shift paths are timed and repaired with
+the functional ones (on run v8's final database, timing with the flow SDC gave
++22.03 ps of setup and +17.19 ps of hold at SS, exactly the figures of
+sign-off's ``func`` mode, whose worst paths are therefore functional ones).
+
+Route of the changed nets
+-------------------------
+
+The route runs in its own session (``flow/eco_route.py``) on
+``6_0_eco_placed.odb``. There, every net that keeps its wire is made special
+for the duration of the route: its wire and via shapes are copied into special
+wires, its own ``dbWire`` is detached and its global route guides are set
+aside (the router rejects guides on a special net, DRT-0218). The router then
+sees only the changed nets as signal nets, and every held wire and pin as a
+fixed shape. After the route the special wires are deleted and each held net
+gets back its own detached ``dbWire`` and its guides, so its wires are the
+same objects as before. Fill cells are placed again, and the result is
+written to ``6_0_eco.odb``.
+
+Two checks follow, and either one keeps the routed database:
+
+- The route must end with no violation. The stage reads the router's own
+  count of its last iteration (``detailed_route_num_drvs``, logged as
+  FLW-0972) and ends with FLW-0993 on any other count, on a stopped route or
+  on a changed net left without wires. The route ends after 20 iterations,
+  since a violation against a held wire cannot be repaired by moving that wire.
+- ``flow/eco_wires.py`` compares the raw wire data (op codes and values) of
+  every net of ``5_route.odb`` that is not in ``6_0_eco_nets.txt`` with the
+  same net in ``6_0_eco.odb``. A net whose wire is missing or differs in any
+  value fails the ECO (FLW-0977, listed in ``6_0_eco_wires.rpt``).
+
+The wire check was seen to fail on two bad inputs. Run v8's own ECO, which
+routed every net again from its guides, changed 36,642 of its 68,866 held
+nets:
 
 .. code-block:: text
 
-   [INFO FLW-0992] 16 nets to route again
-       Completing 70% with 211 violations.
-   [ERROR DRT-1231] Pin u_repack.g_pending\[10\].data\[85\]$_DFF_P_/D does not have access point
+   [WARNING FLW-0977] 0 held nets lost their wires and 36642 changed, of 68866; first: _000002_ _000003_ _000005_ _000006_ _000007_
 
-Run ecoB saved the placed database of the same ECO before its route. The flop,
-its D net (``net5520``, 11 flops behind one BUFx6f) and its row neighbours
-were exactly as routed, 50 um from the nearest new buffer. The router
-therefore loses the access point of a pin whose cell, nets and neighbours did
-not change, and padding or pin access again cannot help. We could not see why
-inside the router. What does help is taking up that cell's wires, so that the
-router connects its pins afresh.
+and a copy of run v8's ``5_route.odb`` with the wire of ``net8191``
+(``tests/cases/eco_wire_lost.txt``) taken up was rejected with
+``1 held nets lost their wires``. Run v8's placed ECO database against its
+routed one, where only the changed nets had lost their wires, passed:
+``68866 held nets keep their wires exactly, 59 nets routed again``.
 
-Fix
----
+Cause of DRT-1231
+-----------------
 
-When the route stops on DRT-1231, the stage reads the pin from the log, takes
-up the wires of every net on its cell and routes again. If it stops a second
-time, every signal wire is taken up and the design is routed again from its
-global route guides, which the ECO changed only for its own nets. A third stop
-ends the stage, and the routed database stands.
+Run v8's ECO route stopped in iteration 0 on two pins of cells that the ECO
+did not touch, and so did runs v6 and v7 (``6_1_fill.log`` of each). The stop
+was repeated in a standalone session that read a copy of run v8's
+``6_0_eco_placed.odb`` and ran the same ``detailed_route``:
+
+.. code-block:: text
+
+       Completing 40% with 138 violations.
+       elapsed time = 00:04:14, memory = 23686.23 (MB).
+   [ERROR DRT-1231] Pin u_config.g_counter\[18\].count\[27\]$_SDFFE_PP0P_/SE does not have access point
+   ROUTE STOPPED after 618 s: DRT-1231
+
+The leads were checked one at a time:
+
+- Fill cells are not in the database during the route. The ECO's route
+  scanned 73,114 instances, the first route 73,081, and the 33 more are
+  exactly the ECO's new buffers; fill is placed again after the route.
+- The extraction session writes only a SPEF and never the database. Run v8's
+  ECO SPEF after the ECO is identical to sign-off's ``SS.spef`` except for its
+  date line.
+- Pin access is recomputed for every instance in every call
+  (``#scanned instances = 73114``, ``#stdCellPinNoAp = 0``). The pin's
+  preferred access point stored by the first route is the same before and
+  after that pin access (the one point at (1215, 45) in the cell).
+- The message comes from the router's worker when it builds a pin for a net
+  that it routes and finds none of the pin's access points in its own box.
+  A full ``detailed_route`` on a routed database rips up and routes again
+  every net in each worker box of iteration 0, unchanged nets included, so
+  every pin of the block passes through this step. Four of the six pins that
+  stopped runs v6 to v8 cross a worker boundary of iteration 0 (7 gcells of
+  570 nm, so every 3.99 um from the die origin) and have their only access
+  point on the other side: the SE pin above spans x = 158.593 to 159.632 um
+  with its access point at 159.597 um and the boundary at 159.600 um, and the
+  D pin of ``g_lane[3].u_elastic.g_entry[1].entry_data[32]`` spans 191.498 to
+  191.650 um with its access point at 191.529 um and the boundary at
+  191.520 um.
+
+We conclude that the stop belongs to the full route of a routed block and not
+to the ECO's cells: it is reached through unchanged nets that the router
+rips up. Why the boundary pins pass in the first route was not found inside
+the router. The route of the changed nets alone never builds a pin of a held
+net, and on the same placed database it ran without DRT-1231.
+
+Run ecoD: the stage on run v8's routed database
+-----------------------------------------------
+
+Run ecoD ran the fill step (``do-6_1_fill do-6_1_fill.sdc``, 8 threads) with
+this stage on a copy of run v8's results, where the routed design had a real
+setup miss. The repairs were those of run v8 plus one hold buffer, since hold
+is now repaired to its margin:
+
+.. code-block:: text
+
+   [INFO FLW-0990] before the ECO: worst setup -3.0 ps, worst hold 0.8 ps, 0 slew and 0 capacitance violations
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   [INFO FLW-0998] 42 new or resized cells placed two sites apart from their neighbours
+   [INFO FLW-0992] 61 nets to route again: _005835_ _006019_ _006048_ _019694_ _019695_ net8193 ...
+   [INFO FLW-0970] 68865 nets held as special wires, 61 nets to route: ...
+   [INFO FLW-0972] detailed route ended with 4 violations
+   [WARNING FLW-0993] the ECO's route ended with 4 violations (.../6_0_eco_drc.rpt), the routed database stands
+
+The 61 nets are those of the 42 new or resized cells: the nets of the eight
+resized drivers, the four wire-bound nets split behind BUFx6f with the output
+nets of their 33 buffers, and the nets around the hold buffer. The router ran no DRT-1231 and visited only those nets, but it left
+four shorts on M2 from the 5th iteration to its last
+(``6_0_eco_drc.rpt``):
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:net7435 net:_026203_
+   	bbox = (89.0950, 90.8280) - (89.2490, 90.8460) on Layer M2
+   violation type: Short
+   	srcs: net:_026222_ net:net8072
+   	bbox = (84.6670, 90.3240) - (84.7130, 90.3420) on Layer M2
+   violation type: Short
+   	srcs: net:net5630 net:eco_split_net_67719_1314888
+   	bbox = (139.6390, 74.8260) - (139.6760, 74.8440) on Layer M2
+   violation type: Short
+   	srcs: net:_003742_ net:eco_split_net_67719_914884
+   	bbox = (112.3150, 74.2860) - (112.3790, 74.3040) on Layer M2
+
+Each short joins a changed net to a held one (``net7435``, ``net8072``,
+``net5630``, ``_003742_``) next to a resized AO21 or a new split buffer, where
+the held net's M2 wire leaves the new pin no free way up. With the held wires
+fixed, the router cannot clear them, and the stage now refuses the result and
+keeps the routed database. The wire check, run by hand on the written
+``6_0_eco.odb``, found all 68,865 held nets exactly as in ``5_route.odb``. The
+-3.0 ps setup miss of run v8's routed
+design stands in this run. Run v8 had cleared it only by routing the whole
+block again (543 violations reported at its end).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run v8's ECO
+     - Run ecoD
+   * - Nets routed again
+     - every signal net, from its guides
+     - 61
+   * - Held nets with unchanged wires
+     - 32,224 of 68,866
+     - 68,865 of 68,865
+   * - Router's violations at its end
+     - 543 (not read)
+     - 4 shorts, read, ECO refused
+   * - Route time and peak memory
+     - about 70 min, 28.5 GB
+     - 9 min 15 s, 11.6 GB (fill step 12 min)
+   * - Setup, SS, before / after
+     - -3.0 / +22.0 ps
+     - -3.0 ps / not taken (routed database stands)
+   * - Hold, FF, before / after
+     - +0.8 / +1.7 ps
+     - +0.8 ps / not taken
+
+The held-route session was first tried on run v8's own placed database
+(``6_0_eco_placed.odb``, 59 nets). It stopped the same way, 4 shorts from the
+5th to the 16th iteration at about 40 s each, which set the limit of 20
+iterations. A second trial of two iterations wrote its result, and the wire
+check found all 68,866 held nets exactly as in ``5_route.odb``. Its first full
+run crashed when the router wrote its access points back to the database
+(signal 11 in ``dbITerm::setAccessPoint``), with those of the first route
+still stored; the session now clears them before the route.
+
+Timing against sign-off
+-----------------------
+
+Sign-off extracts ``layout/final.odb`` with the same OpenRCX rules, after
+setting the cut resistances of the platform's ``setRC.tcl``, and times each
+mode with its own SDC on copies of the SEQ libraries whose clock gate arcs
+have no ``when`` condition. We repeated that setup in a session of our own
+(sign-off's library list, ``frla_func.sdc`` or ``frla_shift.sdc``, propagated
+clocks) and compared it with the ECO's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, parasitics
+     - ECO (flow SDC, both corners)
+     - Sign-off's setup, func
+     - Sign-off's report
+   * - v8 ``5_route.odb``, ECO SPEF before
+     - setup -3.0, hold +0.8 ps
+     - SS -3.03 ps, FF hold +0.81 ps (shift: SS +37.46 ps)
+     - not timed
+   * - v8 final, sign-off's ``SS.spef``
+     - setup +22.0, hold +1.7 ps
+     - SS +22.03 ps, hold at SS +17.19 ps
+     - +22.026 ps
+
+Run v8's SPEF after the ECO and sign-off's ``SS.spef`` are identical but for
+the date line, and the flow SDC with sign-off's libraries also gives
++22.03 ps. On run v8 the extraction, corner, derate (``frla_common.tcl``, read
+by all three SDCs) and constraint sets therefore agree within 0.03 ps. The
+clean rebuild with +23.9 against +18.05 ps could not be traced: its databases
+are not among the build folders on this machine, so its 5.9 ps gap stays
+open, and the ECO's setup margin of 5 ps does not cover it.
+
+Limits and open points
+----------------------
+
+- A held route cannot move a held wire, so a new or resized cell whose pins
+  lie under held M2 wires can end in shorts, as in run ecoD. The stage then
+  refuses the ECO. Placing new cells where their pins are free of held wires,
+  or repairing the slews only where they miss (run v8's SPEF equals
+  sign-off's, which removes the reason for the 3% trigger), was not tried.
+- The cause of DRT-1231 above rests on the six pins' geometry and on the
+  router's messages. A route with the stored access points cleared, which
+  would settle that lead on its own, was not run on the full route.
+- The wire check compares signal nets' wires only. Special nets and fill are
+  not compared.
+
+Earlier runs
+------------
+
+The runs below used the former recovery of the full route: when the route
+stopped on DRT-1231, the nets of that cell were routed again, and after a
+second stop every signal wire was taken up and the block routed again from
+its guides. That recovery is gone.
 
 Run slewA
----------
+~~~~~~~~~
 
 Run slewA (``runs/slew.rst``) built its routed database with the same scripts
 and had a real miss: one setup endpoint at -5.4 ps after extraction. The ECO
@@ -86,7 +303,7 @@ two detailed routes. Note that the router's memory does not fall with fewer
 threads, so the ECO must never share the machine with another detailed route.
 
 Run v4
-------
+~~~~~~
 
 In run v4 the routed design had setup +5.0 ps, hold +4.1 ps and one pin over
 the slew limit. The ECO put 12 buffers on 13 nets and resized one cell, and 16
@@ -119,7 +336,7 @@ v4's databases (``runs/clock_slew.rst``):
   hold unchanged.
 
 Run v5, first ECO
------------------
+~~~~~~~~~~~~~~~~~
 
 Run v5 is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 commit 20cddf4 (clock gate clusters bounded at 40 um, drivers resized in the
@@ -161,7 +378,7 @@ stage keys up to the fill step were unchanged and only the ECO, the final
 report, the GDS and sign-off ran again.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 Run ecoC, the same stage on run v3's database with its 16 slew buffers, was
 stopped in its first route to free memory for run slewA, so the stage has not
@@ -170,7 +387,7 @@ every net again from its guides was reached in run v4, where it routed to 0
 DRC and raised setup from +5.0 to +8.1 ps.
 
 Run v6: a driver with no larger size
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run v6 (``runs/runs.csv``) reached the ECO with setup +18.1 ps, hold
 +1.9 ps and 131 slew misses on OpenRCX parasitics. The stage split six
@@ -194,7 +411,7 @@ Run v6 was stopped during its second route, so that run v7, with this
 change, had the memory for its own detailed route.
 
 Run v8: the stage in the signed-off run
----------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run v8 (``runs/runs.csv``, the run of release 1.0) reached the ECO with
 setup -3.0 ps, hold +0.8 ps, no slew or capacitance miss and 35 pins within
