@@ -100,7 +100,10 @@ The leads were checked one at a time:
 - Pin access is recomputed for every instance in every call
   (``#scanned instances = 73114``, ``#stdCellPinNoAp = 0``). The pin's
   preferred access point stored by the first route is the same before and
-  after that pin access (the one point at (1215, 45) in the cell).
+  after that pin access (the one point at (1215, 45) in the cell). With every
+  stored access point cleared first (243,845 pins and every master pin), the
+  same route stopped on the same pin at the same place (40% of iteration 0,
+  558 s), so the stored points are not the cause.
 - The message comes from the router's worker when it builds a pin for a net
   that it routes and finds none of the pin's access points in its own box.
   A full ``detailed_route`` on a routed database rips up and routes again
@@ -246,9 +249,8 @@ Limits and open points
   refuses the ECO. Placing new cells where their pins are free of held wires,
   or repairing the slews only where they miss (run v8's SPEF equals
   sign-off's, which removes the reason for the 3% trigger), was not tried.
-- The cause of DRT-1231 above rests on the six pins' geometry and on the
-  router's messages. A route with the stored access points cleared, which
-  would settle that lead on its own, was not run on the full route.
+- The cause of DRT-1231 above rests on the six pins' geometry, the router's
+  messages and the leads ruled out. It was not proved inside the router.
 - The wire check compares signal nets' wires only. Special nets and fill are
   not compared.
 
