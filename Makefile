@@ -267,6 +267,20 @@ skew-record-bad:
 
 simulations: scan-shift scan-shift-bad four-state four-state-bad
 
+# The ECO's wire check must reject a routed database with one held net's wire taken up
+.PHONY: eco-wires-bad
+eco-wires-bad: $(RESULTS)/$(fill_result)
+	@net=$$(cat tests/cases/eco_wire_lost.txt); \
+	 echo "read_db $(RESULTS)/5_route.odb; odb::dbWire_destroy [[[ord::get_db_block] findNet $$net] getWire]; write_db $(RESULTS)/eco_wires_bad.odb" > $(LOGS)/eco_wires_bad.tcl; \
+	 openroad -no_init -no_splash -exit $(LOGS)/eco_wires_bad.tcl > $(LOGS)/eco_wires_bad.log 2>&1; \
+	 : > $(RESULTS)/eco_wires_bad_nets.txt; \
+	 FRLA_WIRES_BEFORE=$(RESULTS)/5_route.odb FRLA_WIRES_AFTER=$(RESULTS)/eco_wires_bad.odb \
+	 FRLA_WIRES_CHANGED=$(RESULTS)/eco_wires_bad_nets.txt FRLA_WIRES_REPORT=$(REPORTS)/eco_wires_bad.rpt \
+	 openroad -no_init -no_splash -exit -python flow/eco_wires.py >> $(LOGS)/eco_wires_bad.log 2>&1; \
+	 rm -f $(RESULTS)/eco_wires_bad.odb; \
+	 if ! grep -q "FLW-0977\] 1 held nets lost" $(LOGS)/eco_wires_bad.log; then echo "eco-wires-bad: the lost wire passed"; exit 1; fi; \
+	 echo "eco-wires-bad: the lost wire was rejected"
+
 # Sign-off of the final design in both modes, then the own reports and simulations
 .PHONY: signoff signoff-run
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, the figures that later runs are held to
@@ -284,7 +298,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-run || { status=1; echo "signoff: signoff run failed, the own reports run all the same"; }; \
 	$(MAKE) -k reports reports-bad simulations handoff lane-report lane-report-bad \
-	  exception-report exception-report-bad handoff-check handoff-check-bad || status=1; \
+	  exception-report exception-report-bad handoff-check handoff-check-bad eco-wires-bad || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, one

@@ -12,7 +12,8 @@
 # database and its route ended clean.
 
 set block [ord::get_db_block]
-set eco_dir [file dirname [file normalize [info script]]]
+set ::eco_dir [file dirname [file normalize [info script]]]
+set eco_dir $::eco_dir
 set results $::env(RESULTS_DIR)
 
 # Margins of the repair, in the SDC's units (ps); slew and capacitance in percent
@@ -300,10 +301,12 @@ proc eco_setup_resize { margin } {
   }
 }
 
-# Sign-off's extraction read 2.3% more slew than OpenRCX on run v4's worst pin
-# (0.330 against 0.323 ns), so a pin within near_margin percent of its limit
-# also starts the repair of slew and capacitance.
-set near_margin 3
+# Only pins over their slew or capacitance limit start that repair. Run v4's
+# sign-off read 2.3% more slew than the ECO's extraction, and a pin within 3%
+# of its limit used to start it too, but run v8's ECO extraction equals
+# sign-off's SPEF, and every change made near a limit is another net for the
+# held route to fit between fixed wires (runs/eco.rst).
+set near_margin 0
 
 eco_extract $results/5_route.odb 6_0_eco_before
 set before [eco_misses "before the ECO"]
@@ -440,47 +443,129 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER] } {
 if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-set route_log $::env(LOG_DIR)/6_0_eco_route.log
+# Route in rounds
+# A violation against a held wire cannot be cleared while that wire is held,
+# so after a round that ends with violations, the held nets named in them are
+# routed again as well, in a new session from the placed database. After
+# three rounds the whole block is routed again from its guides, as before the
+# held route existed.
+proc eco_route_round { round routed_file } {
+  set results $::env(RESULTS_DIR)
+  set route_log $::env(LOG_DIR)/6_0_eco_route_$round.log
+  set ::env(FRLA_ECO_FREE) $routed_file
+  file delete -force $results/6_0_eco.odb
+  catch {exec /usr/bin/time -v $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+           -python $::eco_dir/eco_route.py >$route_log 2>@1}
+  set channel [open $route_log]
+  set route_text [read $channel]
+  close $channel
+  foreach line [split $route_text "\n"] {
+    if { [regexp {FLW-097[0-5]|Elapsed \(wall|Maximum resident} $line] } {
+      puts [string range $line 0 400]
+    }
+  }
+  if { ![regexp {FLW-0975\] wrote \S+, status 0} $route_text]
+       || ![regexp {FLW-0972\] detailed route ended with (\d+) violations} $route_text match violations] } {
+    utl::warn FLW 993 "round $round of the ECO's route failed ($route_log)"
+    return -1
+  }
+  return $violations
+}
+
+# Nets named in the router's violations
+proc eco_violation_nets { report } {
+  set nets {}
+  if { [file exists $report] } {
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if { [regexp {^\s*srcs:(.*)$} $line match sources] } {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+          lappend nets $name
+        }
+      }
+    }
+    close $channel
+  }
+  return [lsort -unique $nets]
+}
+
 set ::env(FRLA_ECO_PLACED) $results/6_0_eco_placed.odb
 set ::env(FRLA_ECO_ROUTED) $results/6_0_eco.odb
 set ::env(FRLA_ECO_ROUTE_ARGS) $route_args
-file delete -force $results/6_0_eco.odb
-catch {exec /usr/bin/time -v $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-         -python $eco_dir/eco_route.py >$route_log 2>@1}
-set channel [open $route_log]
-set route_text [read $channel]
-close $channel
-foreach line [split $route_text "\n"] {
-  if { [regexp {FLW-097[0-5]|Elapsed \(wall|Maximum resident} $line] } {
-    puts [string range $line 0 400]
+set routed_file $results/6_0_eco_routed_nets.txt
+set routed_nets $rerouted
+set held_route 0
+for {set round 1} {$round <= 3} {incr round} {
+  set channel [open $routed_file w]
+  puts $channel [join $routed_nets "\n"]
+  close $channel
+  set violations [eco_route_round $round $routed_file]
+  if { $violations == 0 } {
+    set held_route 1
+    break
   }
-}
-if { ![regexp {FLW-0975\] wrote \S+, status 0} $route_text]
-     || ![regexp {FLW-0972\] detailed route ended with (\d+) violations} $route_text match violations] } {
-  utl::warn FLW 993 "the ECO's route failed ($route_log), the routed database stands"
-  return
-}
-if { $violations != 0 } {
-  utl::warn FLW 993 "the ECO's route ended with $violations violations ($::env(REPORTS_DIR)/6_0_eco_drc.rpt), the routed database stands"
-  return
+  if { $violations < 0 } {
+    break
+  }
+  set freed {}
+  foreach name [eco_violation_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] {
+    set net [$block findNet $name]
+    if { $name ni $routed_nets && $net != "NULL" && ![$net isSpecial] } {
+      lappend freed $name
+    }
+  }
+  if { [llength $freed] == 0 } {
+    utl::warn FLW 993 "round $round of the ECO's route ended with $violations violations on no held net"
+    break
+  }
+  file copy -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
+  utl::info FLW 966 "round $round ended with $violations violations, [llength $freed] held nets are routed again too: [join $freed]"
+  set routed_nets [concat $routed_nets $freed]
 }
 
-# Held nets, wire by wire, against the routed database
-set ::env(FRLA_WIRES_BEFORE) $results/5_route.odb
-set ::env(FRLA_WIRES_AFTER) $results/6_0_eco.odb
-set ::env(FRLA_WIRES_CHANGED) $results/6_0_eco_nets.txt
-set ::env(FRLA_WIRES_REPORT) $::env(REPORTS_DIR)/6_0_eco_wires.rpt
-catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -python $eco_dir/eco_wires.py \
-         >$::env(LOG_DIR)/6_0_eco_wires.log 2>@1}
-set channel [open $::env(LOG_DIR)/6_0_eco_wires.log]
-set wires_text [read $channel]
-close $channel
-if { ![regexp {FLW-0976\][^\n]*} $wires_text wires_line] } {
-  regexp {FLW-0977\][^\n]*} $wires_text wires_line
-  utl::warn FLW 993 "the ECO changed wires of nets that it did not route again ([expr {[info exists wires_line] ? $wires_line : "no result, see $::env(LOG_DIR)/6_0_eco_wires.log"}]), the routed database stands"
-  return
+if { $held_route } {
+  # Held nets, wire by wire, against the routed database
+  set ::env(FRLA_WIRES_BEFORE) $results/5_route.odb
+  set ::env(FRLA_WIRES_AFTER) $results/6_0_eco.odb
+  set ::env(FRLA_WIRES_CHANGED) $routed_file
+  set ::env(FRLA_WIRES_REPORT) $::env(REPORTS_DIR)/6_0_eco_wires.rpt
+  catch {exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -python $eco_dir/eco_wires.py \
+           >$::env(LOG_DIR)/6_0_eco_wires.log 2>@1}
+  set channel [open $::env(LOG_DIR)/6_0_eco_wires.log]
+  set wires_text [read $channel]
+  close $channel
+  if { ![regexp {FLW-0976\][^\n]*} $wires_text wires_line] } {
+    regexp {FLW-0977\][^\n]*} $wires_text wires_line
+    utl::warn FLW 993 "the ECO changed wires of nets that it did not route again ([expr {[info exists wires_line] ? $wires_line : "no result, see $::env(LOG_DIR)/6_0_eco_wires.log"}]), the routed database stands"
+    return
+  }
+  utl::info FLW 976 [string range $wires_line 7 end]
+} else {
+  # Full route from the guides
+  # The fall-back keeps no wire. It can stop on DRT-1231 at a pin of an
+  # unchanged cell (runs/eco.rst), and then the routed database stands.
+  utl::warn FLW 967 "the held route did not end clean, every signal net is routed again from its guides"
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set full_args [lsearch -all -inline -not -exact $route_args -droute_end_iter]
+  set full_args [lsearch -all -inline -not -exact $full_args 20]
+  if { [catch {detailed_route {*}$full_args} message] } {
+    utl::warn FLW 993 "the ECO's full route stopped ($message), the routed database stands"
+    return
+  }
+  set violations [detailed_route_num_drvs]
+  utl::info FLW 972 "full route ended with $violations violations"
+  if { $violations != 0 || ![design_is_routed] } {
+    utl::warn FLW 993 "the ECO's full route ended with $violations violations or unrouted nets, the routed database stands"
+    return
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  orfs_write_db $results/6_0_eco.odb
 }
-utl::info FLW 976 [string range $wires_line 7 end]
 
 eco_extract $results/6_0_eco.odb 6_0_eco_after
 lassign [eco_misses "after the ECO"] new_setup new_hold new_slews new_caps

@@ -25,6 +25,18 @@ design.readDb(placed)
 block = design.getBlock()
 
 
+# Nets routed in this round
+# The changed nets have lost their wires already. Held nets that a violation
+# of an earlier round named lose theirs here, and are routed with them.
+free_file = os.environ.get("FRLA_ECO_FREE", "")
+if free_file:
+    with open(free_file) as names:
+        for name in names.read().split():
+            net = block.findNet(name)
+            if net is not None and not net.isSpecial() and net.getWire() is not None:
+                odb.dbWire.destroy(net.getWire())
+
+
 # Wire shapes as special boxes
 def wire_shapes(wire):
     shapes = []
