@@ -306,14 +306,10 @@ proc eco_setup_resize { margin } {
 # of its limit used to start it too, but run v8's ECO extraction equals
 # sign-off's SPEF, and every change made near a limit is another net for the
 # held route to fit between fixed wires (runs/eco.rst).
-set near_margin 0
-
 eco_extract $results/5_route.odb 6_0_eco_before
 set before [eco_misses "before the ECO"]
 lassign $before setup hold slews caps
-set near [llength [eco_near_limits $near_margin $near_margin]]
-utl::info FLW 985 "$near pins within $near_margin% of their slew or capacitance limit"
-if { $setup >= 0 && $hold >= $hold_margin && $slews == 0 && $caps == 0 && $near == 0 } {
+if { $setup >= 0 && $hold >= $hold_margin && $slews == 0 && $caps == 0 } {
   utl::info FLW 991 "nothing to repair, the routed database stands"
   return
 }
@@ -337,7 +333,7 @@ foreach net [$block getNets] {
 # Only the classes that miss are repaired, so that the fewest cells change
 remove_fillers
 global_route -start_incremental
-if { $slews > 0 || $caps > 0 || $near > 0 } {
+if { $slews > 0 || $caps > 0 } {
   eco_resize_drivers $slew_margin $cap_margin
 }
 if { $setup < 0 } {
@@ -572,13 +568,11 @@ lassign [eco_misses "after the ECO"] new_setup new_hold new_slews new_caps
 
 # The ECO stands only if no slack got worse where it missed and none fell below
 # zero, and if fewer pins miss their slew or capacitance limit, or as many miss
-# and a slack that missed grew or fewer pins are near their limits
-set new_near [llength [eco_near_limits $near_margin $near_margin]]
-utl::info FLW 985 "$new_near pins within $near_margin% of their slew or capacitance limit"
+# and a slack that missed grew
 set better [expr {$new_setup >= min(0, $setup) && $new_hold >= min(0, $hold)
                   && ($new_slews + $new_caps < $slews + $caps
                       || ($new_slews + $new_caps == $slews + $caps
-                          && ($new_setup > $setup || $new_hold > $hold || $new_near < $near)))}]
+                          && ($new_setup > $setup || $new_hold > $hold)))}]
 if { $better } {
   file copy -force $results/6_0_eco.odb $results/6_1_fill.odb
   utl::info FLW 994 "the ECO stands: 6_1_fill.odb is the repaired database"
