@@ -25,7 +25,7 @@ Repairs and margins
      - worst slack below +5 ps
      - +5 ps, setup kept at 0 or above
    * - Slew and capacitance
-     - a pin within 3% of its limit
+     - a pin over its limit
      - 10% below the limit (drivers resized, wire-bound nets split)
 
 Hold is repaired to its margin at both corners. The flow SDC leaves
@@ -48,17 +48,24 @@ gets back its own detached ``dbWire`` and its guides, so its wires are the
 same objects as before. Fill cells are placed again, and the result is
 written to ``6_0_eco.odb``.
 
-Two checks follow, and either one keeps the routed database:
+The route must end with no violation. The stage reads the router's own count
+of its last iteration (``detailed_route_num_drvs``, logged as FLW-0972). A
+round ends after 20 iterations, since a violation against a held wire cannot
+be repaired while that wire is held. If a round ends with violations, the held
+nets that the router's report names are routed again too, in a new round from
+the placed database (FLW-0966), for up to three rounds. If the third round is
+not clean, or a round names no held net, every signal wire is taken up and the
+block is routed again from its guides in the stage's own session (FLW-0967),
+which was the only route of release 1.0. A stopped route, a changed net left
+without wires or a final count other than 0 keeps the routed database
+(FLW-0993).
 
-- The route must end with no violation. The stage reads the router's own
-  count of its last iteration (``detailed_route_num_drvs``, logged as
-  FLW-0972) and ends with FLW-0993 on any other count, on a stopped route or
-  on a changed net left without wires. The route ends after 20 iterations,
-  since a violation against a held wire cannot be repaired by moving that wire.
-- ``flow/eco_wires.py`` compares the raw wire data (op codes and values) of
-  every net of ``5_route.odb`` that is not in ``6_0_eco_nets.txt`` with the
-  same net in ``6_0_eco.odb``. A net whose wire is missing or differs in any
-  value fails the ECO (FLW-0977, listed in ``6_0_eco_wires.rpt``).
+After a clean held route, ``flow/eco_wires.py`` compares the raw wire data
+(op codes and values) of every net of ``5_route.odb`` that is not in
+``6_0_eco_routed_nets.txt`` (the changed nets and those freed by a round) with
+the same net in ``6_0_eco.odb``. A net whose wire is missing or differs in any
+value fails the ECO (FLW-0977, listed in ``6_0_eco_wires.rpt``). After the
+full-route fall-back no wire is held, and the check is not run.
 
 The wire check was seen to fail on two bad inputs. Run v8's own ECO, which
 routed every net again from its guides, changed 36,642 of its 68,866 held
@@ -241,14 +248,95 @@ clean rebuild with +23.9 against +18.05 ps could not be traced: its databases
 are not among the build folders on this machine, so its 5.9 ps gap stays
 open, and the ECO's setup margin of 5 ps does not cover it.
 
+Runs ecoE and ecoF: rounds and the trigger
+------------------------------------------
+
+Run ecoE repeated run ecoD with the rounds. Its first round ended with the
+same 4 shorts, the second routed the four held nets they named with the 61
+changed ones and ended clean, and the wire check passed:
+
+.. code-block:: text
+
+   [INFO FLW-0966] round 1 ended with 4 violations, 4 held nets are routed again too: _003742_ net5630 net7435 net8072
+   [INFO FLW-0972] detailed route ended with 0 violations
+   [INFO FLW-0976] 68861 held nets keep their wires exactly, 65 nets routed again
+   [INFO FLW-0990] after the ECO: worst setup 17.0 ps, worst hold -4.5 ps, 24 slew and 0 capacitance violations
+   [INFO FLW-0995] the ECO missed more than the routed database, which stands
+
+The verdict refused it. The 42 changes were nearly all made because pins were
+within 3% of a limit (35 such pins on run v8, none over), and resizing those
+drivers up loaded the nets ahead of them: 24 pins behind them went over the
+slew limit, up to 331 ps, and hold at ``u_config.g_queue[3].entry_word[35]``
+SI fell from +0.8 to -4.5 ps. Since run v8's ECO extraction equals sign-off's
+SPEF (see below), the 3% trigger had lost its reason, and only a pin over its
+limit now starts the driver repair.
+
+Run ecoF is the committed stage on the same copy of run v8's results:
+
+.. code-block:: text
+
+   [INFO FLW-0990] before the ECO: worst setup -3.0 ps, worst hold 0.8 ps, 0 slew and 0 capacitance violations
+   [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0992] 7 nets to route again: _005835_ net7218 _053030_ _053063_ u_repack.pending_head\[16\] net14876 net14877
+   [INFO FLW-0972] detailed route ended with 0 violations
+   [INFO FLW-0976] 68887 held nets keep their wires exactly, 7 nets routed again
+   [INFO FLW-0990] after the ECO: worst setup 17.2 ps, worst hold 4.9 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0994] the ECO stands: 6_1_fill.odb is the repaired database
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run v8's ECO
+     - Run ecoE
+     - Run ecoF
+   * - Cells changed
+     - 41
+     - 42
+     - 3
+   * - Nets routed again
+     - every signal net
+     - 61, then 65
+     - 7
+   * - Held nets with unchanged wires
+     - 32,224 of 68,866
+     - 68,861 of 68,861
+     - 68,887 of 68,887
+   * - Router's violations at its end
+     - 543 (not read)
+     - 4, then 0
+     - 0
+   * - Route time, peak memory of the route
+     - about 70 min, 28.5 GB
+     - 10 min and 7 min, 11.6 GB
+     - 1 min 31 s, 4.5 GB
+   * - Fill step in all
+     - 80 min
+     - 22 min
+     - 6 min
+   * - Setup, SS, after
+     - +22.0 ps
+     - +17.0 ps (refused)
+     - +17.2 ps
+   * - Hold, after
+     - +1.7 ps
+     - -4.5 ps (refused)
+     - +4.9 ps
+
+Run ecoF's hold ended 0.14 ps under the 5 ps target after the route, which
+the repair cannot foresee from the placement. Its times come from its own
+log, run with the release run v9 beside it on the machine.
+
 Limits and open points
 ----------------------
 
-- A held route cannot move a held wire, so a new or resized cell whose pins
-  lie under held M2 wires can end in shorts, as in run ecoD. The stage then
-  refuses the ECO. Placing new cells where their pins are free of held wires,
-  or repairing the slews only where they miss (run v8's SPEF equals
-  sign-off's, which removes the reason for the 3% trigger), was not tried.
+- A held route cannot move a held wire. When a new pin lies under held wires,
+  a second round routes the named held nets as well; that is a change to
+  nets that the ECO did not touch, which the wire check accounts for and the
+  log lists.
+- The full-route fall-back is kept as the last resort and was not reached in
+  runs ecoE and ecoF. It can stop on DRT-1231 as in release 1.0.
 - The cause of DRT-1231 above rests on the six pins' geometry, the router's
   messages and the leads ruled out. It was not proved inside the router.
 - The wire check compares signal nets' wires only. Special nets and fill are
@@ -260,7 +348,7 @@ Earlier runs
 The runs below used the former recovery of the full route: when the route
 stopped on DRT-1231, the nets of that cell were routed again, and after a
 second stop every signal wire was taken up and the block routed again from
-its guides. That recovery is gone.
+its guides. That recovery is now only the last resort, after three held rounds.
 
 Run slewA
 ~~~~~~~~~
