@@ -173,8 +173,8 @@ four shorts on M2 from the 5th iteration to its last
 Each short joins a changed net to a held one (``net7435``, ``net8072``,
 ``net5630``, ``_003742_``) next to a resized AO21 or a new split buffer, where
 the held net's M2 wire leaves the new pin no free way up. With the held wires
-fixed, the router cannot clear them, and the stage now refuses the result and
-keeps the routed database. The wire check, run by hand on the written
+fixed, the router cannot clear them, and the stage of that run, which had no
+rounds yet, refused the result and kept the routed database. The wire check, run by hand on the written
 ``6_0_eco.odb``, found all 68,865 held nets exactly as in ``5_route.odb``. The
 -3.0 ps setup miss of run v8's routed
 design stands in this run. Run v8 had cleared it only by routing the whole
