@@ -31,3 +31,10 @@ v5,84dae7f,GDS and sign-off,5.6,0.0,3.8,0,0,10009,clock_slew.rst,the same clone 
 v6,84dae7f,ECO (stopped),18.1,0.0,1.9,0,0,,eco.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of dc8c281 (clock gate clusters of at most 14 flops and 25 um kept off the macros; 1143 clones): after the tree setup +11.2 ps hold +8.0 ps; global route +10.8 ps with no overflow; routed to 0 violations in 48 min; before the ECO setup +18.1 ps hold +1.9 ps and 131 slew misses; the ECO split 6 wire-bound nets and resized 7 drivers but left a clock gate enable driven by an AO21x2 (353 ps against 320 ps; no larger size); its route stopped twice on DRT-1231 and began again from the guides; run stopped there to leave the memory to run v7, which has the ECO fix"
 v7,84dae7f,GDS and sign-off,26.5,0.0,5.5,0,0,10244,clock_slew.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 5320423, uninterrupted (clock gate clusters of at most 14 flops and 25 um kept off the macros, 1138 clones; ECO splits the loads of a driver with no larger size): before the ECO setup +24.9 ps hold +4.1 ps 8 slew misses; ECO split 5 nets and resized drivers; DRT-1231 twice then every net routed again from its guides (about 70 min in all); after it setup +26.5 ps hold +5.5 ps 0 slew 0 near-limit pins; SIGNOFF FAIL on clocks only: port clock skew of core_clk 52.9 ps against 47.05 ps on 15 of 692 port registers (gated tunnel-output registers); clock slew at TT passes at 44.1 ps; 27 checks pass"
 v8,84dae7f,GDS and sign-off,22.0,0.0,1.7,0,0,10272,clock_slew.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 74de827, uninterrupted (every SRAM clock pin behind at least one buffer): after the tree setup +11.6 ps hold +9.7 ps; global route no overflow, repair left setup +11.4 ps and hold +5.7 ps (RSZ-0064 within the 10 ps margin); routed to 0 violations in 49 min; before the ECO setup -3.0 ps hold +0.8 ps 0 slew misses 35 near-limit pins; ECO resized drivers and one cell; DRT-1231 twice then every net routed again from its guides (80 min in all); after it setup +22.0 ps hold +1.7 ps 0 slew 0 capacitance; SIGNOFF PASS, 28 checks pass: port clock skew of core_clk 29.4 ps against 47.05 ps, clock slew at TT 43.1 ps, clock skew 58.0 ps"
+repeat-AB,84dae7f,global route,,,,,,,repeatability.rst,two clean clones of 5934b62 on one machine at 8 threads: same databases through 3_4_place_resized and different from detailed placement on (26646 cells); cause: scan swap removed its ties in address order
+repeat-EF,84dae7f,global route,,,,,,,repeatability.rst,two clean clones of ea37fbb (ties removed in name order): same ids and free lists after the floorplan and the same 3_place 4_cts 5_1_grt and route.guide
+hold-grt,84dae7f,global route,11.4,0,10.1,0,,18499,hold.rst,global route step on run v8's 4_cts.odb with repeated hold repair to 12 ps and a check after legalization: worst hold at FF -0.50 to +10.12 ps (flow SDC); shift at FF +5.20 ps
+ecoD,84dae7f,ECO (refused),-3.0,,0.8,,4,,eco.rst,held route of 61 changed nets on run v8's routed database: 4 shorts against held wires; ECO refused
+ecoE,84dae7f,ECO (refused),17.0,,-4.5,,0,,eco.rst,held route in rounds: round 2 with 4 freed held nets ended at 0; refused on 24 slew misses and hold -4.5 ps from near-limit driver repairs
+ecoF,84dae7f,ECO,17.2,,4.9,,0,,eco.rst,committed stage on run v8's routed database: 3 cells and 7 nets changed; route 1.5 min 4.5 GB; all 68887 held nets exact
+v9,84dae7f,GDS and sign-off,28.1,0.0,5.7,0,53,10395,run_v9.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 6fe5d5b: global route hold +12.0 ps; before the ECO setup +27.6 ps hold +0.3 ps 55 slew misses; ECO 50 cells 72 nets in two held rounds, 70497 held nets exact; SIGNOFF FAIL on routing (53 markers) and drc (12) at ECO-routed nets; 26 checks pass; record not kept"

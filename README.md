@@ -44,6 +44,63 @@ unless its row names another run. Before this run, run v7 (commit 5320423)
 failed sign-off on the port clock skew of `core_clk` alone (52.9 ps against
 47.05 ps); its cause and fix are in `runs/clock_slew.rst`.
 
+A clean rebuild of release 1.0 (commit 5934b62, 8 threads, another machine)
+did not give run v8's database. It matched up to global placement and then
+differed (setup +18.05 ps, hold +5.8 ps at FF, 6,790 excepted endpoints), and
+its sign-off failed only the `record` check on the excepted endpoints. Two
+clean clones of one commit on one machine differed the same way from
+detailed placement on. The cause was found in the scan swap, which removed
+its unused tie cells in the order of their object addresses
+(`runs/repeatability.rst`). Release 1.0 stays buildable from its commit with
+that caveat.
+
+## Toward release 1.1
+
+Release 1.1 is not reached. Main carries these changes since release 1.0:
+
+- Repeatable builds: the scan swap removes its ties in name order, so two
+  clean clones of one commit give the same database at every stage that was
+  compared (through global route on clones of ea37fbb, and through global
+  route on the two runs of 6fe5d5b). Stage keys hash paths relative to the
+  checkout.
+- The reset bounds end at registers and outputs, so their coverage no longer
+  follows the number of clock gate clones (`runs/constraints_review.rst`).
+- `make signoff` runs the own reports, simulations and views also after a
+  failed sign-off run, and then fails.
+- Hold repair at global route runs again until every endpoint clears 12 ps,
+  and once more after legalization (`runs/hold.rst`).
+- The ECO routes only the nets that it changed, in a session where every
+  other net is held as special wires, checks that every held net keeps its
+  wires exactly (`make eco-wires-bad` shows the check rejecting a lost wire),
+  reads the router's count, frees the held nets that a violation names for a
+  second round, and keeps the full route only as a last resort. It repairs
+  hold to 5 ps at both corners, and only pins over a slew or capacitance
+  limit start its driver repair (`runs/eco.rst`).
+- The `core_clk` pin lies wholly inside the die on an M5 track, and the
+  floorplan check rejects a pin or an obstruction past the die
+  (`runs/supply_pins.rst`).
+- Every M7 strap is a supply pin of the abstract LEF, and the drop analysis
+  is fed only at those pins (`runs/supply_pins.rst`).
+- The hand-off has one SDC per mode and corner, written as sign-off timed
+  that mode and corner and checked against sign-off's reference registers.
+  The read-back compares its worst slacks with sign-off's within 1 ps and
+  every feed point with the LEF's supply pins (`runs/handoff.rst`).
+
+Run v9, one `make signoff SIGNOFF_FLAGS=--record` in a clean clone of
+6fe5d5b, ended in SIGNOFF FAIL on `routing` and `drc` alone
+(`runs/run_v9.rst`):
+
+```
+SIGNOFF FAIL frla (not signed off): 26 passed; failed: routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
+
+Every marker (53 in the routing check, 12 in DRC) joins a net that the ECO
+routed again to its neighbour, and the ECO's router counted none of them.
+Both checks stand in `signoff/pending`. Timing met with margin: setup +28.1
+ps (func) and +30.6 ps (shift) at SS, hold +5.7 ps at FF in both modes, and
+the ECO's own figures agree with sign-off's within 0.1 ps. The run's record
+was not committed.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run |
@@ -109,28 +166,27 @@ standalone SDC for each mode and the Gray-bus report, read back by
 Data slew (missed in runs v3 and v4), clock slew at TT (runs v4 and v5) and
 the port clock skew of `core_clk` (run v7) pass in run v8.
 
-Open, with the figures of run v8:
+Open, with the figures of run v8 unless another run is named:
 
-- Hold is thin: +1.7 ps at FF, on a scan input in `u_config`
-  (`g_queue[2].entry_word[39]` to `g_queue[3].entry_word[35]`). Repair at
-  global route stopped at +5.7 ps within its 10 ps margin (RSZ-0064), and
-  the ECO repairs hold only where it misses.
-- The ECO stage is slow. In run v8 its router stopped twice on DRT-1231 (a
-  scan enable pin in `u_config`, then a D pin in lane 3) and then routed
-  every net again from its guides: 80 minutes and 28.5 GB in all. That
-  route's own last iteration reported 543 markers (`6_0_eco_drc.rpt`, 225 of
-  them shorts; run v7's reported 309), and the ECO does not read that count.
-  Sign-off's routing check, the router's checker on the final wires at two
-  tile sizes, found 0, and LVS passed (`runs/eco.rst`).
+- Release 1.1 is not signed off. Run v9 fails `routing` and `drc` at the
+  ECO's rerouted nets (`signoff/pending`, `runs/run_v9.rst`). The ECO needs a
+  check of its result by the router's checker with the held wires restored,
+  feeding the next round. The cause of DRT-1231 in a full ECO route is argued
+  from the pins' geometry and not proved inside the router (`runs/eco.rst`).
+- Hold in release 1.0 is thin: +1.7 ps at FF. Run v9 reads +5.7 ps.
+- The 5.9 ps gap between the ECO's own setup and sign-off's in the clean
+  rebuild of release 1.0 was not traced; in runs v8 and v9 the two agree
+  within 0.1 ps.
+- Repeatability was compared through global route only. The second run of
+  6fe5d5b (run v9b) is in `runs/repeatability.rst` as far as it went.
 - The lane clocks are declared in no clock group. No path joins two of them,
   and sign-off's exception review rejects a group that matches no path
   (`runs/constraints_review.rst`).
 - The router's strap pitch is an assumption (M8 every 21.6 um for each net).
-  The M7 straps over the video macros are not pins of the abstract LEF, and
-  the `core_clk` pin reaches 0.1 um past the north edge
-  (`doc/integration.rst`).
-- The hand-off shift SDC resolves another `core_clk` reference register than
-  sign-off does (`runs/handoff.rst`).
+  In release 1.0's views the M7 straps over the video macros are not LEF pins,
+  the `core_clk` pin reaches 0.1 um past the north edge and the shift SDC
+  resolves another reference register than sign-off; main fixes all three,
+  and none is in a signed-off release yet.
 - Known gaps of the testbench: two mutants survive (a repacker
   video-completion term and the top bit of a deskew search counter), each
   argued in `doc/testbench.rst` to change no output. The locator-pool
@@ -172,16 +228,18 @@ then the flow through placement, `signoff run --early` on the placed database,
 and the floorplan and scan check (`flow/check_floorplan.tcl`), which is also
 shown to reject a bad input. `.ci/run` calls it.
 
-`make signoff` builds the design to GDS, runs the whole `signoff run` and then
-the project's own reports and simulations (`make reports reports-bad
-simulations`), writes the hand-off views (`make handoff`, into
-`build/handoff`), and runs the lane-clock and exception reports and the views'
-read-back (`make lane-report exception-report handoff-check`). Each own check
-is shown to reject its bad input in `tests/cases/`. With
-`SIGNOFF_FLAGS=--record` it also writes `runs/signoff.csv`, the figures that
-later runs are held to. It takes about three and a half hours on 8 threads
-(run v8: 3 h 29 min, 80 minutes of it in the ECO stage), with up to 29 GB of
-memory. The
+`make signoff` builds the design to GDS, runs the whole `signoff run` and then,
+whether or not that passed, the project's own reports and simulations (`make
+reports reports-bad simulations`), writes the hand-off views (`make handoff`,
+into `build/handoff`, which needs the sign-off run's output), and runs the
+lane-clock and exception reports, the views' read-back and the ECO's wire
+check on a bad input (`make lane-report exception-report handoff-check
+eco-wires-bad`). It fails if any of them failed. Each own check is shown to
+reject its bad input in `tests/cases/`. With `SIGNOFF_FLAGS=--record` it
+also writes `runs/signoff.csv`, the figures that later runs are held to. Run
+v9 took about two and a half hours to the end of its sign-off run on 8
+threads (55 minutes of it in detailed routing, 15 in the ECO stage), with up
+to 27 GB of memory in detailed routing. The
 skew record runs on its own (`make skew-record`, about 25 minutes). Other
 targets: `make synth`, `make synth-units`, `make place`, `make cts`,
 `make route`, `make eco`, `make gds`, `make check-floorplan`.
