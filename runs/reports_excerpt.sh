@@ -22,7 +22,7 @@ done
 echo; echo "== flow/report_cells.tcl"
 grep -E "^(vt|LVT|SLVT|RVT|core area|macro area|row area|standard-cell|utilization|pass|FAIL)" $B/cells.txt
 echo; echo "== ECO stage (flow/eco.tcl)"
-grep -E "FLW-099|FLW-098[2-5]|DRT-1231|DRT-0199" $LG/6_1_fill.log | sed 's/^[^[]*//'
+grep -E "FLW-099|FLW-098[2-5]|FLW-096[67]|FLW-097[0256]|DRT-1231|DRT-0199" $LG/6_1_fill.log | cut -c1-300 | sed 's/^[^[]*//'
 echo; echo "== make signoff: sign-off verdict lines, then the own reports, simulations and views"
 grep -E "^(PASS|FAIL|OPEN|N/A)  |^SIGNOFF|chains traced|rejected|four_state|scan-shift|four-state|^[0-9]+ +(rx|core)_clk|^wrote|passed at|failed at|^report_|^FAIL|handoff-check|^clock groups|^bounded|^excepted|^timed" $S
 } > $OUT

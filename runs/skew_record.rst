@@ -84,6 +84,15 @@ Run v8's, whose final database signed off:
    skew_record rtl: pass, build 247 s, run 0 s, log build/sim/skew_record/rtl/base/skew.log
    skew_record netlist: pass, build 1043 s, run 89 s, log build/sim/skew_record/netlist/base/skew.log
 
+Run v9's final netlist, whose sign-off failed only its routing and DRC checks,
+gave the same record lines (lanes at 0, 96, 31 and 64 characters, aligned by
+core cycle 2,417, 14,344 characters compared, 0 lost, 0 corrupted):
+
+.. code-block:: text
+
+   skew_record rtl: pass, build 387 s, run 1 s, log build/sim/skew_record/rtl/base/skew.log
+   skew_record netlist: pass, build 1302 s, run 108 s, log build/sim/skew_record/netlist/base/skew.log
+
 Not run by this script: the record on the synthesized netlist. Sign-off's own
 gate-level check runs ``test=skew`` on both netlists of each full run, and
-passed 24 of 24 in runs v5, v7 and v8.
+passed 24 of 24 in runs v5, v7, v8 and v9.
