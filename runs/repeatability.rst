@@ -117,7 +117,36 @@ Two clean clones of ea37fbb built side by side on this machine at 8 threads
 Both global-route logs read the same repair lines (445 hold endpoints, 210
 hold buffers). Detailed routing, the ECO and sign-off were not compared on
 these clones, because two detailed routes at 26 GB each do not fit side by
-side on this machine. The release runs of release 1.1 compare them.
+side on this machine. Runs v9 and v9b below compare them as far as v9b got.
+
+Runs v9 and v9b
+---------------
+
+Run v9 (``runs/run_v9.rst``) and run v9b are two clean clones of commit
+6fe5d5b, each running ``make signoff`` on 8 threads, v9b started an hour
+after v9 so that their detailed routes would not share the memory. Their
+stage keys agree, and so do their dumps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage result
+     - Run v9
+     - Run v9b
+   * - ``3_place``
+     - a9e49104
+     - a9e49104
+   * - ``4_cts``
+     - 7fa741d8
+     - 7fa741d8
+   * - ``5_1_grt``
+     - dc5252c3
+     - dc5252c3
+   * - ``route.guide`` (file)
+     - 0e6aac26
+     - 0e6aac26
+
+The first iteration of both detailed routes ended at 27,076 violations.
 
 Not checked
 -----------
