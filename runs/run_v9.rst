@@ -104,6 +104,34 @@ The ECO's own timing after it agrees with sign-off's: +28.1 against
 +28.108 ps of setup at SS and +5.7 against +5.736 ps of hold at FF. Hold is
 at least +5 ps at SS and FF in both modes.
 
+Own reports and views
+---------------------
+
+After the failed sign-off run the same ``make signoff`` ran every own report,
+simulation and view, and each passed and rejected its bad inputs
+(``runs/reports_v9.txt``): clock, Gray, cell, lane and exception reports,
+scan shift through 16 chains, the four-state runs, the hand-off views and
+their read-back, and the ECO's wire check on a lost wire. The read-back timed
+each of the four SDCs with sign-off's libraries of its mode and corner, found
+sign-off's five reference registers in each, and every feed point of
+``signoff/frla.power.toml`` on a supply pin of the LEF (VDD 44 shapes and 162
+points, VSS 42 and 123):
+
+::
+
+   pass   frla_func_SS                   func   SS     setup        28.1       28.1
+   pass   frla_func_SS                   func   SS     hold         17.4       17.4
+   pass   frla_func_FF                   func   FF     setup       243.8      243.8
+   pass   frla_func_FF                   func   FF     hold          5.7        5.7
+   pass   frla_shift_SS                  shift  SS     setup        30.6       30.6
+   pass   frla_shift_SS                  shift  SS     hold         26.5       26.5
+   pass   frla_shift_FF                  shift  FF     setup       169.5      169.5
+   pass   frla_shift_FF                  shift  FF     hold          5.7        5.7
+   handoff_check: passed, 5 sessions
+
+The skew record passed on the RTL and on run v9's final netlist
+(``runs/skew_record.rst``).
+
 Cause of the two failures
 -------------------------
 
@@ -127,7 +155,7 @@ Not run or not compared
 
 ``runs/signoff.csv`` of this run was not committed, since the run failed. The
 own reports, simulations and views ran after the failed sign-off run in the
-same ``make signoff``; their lines are in ``runs/reports_v9.txt``. The second
+same ``make signoff`` (above). The second
 clean run of the same commit (run v9b) was started to compare the databases,
 and its state is in ``runs/repeatability.rst``.
 
