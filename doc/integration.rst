@@ -10,21 +10,32 @@ arrangements that those budgets assume.
 Every figure here names its run. They come from run v8 unless marked
 otherwise: one uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` in a
 clean clone of commit 74de827, which ended in SIGNOFF PASS (run table, run
-v8). The hand-off views of release 1.0 are that run's.
+v8). The hand-off views of release 1.0 are that run's. Since then the
+``core_clk`` pin has moved inside the die, every M7 supply strap has become a
+pin of the abstract LEF, and the hand-off has one SDC for each mode and
+corner. Where these change a figure, the text names the record that measured
+it.
+
+.. Figures of run v8 are marked "v8 figure" below until run v9's replace them.
 
 Outline and pins
 ----------------
+
+.. v8 figure: die area, from run v9's report.json.
 
 The outline is fixed. The die is 220.88 x 148.70 um (``SIZE 220.883 BY
 148.703`` in the abstract LEF) and the core 216.54 x 144.18 um. The die area,
 32,846 um2 in run v8, is a goal of sign-off locked at 32,800 to 32,900 um2.
 The abstract LEF blocks M1 to M7 over the whole die.
 
-The pins below were read from the final database of run v8
-(``runs/integration_figures.tcl``), whose abstract LEF ``make handoff-check``
-read back with the same 872 signal pins. The pins are placed by
-``flow/pins.tcl``. Positions are of the pin's centre, in um from the die's
-lower left corner.
+The pins are placed by ``flow/pins.tcl``. The signal pins below were read
+from the final database of run v8 (``runs/integration_figures.tcl``), whose
+abstract LEF ``make handoff-check`` read back with the same 872 signal pins.
+The ``core_clk`` pin and the supply pins were read from a fresh placement of
+the present floorplan (``runs/supply_pins.rst``). Positions are of the pin's
+centre, in um from the die's lower left corner.
+
+.. v8 figure: pin positions and counts, from run v9's final database.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +50,7 @@ lower left corner.
      - ``core_clk``
      - 1
      - M5
-     - x = 110.44, the die's centre
+     - x = 110.46, the M5 track nearest the die's centre (110.44)
    * - North
      - ``cfg_data[31:0]``, ``cfg_valid``, ``cfg_ready``, ``core_rst_n``,
        ``scan_en``, ``test_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
@@ -71,14 +82,17 @@ lower left corner.
      - Bit i at y = 62.028 + 0.096 i, ``pt_out_valid`` at 86.604
    * - Core
      - ``VDD``, ``VSS``
-     - 20 straps each
+     - 44 and 42 straps
      - M7
      - See Power
 
-There are 872 signal pins, each 0.024 by 0.084 um. The ``core_clk`` pin is
-0.024 x 0.2 um and reaches 0.1 um past the north edge (to y = 148.80), and so
-does the LEF's obstruction. A neighbour that abuts the north edge must leave
-that strip free.
+There are 872 signal pins, each 0.024 by 0.084 um except ``core_clk``, which
+is 0.024 x 0.2 um (x = 110.448 to 110.472, y = 148.503 to 148.703). Every pin
+lies wholly inside the die, and the LEF's obstruction ends at the die edge,
+where ``SIZE`` puts it, so a neighbour may abut the north edge. Note that
+release 1.0's views (run v8) differ here. Their ``core_clk`` pin was centred
+on the edge at x = 110.44, between two M5 tracks, and reached 0.1 um past it
+to y = 148.80, and so did their obstruction.
 
 Note that the pass-through pins do not line up across the block. Each
 ``pt_out_data`` bit sits one M4 track (0.096 um) lower than the ``pt_in_data``
@@ -104,6 +118,9 @@ pins run at 100 MHz.
 
 The clock trees of run v8, from ``make clock-report`` on the final database
 with the parasitics that sign-off extracted, are in ps from the clock pin:
+
+.. v8 figure: clock trees, SRAM clock pins and port skew, from run v9's clock
+   reports and report.json.
 
 .. list-table::
    :header-rows: 1
@@ -169,20 +186,52 @@ registers within 29.4 ps of their mean at SS (mean 260.8 ps, limit
 47.05 ps), and the lane port registers within 8.2 ps of theirs (limit
 150 ps).
 
-The register at the mean ``core_clk`` arrival, to which the core-side
-budgets refer, is ``g_lane[3].u_deskew.fifo[190]`` in sign-off's ``func``
-timing at SS and in ``build/handoff/frla_func.sdc``. Its clock arrives
-260.8 ps after the pin at SS, against a mean of 260.8 ps over the clock pins
-of the ``core_clk`` registers (sign-off's reference row and
-``clock_arrival_core_clk_func_SS_ns``). At FF sign-off picks
-``g_lane[2].u_deskew.correct_mask[9]``, at 158.6 ps against a mean of
-158.6 ps; the hand-off SDC is resolved at SS only (see the caveats under
-Hand-off views).
+The core-side budgets, and those of the scan ports, refer to the register
+whose clock arrival lies nearest the mean arrival of its clock. Sign-off's
+timing picks it in each mode and corner, and each hand-off SDC names the
+register that sign-off picked for its mode and corner, which ``make
+handoff`` checks. In run v8 both modes took the same registers at each
+corner (``runs/handoff.rst``):
 
-The Liberty views carry the trees as minimum and maximum clock-tree paths,
-computed with the flow's own parasitics. For ``core_clk`` in run v8 they are
-231.8 to 324.8 ps at SS and 139.6 to 211.5 ps at FF, over rise and fall
-(``frla_SS.lib`` and ``frla_FF.lib``).
+.. v8 figure: reference registers, from run v9's hand-off SDCs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Clock
+     - SS, ``frla_func_SS.sdc`` and ``frla_shift_SS.sdc``
+     - FF, ``frla_func_FF.sdc`` and ``frla_shift_FF.sdc``
+   * - ``core_clk``
+     - ``g_lane[3].u_deskew.fifo[190]$_DFFE_PP_``
+     - ``g_lane[2].u_deskew.correct_mask[9]$_SDFFCE_PN0P_``
+   * - ``rx_clk0``
+     - ``g_lane[0].u_elastic.g_entry[0].entry_data[34]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[0].entry_data[10]$_DFF_P_``
+   * - ``rx_clk1``
+     - ``g_lane[1].u_elastic.g_entry[7].entry_data[24]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[1].entry_data[19]$_DFF_P_``
+   * - ``rx_clk2``
+     - ``g_lane[2].u_elastic.g_entry[2].entry_data[25]$_DFF_P_``
+     - ``g_lane[2].u_elastic.g_entry[2].entry_data[25]$_DFF_P_``
+   * - ``rx_clk3``
+     - ``g_lane[3].u_elastic.g_entry[1].entry_data[5]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[6].entry_data[6]$_DFF_P_``
+
+The ``core_clk`` reference of run v8 sees its clock 260.8 ps after the pin at
+SS, against a mean of 260.8 ps over the clock pins of the ``core_clk``
+registers (sign-off's reference row and ``clock_arrival_core_clk_func_SS_ns``),
+and 158.6 ps against a mean of 158.6 ps at FF. A router that times the block
+at FF must therefore read the FF SDC, whose budgets count from another
+register.
+
+The Liberty views carry the trees as minimum and maximum clock-tree paths
+without the derates. For the rising edge of ``core_clk`` in run v8 they are
+231.8 and 308.5 ps at SS and 139.6 and 198.4 ps at FF (``frla_SS.lib`` and
+``frla_FF.lib``). With the early and late derates of 5% these give the
+earliest and latest sinks of the table above (231.8 x 0.95 = 220.2 ps and
+308.5 x 1.05 = 324.0 ps at SS). The falling edge reads up to 324.8 ps at SS
+and 211.5 ps at FF.
 
 Resets
 ------
@@ -219,11 +268,15 @@ must then run for those four cycles before the reset is released.
        a reset of lane 3 touches nothing but lane 3
 
 The reset ports have no input delay. Each is bounded at 800 ps from the port
-to its first synchronizer flop, without hold or removal check. The router
-need not time them against a clock. With ``test_mode`` high the synchronizers
-are bypassed and the ports reach the synchronous reset of every flop
-directly, which is how the tester controls the resets in shift. The full
-table of effects is in *Interface of frla*, section Clocks and resets.
+to every register and output that it reaches, without hold or removal check.
+In functional mode these are the clear pins of its synchronizer flops. With
+``test_mode`` high the synchronizers are bypassed and the ports reach the
+synchronous reset of every flop directly, which is how the tester controls
+the resets in shift. The router need not time them against a clock. A reset
+port also reaches the enable of most clock gates in shift, and that path is
+left out of the bound, because ``scan_en`` holds every gate open there
+(*Timing constraints*, section Crossings and resets). The full table of
+effects is in *Interface of frla*, section Clocks and resets.
 
 Port budgets
 ------------
@@ -301,19 +354,57 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.7 V. Its supply pins are
-M7 straps 0.544 um wide, a VDD and VSS pair every 10.8 um across the core
-(VDD at x = 3.90 + 10.8 k and VSS at x = 3.16 + 10.8 k, centres), starting
-at y = 2.15 um. Seven straps of each net run the full core height to
-y = 146.35 um. The other thirteen stop at y = 102.53 um, below the video
-macros of the north row, where the block has M7 straps of its own every
-5.4 um to carry the macros' current of 1.6 W/mm2.
+all of its M7 straps, each 0.544 um wide and wholly inside the die. The
+abstract LEF gives each net one pin with one ``PORT``, of 44 shapes for VDD
+and 42 for VSS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 10 34 30
+
+   * - Grid
+     - Net
+     - Straps
+     - x of the centres, um
+     - y, um
+   * - Core
+     - VDD
+     - 20
+     - 3.90 + 10.8 k
+     - 2.15 to 102.53 (13), to 146.35 (7)
+   * - Core
+     - VSS
+     - 20
+     - 3.16 + 10.8 k
+     - 2.15 to 102.53 (13), to 146.35 (7)
+   * - Video
+     - VDD
+     - 24
+     - over the eight video macros, 5.4 um apart
+     - 105.51 to 143.60
+   * - Video
+     - VSS
+     - 22
+     - over the eight video macros, 5.4 um apart
+     - 105.13 to 143.22
+
+The seven full-height core straps of each net are those at k = 2, 6, 9, 10,
+11, 14 and 18. The other thirteen stop below the video macros of the north
+row, where the video grid's denser straps carry the macros' current of
+1.6 W/mm2.
 
 The router must run M8 straps across the block, VDD and VSS in turn, each net
 every 21.6 um (VDD at y = 5.4 + 21.6 k and VSS at y = 16.2 + 21.6 k), and drop
-vias onto every M7 strap of the same net that they cross. No document of the
-router gives its strap pitch, so 21.6 um is our assumption, and the drop
+vias onto every M7 pin shape of the same net that they cross. No document of
+the router gives its strap pitch, so 21.6 um is our assumption, and the drop
 figures below hold only for it. ``flow/power_sources.tcl`` writes those
-crossings as the feed points of the drop analysis.
+crossings with the LEF's pin shapes as the feed points of the drop analysis
+(``signoff/frla.power.toml``), 162 for VDD and 123 for VSS, and stops if an
+M7 strap is not a pin shape. ``make handoff-check`` lists every supply pin
+shape of ``frla.lef`` with the feed points on it, and fails for a feed point
+that lies on no shape of its own net.
+
+.. v8 figure: drop and power, from run v9's report.json.
 
 .. list-table::
    :header-rows: 1
@@ -340,17 +431,15 @@ drop adds to ours, and the router's share of the chip-level budget must leave
 the 3% to this block. Run v8's power analysis gave 91.3 mW for the block at
 TT with the activity of the sustained workload, 70.4 mW of it in the macros.
 Both rails' worst drop lies at ``u_repack.u_video_queue`` (89.4, 95.6 um).
+Run v8's database with every M7 strap made a pin gave the same drop at the
+same points (``runs/supply_pins.rst``).
 
-Note that the M7 straps over the video macros are not pins. The abstract LEF
-shows only the 20 straps of each net above, and over the north row only the
-seven full-height ones. The drop analysis of run v3 fed every M7 strap that
-the router's straps cross, the 24 VDD and 22 VSS straps over the video macros
-included (62 of the 162 VDD feed points and 36 of the 123 VSS points lie
-over the video row, above y = 105 um; run v3's count, with the same grid and
-the same 162 and 123 feed points in runs v5 to v8). A router that connects only to the LEF's pins feeds
-the north row at 14 points for each net, a case that was not analysed. The
-router must take the straps over the video row from the GDS and drop onto
-them too.
+Note that release 1.0's abstract LEF (run v8) shows only the 20 core straps
+of each net as pins, and 48 of the VDD and 22 of the VSS feed points lie on
+no pin of it. Fed only at that LEF's pins, run v8's block drops 2.96% on VDD
+and 2.74% on VSS, with the worst points in the video row
+(``runs/supply_pins.rst``). A router working from those views must therefore
+take the video straps from the GDS and drop onto them too.
 
 Scan
 ----
@@ -382,6 +471,8 @@ by the chain's length and inverted when that length is odd.
      - 983
      - inverted
 
+.. v8 figure: chain lengths and the shift test, from run v9.
+
 The lengths are those of run v8, where the shift test (``tests/scan_shift.py``)
 flushed a pattern through all 16 chains at 100 MHz on the final netlist
 (1,047 shifts, 16 chains traced, 0 failures), as in runs v3, v5 and v7. The chains hold 13,137
@@ -391,62 +482,9 @@ two flops with a clear in each of the nine reset synchronizers.
 In shift, ``scan_en`` is high, which selects the scan input of every flop and
 opens every clock gate, and ``test_mode`` is high, which passes every reset
 port straight past its synchronizer. In functional mode both must be held
-low. Neither has a clock, and both are static in either mode.
-
-Hand-off views
---------------
-
-``make handoff`` writes the views from the final database into
-``build/handoff``, building the design up to the GDS first if needed, and
-``make signoff`` ends with it. Each timing view is written in an OpenSTA
-session of its own corner.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 44 16
-
-   * - View
-     - File
-     - Content
-     - Run v8
-   * - Layout
-     - ``frla.gds``
-     - Full layout, macros included
-     - written
-   * - Netlist
-     - ``frla.v``
-     - Final Verilog netlist with the scan chains stitched
-     - written
-   * - Abstract
-     - ``frla.lef``
-     - Outline, signal and supply pins, obstruction over M1 to M7
-     - written
-   * - Timing, SS and FF
-     - ``frla_SS.lib``, ``frla_FF.lib``
-     - Timing model of the block at each corner, clock trees included
-     - written
-   * - Parasitics
-     - ``frla.spef``
-     - The flow's extraction of the routed block
-     - written
-   * - Constraints, ``func``
-     - ``frla_func.sdc``
-     - Standalone SDC, every command as OpenSTA resolved it, nothing sourced
-     - written
-   * - Constraints, ``shift``
-     - ``frla_shift.sdc``
-     - The same for mode ``shift``
-     - written
-   * - Gray-bus report
-     - ``frla_gray.txt``
-     - Delay and spread of each of the eight Gray pointer buses at SS and FF,
-       as plain text
-     - written
-
-Run v8's hand-off holds all nine files (``make handoff``, run by run v8's
-``make signoff`` after its sign-off passed, on its final database), and
-``make handoff-check`` read them back in three sessions without an error
-(``runs/handoff.rst``).
+low. Neither has a clock, and both are static in either mode. Timing
+``shift`` needs clock-gate models that pass the clock with ``SE`` held high
+(see the caveats under Hand-off views).
 
 Gray pointer buses
 ------------------
@@ -458,6 +496,8 @@ flop's clock pin to the first synchronizer stage at 800 ps, and the spread
 across the four bits of a bus at 250 ps. Run v8's figures, in ps, from
 ``make gray-report`` on the final database with sign-off's SS and FF
 parasitics (``build/handoff/frla_gray.txt`` gives every bit):
+
+.. v8 figure: Gray tables, from run v9's gray reports.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +572,104 @@ at FF. The delay is the late-derated maximum of a bus's bits; the spread is
 the late-derated delay of its slowest bit less the early-derated delay of its
 fastest.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/handoff``, building the design up to the GDS first if needed, and
+``make signoff`` runs it after sign-off. Each timing view is written in a
+session of its own corner. Each SDC is written in a session of its own mode
+and corner that reads the libraries, the database and the parasitics that
+sign-off's timing of that mode and corner read, in the same order, and
+``make handoff`` stops if the SDC's reference registers are not the ones that
+sign-off chose there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``frla.gds``
+     - Full layout, macros included
+   * - Netlist
+     - ``frla.v``
+     - Final Verilog netlist with the scan chains stitched
+   * - Abstract
+     - ``frla.lef``
+     - Outline, signal pins, every M7 supply strap as a pin, obstruction over
+       M1 to M7 ending at the die
+   * - Timing, SS and FF
+     - ``frla_SS.lib``, ``frla_FF.lib``
+     - Timing model of the block at each corner, clock trees included
+   * - Parasitics
+     - ``frla.spef``
+     - The flow's extraction of the routed block, for both corners
+   * - Constraints, ``func``
+     - ``frla_func_SS.sdc``, ``frla_func_FF.sdc``
+     - Standalone SDC of each corner, every command as OpenSTA resolved it,
+       nothing sourced
+   * - Constraints, ``shift``
+     - ``frla_shift_SS.sdc``, ``frla_shift_FF.sdc``
+     - The same for mode ``shift``
+   * - Gray-bus report
+     - ``frla_gray.txt``
+     - Delay and spread of each of the eight Gray pointer buses at SS and FF,
+       as plain text
+
+``make handoff-check`` reads the eleven files back in five sessions, as the
+router would read them. The first reads the technology LEF, ``frla.lef`` and
+both Liberty views in OpenROAD and checks that they hold the same 872 signal
+pins. It also lists every supply pin shape of the LEF with the feed points of
+the drop analysis on it. Each of the other four reads one SDC at its corner
+in OpenSTA, with the libraries of sign-off's timing of that mode and corner,
+``frla.v`` and ``frla.spef``. The check fails on a missing or empty view, an
+SDC that sources a file, another reference register than sign-off's, a worst
+setup or hold slack more than 1 ps from sign-off's figure of the same mode
+and corner, a feed point on no supply pin of its net, and any error or
+unexpected warning.
+
+.. v8 figure: read-back slacks, from run v9's log and report.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Session
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - ``frla_func_SS``
+     - +22.0 ps
+     - +22.0 ps
+     - +17.2 ps
+     - +17.2 ps
+   * - ``frla_func_FF``
+     - +223.4 ps
+     - +223.4 ps
+     - +1.7 ps
+     - +1.7 ps
+   * - ``frla_shift_SS``
+     - +37.5 ps
+     - +37.5 ps
+     - +19.5 ps
+     - +19.5 ps
+   * - ``frla_shift_FF``
+     - +176.5 ps
+     - +176.5 ps
+     - +1.7 ps
+     - +1.7 ps
+
+These are the four SDCs written on run v8's final database after release 1.0
+(``runs/handoff.rst``). The only warnings left were the platform Liberty's
+STA-1212 lines and the five reset inputs without input delay. The supply pin
+list failed on run v8's LEF, whose video straps are no pins (see Power).
+Release 1.0's own hand-off, written by run v8's ``make signoff``, holds nine
+files, with one SDC for each mode resolved at SS.
+
 To rebuild the views alone, run ``make handoff``. ``make signoff`` rebuilds
 them together with sign-off and the project's own reports, whose figures
 then replace those of run v8 here.
@@ -545,18 +683,21 @@ The views have these caveats:
   ports' driving cell would otherwise be counted into every arc and the
   router's own drivers are counted at its level. The router must therefore
   time the transition of every input it drives, clock pins included.
-- The Liberty views and the SPEF rest on the flow's own extraction, not on
-  sign-off's, so their clock-tree paths differ from the clock figures above,
-  which use sign-off's parasitics (by up to 12 ps for ``core_clk`` at SS in
-  run v8).
-- The views come from run v8, which signed off. Its hold slack at FF is
-  thin: +1.7 ps, on a scan input inside ``u_config`` (from
-  ``g_queue[2].entry_word[39]`` to ``g_queue[3].entry_word[35]``). It touches
-  no port, but a router that times the block flat should expect hold
-  inside it a few ps worse than alone.
-- ``frla_shift.sdc`` takes its core-side budgets from another reference
-  register than sign-off's ``shift`` timing, so its ``shift`` hold at the
-  inputs reads differently (``runs/handoff.rst``). Both SDCs are resolved at
-  SS.
-- The supply straps over the video macros are in the GDS but not pins of the
-  LEF (see Power).
+- The Liberty views carry the clock-tree paths without derates, so they
+  differ from the clock figures above by the 5% derates (see Clocks).
+- One SPEF serves both corners, because sign-off's SS and FF extractions are
+  the same (ASAP7 has one rule set).
+- In ``shift``, the platform's own clock-gate models pass no clock through a
+  gate whose ``SE`` is held at 1. A router that times ``shift`` with those
+  models therefore leaves every register behind a gate unclocked, and also
+  every port budget that counts from such a register. The ``core_clk``
+  reference of run v8 (``g_lane[3].u_deskew.fifo[190]``) is one, so all of
+  its core-side budgets would be untimed. Sign-off's copies of those models
+  pass the clock, and ``make handoff-check`` reads them. A router must time
+  ``shift`` with clock-gate models that pass the clock, as sign-off's do.
+- The hold slack at FF is thin in run v8: +1.7 ps, on a scan input inside
+  ``u_config`` (from ``g_queue[2].entry_word[39]`` to
+  ``g_queue[3].entry_word[35]``). It touches no port, but a router that times
+  the block flat should expect hold inside it a few ps worse than alone.
+
+.. v8 figure: hold slack at FF, from run v9's report.json.
