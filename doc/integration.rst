@@ -21,21 +21,15 @@ it.
 Outline and pins
 ----------------
 
-.. v8 figure: die area, from run v9's report.json.
-
 The outline is fixed. The die is 220.88 x 148.70 um (``SIZE 220.883 BY
 148.703`` in the abstract LEF) and the core 216.54 x 144.18 um. The die area,
-32,846 um2 in run v8, is a goal of sign-off locked at 32,800 to 32,900 um2.
+32,846 um2 in run v9, is a goal of sign-off locked at 32,800 to 32,900 um2.
 The abstract LEF blocks M1 to M7 over the whole die.
 
-The pins are placed by ``flow/pins.tcl``. The signal pins below were read
-from the final database of run v8 (``runs/integration_figures.tcl``), whose
-abstract LEF ``make handoff-check`` read back with the same 872 signal pins.
-The ``core_clk`` pin and the supply pins were read from a fresh placement of
-the present floorplan (``runs/supply_pins.rst``). Positions are of the pin's
-centre, in um from the die's lower left corner.
-
-.. v8 figure: pin positions and counts, from run v9's final database.
+The pins are placed by ``flow/pins.tcl``. The pins below were read from the
+final database of run v9 (``runs/integration_figures.tcl`` with sign-off's SS
+parasitics), and every signal pin but ``core_clk`` is where run v8 had it.
+Positions are of the pin's centre, in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -116,11 +110,8 @@ other. ``rx_clkN`` may stop while ``rx_rst_nN`` is low, and with the lane
 count at 3 ``rx_clk3`` may be absent altogether. In scan shift all five clock
 pins run at 100 MHz.
 
-The clock trees of run v8, from ``make clock-report`` on the final database
+The clock trees of run v9, from ``make clock-report`` on the final database
 with the parasitics that sign-off extracted, are in ps from the clock pin:
-
-.. v8 figure: clock trees, SRAM clock pins and port skew, from run v9's clock
-   reports and report.json.
 
 .. list-table::
    :header-rows: 1
@@ -136,55 +127,55 @@ with the parasitics that sign-off extracted, are in ps from the clock pin:
      - FF skew
    * - ``core_clk``
      - 11,827 and 16 macros
-     - 324.0
-     - 220.2
-     - 71.0
-     - 208.3
-     - 132.6
-     - 56.6
+     - 331.6
+     - 228.3
+     - 69.3
+     - 215.9
+     - 140.4
+     - 54.9
    * - ``rx_clk0``
      - 344
-     - 130.4
-     - 94.3
-     - 19.9
-     - 76.2
-     - 55.2
-     - 11.9
+     - 131.4
+     - 95.2
+     - 18.6
+     - 77.3
+     - 53.7
+     - 14.3
    * - ``rx_clk1``
      - 344
-     - 130.6
-     - 94.8
-     - 19.7
-     - 75.7
-     - 54.7
-     - 12.3
+     - 137.7
+     - 97.0
+     - 22.1
+     - 77.3
+     - 55.5
+     - 12.2
    * - ``rx_clk2``
      - 344
-     - 132.0
-     - 99.7
-     - 13.3
-     - 77.1
-     - 56.4
-     - 11.0
+     - 138.9
+     - 92.9
+     - 28.8
+     - 80.4
+     - 52.9
+     - 18.6
    * - ``rx_clk3``
      - 344
-     - 127.1
-     - 91.0
-     - 21.1
-     - 75.3
-     - 52.2
-     - 14.9
+     - 128.3
+     - 95.3
+     - 16.4
+     - 75.2
+     - 54.7
+     - 11.4
 
 Insertion is the latest sink with the late derate of 5%, earliest the first
 sink with the early derate, and skew the spread of the sinks with the late
 derate on both. The specification limits insertion to 350 ps and skew to
-80 ps on every clock. The SRAM clock pins of ``core_clk`` see 272.9 to
-324.0 ps at SS and 164.1 to 208.3 ps at FF; the latest, at both corners, are
-the two ``g_video[2]`` macros, whose clock pins hang behind one buffer on a
-leaf of their own branch. Sign-off's port check puts the ``core_clk`` port
-registers within 29.4 ps of their mean at SS (mean 260.8 ps, limit
-47.05 ps), and the lane port registers within 8.2 ps of theirs (limit
-150 ps).
+80 ps on every clock. The SRAM clock pins of ``core_clk`` see 282.1 to
+330.6 ps at SS and 172.4 to 215.9 ps at FF. The latest sink at FF is the
+clock pin of ``u_repack.g_video[2].u_video_hi``, and at SS a register of
+``u_repack.g_pending[16]``, 1.0 ps after the latest macro. Sign-off's port
+check puts the ``core_clk`` port registers within 30.3 ps of their mean at
+SS (mean 268.1 ps, limit 47.05 ps), and the lane port registers within
+11.3 ps of theirs (limit 150 ps).
 
 The core-side budgets, and those of the scan ports, refer to the register
 whose clock arrival lies nearest the mean arrival of its clock. Sign-off's
@@ -404,8 +395,6 @@ M7 strap is not a pin shape. ``make handoff-check`` lists every supply pin
 shape of ``frla.lef`` with the feed points on it, and fails for a feed point
 that lies on no shape of its own net.
 
-.. v8 figure: drop and power, from run v9's report.json.
-
 .. list-table::
    :header-rows: 1
    :widths: 16 20 20 22 22
@@ -416,23 +405,22 @@ that lies on no shape of its own net.
      - Feed points
      - Run
    * - VSS
-     - 17.5 mV
+     - 17.6 mV
      - 2.51%
      - 123
-     - v8
+     - v9
    * - VDD
      - 13.4 mV
      - 1.91%
      - 162
-     - v8
+     - v9
 
 The specification limits the drop to 3% on each rail. The router's own grid
 drop adds to ours, and the router's share of the chip-level budget must leave
-the 3% to this block. Run v8's power analysis gave 91.3 mW for the block at
+the 3% to this block. Run v9's power analysis gave 91.4 mW for the block at
 TT with the activity of the sustained workload, 70.4 mW of it in the macros.
-Both rails' worst drop lies at ``u_repack.u_video_queue`` (89.4, 95.6 um).
-Run v8's database with every M7 strap made a pin gave the same drop at the
-same points (``runs/supply_pins.rst``).
+Both rails' worst drop lies at ``u_repack.u_video_queue`` (89.4, 95.6 um), as
+in run v8.
 
 Note that release 1.0's abstract LEF (run v8) shows only the 20 core straps
 of each net as pins, and 48 of the VDD and 22 of the VSS feed points lie on
@@ -493,11 +481,9 @@ Each lane's elastic buffer passes its write pointer to ``core_clk`` and its
 read pointer to ``rx_clkN`` as a 4-bit Gray count through a two-stage
 synchronizer. The specification bounds each bit's delay from the launch
 flop's clock pin to the first synchronizer stage at 800 ps, and the spread
-across the four bits of a bus at 250 ps. Run v8's figures, in ps, from
+across the four bits of a bus at 250 ps. Run v9's figures, in ps, from
 ``make gray-report`` on the final database with sign-off's SS and FF
 parasitics (``build/handoff/frla_gray.txt`` gives every bit):
-
-.. v8 figure: Gray tables, from run v9's gray reports.
 
 .. list-table::
    :header-rows: 1
@@ -513,61 +499,61 @@ parasitics (``build/handoff/frla_gray.txt`` gives every bit):
    * - Lane 0 write
      - ``g_lane[0].u_elastic.wr_ptr_gray[3:0]`` (bit 3: ``wr_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 119.1
-     - 25.2
-     - 60.2
-     - 11.2
+     - 121.2
+     - 29.1
+     - 61.1
+     - 13.6
    * - Lane 0 read
      - ``g_lane[0].u_elastic.rd_ptr_gray[3:0]`` (bit 3: ``rd_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 115.6
-     - 25.6
-     - 58.6
-     - 12.0
+     - 121.3
+     - 31.5
+     - 61.3
+     - 14.8
    * - Lane 1 write
      - ``g_lane[1].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 115.9
-     - 28.1
-     - 58.5
-     - 13.1
+     - 113.2
+     - 25.6
+     - 57.2
+     - 10.7
    * - Lane 1 read
      - ``g_lane[1].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 115.6
-     - 26.9
-     - 58.6
-     - 12.7
+     - 120.0
+     - 34.4
+     - 61.0
+     - 16.5
    * - Lane 2 write
      - ``g_lane[2].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 120.6
-     - 30.0
-     - 61.1
-     - 14.3
+     - 146.7
+     - 31.6
+     - 73.8
+     - 13.9
    * - Lane 2 read
      - ``g_lane[2].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 115.2
-     - 27.5
-     - 58.7
-     - 13.1
+     - 132.5
+     - 34.1
+     - 67.1
+     - 16.6
    * - Lane 3 write
      - ``g_lane[3].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 125.0
-     - 32.0
-     - 63.2
-     - 15.0
+     - 121.1
+     - 28.4
+     - 61.3
+     - 13.5
    * - Lane 3 read
      - ``g_lane[3].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 127.3
-     - 33.8
-     - 64.3
-     - 16.2
+     - 125.3
+     - 29.7
+     - 63.0
+     - 14.3
 
-At most 127.3 ps of delay and 33.8 ps of spread at SS, and 64.3 and 16.2 ps
+At most 146.7 ps of delay and 34.4 ps of spread at SS, and 73.8 and 16.6 ps
 at FF. The delay is the late-derated maximum of a bus's bits; the spread is
 the late-derated delay of its slowest bit less the early-derated delay of its
 fastest.
@@ -695,9 +681,10 @@ The views have these caveats:
   its core-side budgets would be untimed. Sign-off's copies of those models
   pass the clock, and ``make handoff-check`` reads them. A router must time
   ``shift`` with clock-gate models that pass the clock, as sign-off's do.
-- The hold slack at FF is thin in run v8: +1.7 ps, on a scan input inside
-  ``u_config`` (from ``g_queue[2].entry_word[39]`` to
-  ``g_queue[3].entry_word[35]``). It touches no port, but a router that times
-  the block flat should expect hold inside it a few ps worse than alone.
-
-.. v8 figure: hold slack at FF, from run v9's report.json.
+- The hold slack at FF is thin: +5.7 ps in run v9 in both modes, where the
+  ECO repairs hold to 5 ps, on a data input of a video SRAM (from
+  ``u_repack.g_channel[0].held_data[123]`` to
+  ``u_repack.g_video[2].u_video_hi.u_ram``, pin ``wd_in[59]``). It touches
+  no port, but a router that times the block flat should expect hold inside
+  it a few ps worse than alone. Run v8 had +1.7 ps, on a scan input inside
+  ``u_config``.
