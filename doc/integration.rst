@@ -7,16 +7,15 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Every figure here names its run. They come from run v8 unless marked
-otherwise: one uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` in a
-clean clone of commit 74de827, which ended in SIGNOFF PASS (run table, run
-v8). The hand-off views of release 1.0 are that run's. Since then the
-``core_clk`` pin has moved inside the die, every M7 supply strap has become a
-pin of the abstract LEF, and the hand-off has one SDC for each mode and
-corner. Where these change a figure, the text names the record that measured
-it.
-
-.. Figures of run v8 are marked "v8 figure" below until run v9's replace them.
+Every figure here names its run. They come from run v9 unless marked
+otherwise: ``make signoff SIGNOFF_FLAGS=--record`` of commit 6fe5d5b, whose
+sign-off run passed 26 checks and ended in SIGNOFF FAIL on two, routing and
+DRC. Sign-off's router check found 53 spacing and end-of-line markers on M2
+to M5, each against a net that the ECO had routed again, and the DRC deck
+found 12 corner-to-corner spacing markers on M2 and M3. Run v9's views are
+therefore those of a design that is not signed off. Release 1.0 rests on run
+v8 (commit 74de827, SIGNOFF PASS), whose views differ from run v9's where
+this text says so.
 
 Outline and pins
 ----------------
