@@ -458,13 +458,12 @@ by the chain's length and inverted when that length is odd.
      - 983
      - inverted
 
-.. v8 figure: chain lengths and the shift test, from run v9.
-
-The lengths are those of run v8, where the shift test (``tests/scan_shift.py``)
-flushed a pattern through all 16 chains at 100 MHz on the final netlist
-(1,047 shifts, 16 chains traced, 0 failures), as in runs v3, v5 and v7. The chains hold 13,137
-flops. The other 50 are the first stage of every data synchronizer bit and the
-two flops with a clear in each of the nine reset synchronizers.
+The lengths are those of run v9, where the shift test (``tests/scan_shift.py``)
+flushed a pattern through all 16 chains at 100 MHz on the final database
+(1,047 shifts, 16 chains traced, 0 failures), with the same lengths as in
+run v8. The chains hold 13,137 flops. The other 50 are the first stage of
+every data synchronizer bit and the two flops with a clear in each of the
+nine reset synchronizers.
 
 In shift, ``scan_en`` is high, which selects the scan input of every flop and
 opens every clock gate, and ``test_mode`` is high, which passes every reset
