@@ -180,10 +180,9 @@ The core-side budgets, and those of the scan ports, refer to the register
 whose clock arrival lies nearest the mean arrival of its clock. Sign-off's
 timing picks it in each mode and corner, and each hand-off SDC names the
 register that sign-off picked for its mode and corner, which ``make
-handoff`` checks. In run v8 both modes took the same registers at each
-corner (``runs/handoff.rst``):
-
-.. v8 figure: reference registers, from run v9's hand-off SDCs.
+handoff`` checks. In run v9 both modes took the same registers at each
+corner (the four SDCs of ``build/handoff``, each checked against sign-off's
+five references):
 
 .. list-table::
    :header-rows: 1
@@ -193,35 +192,35 @@ corner (``runs/handoff.rst``):
      - SS, ``frla_func_SS.sdc`` and ``frla_shift_SS.sdc``
      - FF, ``frla_func_FF.sdc`` and ``frla_shift_FF.sdc``
    * - ``core_clk``
-     - ``g_lane[3].u_deskew.fifo[190]$_DFFE_PP_``
-     - ``g_lane[2].u_deskew.correct_mask[9]$_SDFFCE_PN0P_``
+     - ``u_repack.g_pending[11].data[87]$_DFF_P_``
+     - ``u_config.g_queue[2].entry_word[19]$_DFF_P_``
    * - ``rx_clk0``
-     - ``g_lane[0].u_elastic.g_entry[0].entry_data[34]$_DFF_P_``
-     - ``g_lane[0].u_elastic.g_entry[0].entry_data[10]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[3].entry_data[15]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[0].entry_data[8]$_DFF_P_``
    * - ``rx_clk1``
-     - ``g_lane[1].u_elastic.g_entry[7].entry_data[24]$_DFF_P_``
-     - ``g_lane[1].u_elastic.g_entry[1].entry_data[19]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[3].entry_data[22]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[3].entry_data[21]$_DFF_P_``
    * - ``rx_clk2``
-     - ``g_lane[2].u_elastic.g_entry[2].entry_data[25]$_DFF_P_``
-     - ``g_lane[2].u_elastic.g_entry[2].entry_data[25]$_DFF_P_``
+     - ``g_lane[2].u_lane_rx.wr_data[17]$_DFF_P_``
+     - ``g_lane[2].u_elastic.g_entry[3].entry_data[27]$_DFF_P_``
    * - ``rx_clk3``
-     - ``g_lane[3].u_elastic.g_entry[1].entry_data[5]$_DFF_P_``
-     - ``g_lane[3].u_elastic.g_entry[6].entry_data[6]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[0].entry_data[33]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[7].entry_data[35]$_DFF_P_``
 
-The ``core_clk`` reference of run v8 sees its clock 260.8 ps after the pin at
-SS, against a mean of 260.8 ps over the clock pins of the ``core_clk``
+The ``core_clk`` reference of run v9 sees its clock 268.1 ps after the pin at
+SS, against a mean of 268.1 ps over the clock pins of the ``core_clk``
 registers (sign-off's reference row and ``clock_arrival_core_clk_func_SS_ns``),
-and 158.6 ps against a mean of 158.6 ps at FF. A router that times the block
+and 165.5 ps against a mean of 165.5 ps at FF. A router that times the block
 at FF must therefore read the FF SDC, whose budgets count from another
-register.
+register. Run v8's references were other registers.
 
 The Liberty views carry the trees as minimum and maximum clock-tree paths
-without the derates. For the rising edge of ``core_clk`` in run v8 they are
-231.8 and 308.5 ps at SS and 139.6 and 198.4 ps at FF (``frla_SS.lib`` and
+without the derates. For the rising edge of ``core_clk`` in run v9 they are
+240.3 and 315.8 ps at SS and 147.8 and 205.6 ps at FF (``frla_SS.lib`` and
 ``frla_FF.lib``). With the early and late derates of 5% these give the
-earliest and latest sinks of the table above (231.8 x 0.95 = 220.2 ps and
-308.5 x 1.05 = 324.0 ps at SS). The falling edge reads up to 324.8 ps at SS
-and 211.5 ps at FF.
+earliest and latest sinks of the table above (240.3 x 0.95 = 228.3 ps and
+315.8 x 1.05 = 331.6 ps at SS). The falling edge reads up to 332.1 ps at SS
+and 220.0 ps at FF.
 
 Resets
 ------
@@ -421,7 +420,9 @@ TT with the activity of the sustained workload, 70.4 mW of it in the macros.
 Both rails' worst drop lies at ``u_repack.u_video_queue`` (89.4, 95.6 um), as
 in run v8.
 
-Note that release 1.0's abstract LEF (run v8) shows only the 20 core straps
+Run v9's abstract LEF holds these 44 and 42 shapes, and ``make
+handoff-check`` found every feed point on one of them. Note that release
+1.0's abstract LEF (run v8) shows only the 20 core straps
 of each net as pins, and 48 of the VDD and 22 of the VSS feed points lie on
 no pin of it. Fed only at that LEF's pins, run v8's block drops 2.96% on VDD
 and 2.74% on VSS, with the worst points in the video row
@@ -615,8 +616,6 @@ setup or hold slack more than 1 ps from sign-off's figure of the same mode
 and corner, a feed point on no supply pin of its net, and any error or
 unexpected warning.
 
-.. v8 figure: read-back slacks, from run v9's log and report.json.
-
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
@@ -627,36 +626,38 @@ unexpected warning.
      - Hold, hand-off
      - Hold, sign-off
    * - ``frla_func_SS``
-     - +22.0 ps
-     - +22.0 ps
-     - +17.2 ps
-     - +17.2 ps
+     - +28.1 ps
+     - +28.1 ps
+     - +17.4 ps
+     - +17.4 ps
    * - ``frla_func_FF``
-     - +223.4 ps
-     - +223.4 ps
-     - +1.7 ps
-     - +1.7 ps
+     - +243.8 ps
+     - +243.8 ps
+     - +5.7 ps
+     - +5.7 ps
    * - ``frla_shift_SS``
-     - +37.5 ps
-     - +37.5 ps
-     - +19.5 ps
-     - +19.5 ps
+     - +30.6 ps
+     - +30.6 ps
+     - +26.5 ps
+     - +26.5 ps
    * - ``frla_shift_FF``
-     - +176.5 ps
-     - +176.5 ps
-     - +1.7 ps
-     - +1.7 ps
+     - +169.5 ps
+     - +169.5 ps
+     - +5.7 ps
+     - +5.7 ps
 
-These are the four SDCs written on run v8's final database after release 1.0
-(``runs/handoff.rst``). The only warnings left were the platform Liberty's
-STA-1212 lines and the five reset inputs without input delay. The supply pin
-list failed on run v8's LEF, whose video straps are no pins (see Power).
+Run v9's ``make signoff`` wrote all eleven files after its failed sign-off
+run, and ``make handoff-check`` printed ``handoff_check: passed, 5
+sessions``. The abstract and both Liberty views hold the same 872 signal
+pins, every feed point lies on a supply pin of its net, and the only warnings
+were the platform Liberty's STA-1212 lines and the five reset inputs without
+input delay. ``make handoff-check-bad`` rejected its three bad inputs.
 Release 1.0's own hand-off, written by run v8's ``make signoff``, holds nine
 files, with one SDC for each mode resolved at SS.
 
 To rebuild the views alone, run ``make handoff``. ``make signoff`` rebuilds
 them together with sign-off and the project's own reports, whose figures
-then replace those of run v8 here.
+then replace those of run v9 here.
 
 The views have these caveats:
 
@@ -674,9 +675,10 @@ The views have these caveats:
 - In ``shift``, the platform's own clock-gate models pass no clock through a
   gate whose ``SE`` is held at 1. A router that times ``shift`` with those
   models therefore leaves every register behind a gate unclocked, and also
-  every port budget that counts from such a register. The ``core_clk``
-  reference of run v8 (``g_lane[3].u_deskew.fifo[190]``) is one, so all of
-  its core-side budgets would be untimed. Sign-off's copies of those models
+  every port budget that counts from such a register. Both ``core_clk``
+  references of run v9 (``u_repack.g_pending[11].data[87]`` and
+  ``u_config.g_queue[2].entry_word[19]``) are such registers, so all of the
+  core-side budgets would be untimed. Sign-off's copies of those models
   pass the clock, and ``make handoff-check`` reads them. A router must time
   ``shift`` with clock-gate models that pass the clock, as sign-off's do.
 - The hold slack at FF is thin: +5.7 ps in run v9 in both modes, where the
