@@ -145,8 +145,14 @@ stage keys agree, and so do their dumps:
    * - ``route.guide`` (file)
      - 0e6aac26
      - 0e6aac26
+   * - ``5_route`` (wires included)
+     - cd1825ec
+     - cd1825ec
 
-The first iteration of both detailed routes ended at 27,076 violations.
+Both detailed routes passed through the same violation counts (27,076,
+3,998, 2,617, 111, 2, 1, 1, 0), and the routed databases agree in every
+cell and in every net's wire shapes (``5_route`` dumps cd1825ec in both,
+167,336 lines).
 
 Not checked
 -----------
