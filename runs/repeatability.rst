@@ -148,11 +148,18 @@ stage keys agree, and so do their dumps:
    * - ``5_route`` (wires included)
      - cd1825ec
      - cd1825ec
+   * - ``6_0_eco`` (the ECO's routed result)
+     - 22acd42b
+     - 22acd42b
 
 Both detailed routes passed through the same violation counts (27,076,
 3,998, 2,617, 111, 2, 1, 1, 0), and the routed databases agree in every
 cell and in every net's wire shapes (``5_route`` dumps cd1825ec in both,
-167,336 lines).
+167,336 lines). Both ECO stages made the same repairs, routed the same 71
+nets, freed the same held net (``_019687_``) after a first round with one
+violation, and wrote the same database. Run v9b's final report and sign-off
+had not run when the session ended, so its sign-off figures and its
+``record`` check are not compared.
 
 Not checked
 -----------

@@ -61,7 +61,7 @@ Release 1.1 is not reached. Main carries these changes since release 1.0:
 - Repeatable builds: the scan swap removes its ties in name order, so two
   clean clones of one commit give the same database at every stage that was
   compared (through global route on clones of ea37fbb, and through detailed
-  route, wires included, on the two runs of 6fe5d5b). Stage keys hash paths relative to the
+  route and the ECO, wires included, on the two runs of 6fe5d5b). Stage keys hash paths relative to the
   checkout.
 - The reset bounds end at registers and outputs, so their coverage no longer
   follows the number of clock gate clones (`runs/constraints_review.rst`).
@@ -177,9 +177,10 @@ Open, with the figures of run v8 unless another run is named:
 - The 5.9 ps gap between the ECO's own setup and sign-off's in the clean
   rebuild of release 1.0 was not traced; in runs v8 and v9 the two agree
   within 0.1 ps.
-- Repeatability was compared through detailed routing. The ECO and sign-off
-  of the second run of 6fe5d5b (run v9b) are in `runs/repeatability.rst` as
-  far as that run went in this session.
+- Repeatability was compared through the ECO's routed database. The second
+  run of 6fe5d5b (run v9b) did not reach its sign-off in this session, so
+  the `record` check of a second clean run is not shown
+  (`runs/repeatability.rst`).
 - With the platform's own clock-gate models, no clock passes a gate whose SE
   is held at 1, so a router that times shift with them leaves the gated
   registers and the core-side budgets untimed; sign-off's models pass the
