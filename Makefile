@@ -91,7 +91,7 @@ $(eval $(call stage,fill,detail_route,,$(fill_result),LATE do-5_3_fillcell do-5_
 # fails, the routed database stands, and the log says so.
 ECO_FAILED = echo "eco: the ECO step failed, the routed database stands ($(LOGS)/6_1_fill*.log)"; \
   cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb; cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
-$(eval $(call stage,eco,fill,flow/eco.tcl,$(eco_result),LATE KEEP_VARS=1 do-6_1_fill do-6_1_fill.sdc,$(ECO_FAILED)))
+$(eval $(call stage,eco,fill,flow/eco.tcl flow/eco_route.py flow/eco_check.py flow/eco_wires.py,$(eco_result),LATE KEEP_VARS=1 do-6_1_fill do-6_1_fill.sdc,$(ECO_FAILED)))
 $(eval $(call stage,final,eco,,$(final_result),LATE do-6_final.sdc do-6_report))
 $(eval $(call stage,gds,final,,$(gds_result),LATE do-gds))
 
@@ -281,6 +281,32 @@ eco-wires-bad: $(RESULTS)/$(fill_result)
 	 if ! grep -q "FLW-0977\] 1 held nets lost" $(LOGS)/eco_wires_bad.log; then echo "eco-wires-bad: the lost wire passed"; exit 1; fi; \
 	 echo "eco-wires-bad: the lost wire was rejected"
 
+# The ECO's check of the router's markers must reject a routed database in
+# which the driver of one net (tests/cases/eco_check_moved.txt) was moved by
+# two sites without a new route: its pins no longer meet their wires
+.PHONY: eco-check-bad
+eco-check-bad: $(RESULTS)/$(fill_result)
+	@net=$$(cat tests/cases/eco_check_moved.txt); \
+	 { echo "read_db $(RESULTS)/5_route.odb; set block [ord::get_db_block]"; \
+	   echo "set driver [[[\$$block findNet $$net] getFirstOutput] getInst]; lassign [\$$driver getLocation] x y"; \
+	   echo "\$$driver setLocation [expr {\$$x + 2 * [[lindex [\$$block getRows] 0] getSpacing]}] \$$y"; \
+	   echo "set out [open $(RESULTS)/eco_check_bad_nets.txt w]"; \
+	   echo "foreach pin [\$$driver getITerms] { if {[\$$pin getNet] ne {NULL} && ![[\$$pin getNet] isSpecial]} { puts \$$out [[\$$pin getNet] getName] } }"; \
+	   echo "close \$$out; write_db $(RESULTS)/eco_check_bad.odb"; } > $(LOGS)/eco_check_bad.tcl; \
+	 openroad -no_init -no_splash -exit $(LOGS)/eco_check_bad.tcl > $(LOGS)/eco_check_bad.log 2>&1; \
+	 rm -f $(RESULTS)/eco_check_bad_boxes.txt; \
+	 export NUM_CORES=$(NUM_CORES); \
+	 FRLA_CHECK_ODB=$(RESULTS)/eco_check_bad.odb FRLA_CHECK_NETS=$(RESULTS)/eco_check_bad_nets.txt \
+	 FRLA_CHECK_BOXES=$(RESULTS)/eco_check_bad_boxes.txt FRLA_CHECK_REPORT=$(REPORTS)/eco_check_bad_after.rpt \
+	 openroad -no_init -no_splash -exit -python flow/eco_check.py >> $(LOGS)/eco_check_bad.log 2>&1; \
+	 FRLA_CHECK_ODB=$(RESULTS)/5_route.odb FRLA_CHECK_NETS=$(RESULTS)/eco_check_bad_nets.txt \
+	 FRLA_CHECK_BOXES=$(RESULTS)/eco_check_bad_boxes.txt FRLA_CHECK_REPORT=$(REPORTS)/eco_check_bad_before.rpt \
+	 FRLA_CHECK_AFTER=$(REPORTS)/eco_check_bad_after.rpt FRLA_CHECK_NEW=$(REPORTS)/eco_check_bad_new.rpt \
+	 openroad -no_init -no_splash -exit -python flow/eco_check.py >> $(LOGS)/eco_check_bad.log 2>&1; \
+	 rm -f $(RESULTS)/eco_check_bad.odb; grep "FLW-09" $(LOGS)/eco_check_bad.log; \
+	 if ! grep -q "FLW-0969\] [1-9][0-9]* new markers" $(LOGS)/eco_check_bad.log; then echo "eco-check-bad: the moved cell passed"; exit 1; fi; \
+	 echo "eco-check-bad: the moved cell was rejected"
+
 # Sign-off of the final design in both modes, then the own reports and simulations
 .PHONY: signoff signoff-run
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, the figures that later runs are held to
@@ -298,7 +324,7 @@ signoff:
 	@status=0; \
 	$(MAKE) signoff-run || { status=1; echo "signoff: signoff run failed, the own reports run all the same"; }; \
 	$(MAKE) -k reports reports-bad simulations handoff lane-report lane-report-bad \
-	  exception-report exception-report-bad handoff-check handoff-check-bad eco-wires-bad || status=1; \
+	  exception-report exception-report-bad handoff-check handoff-check-bad eco-wires-bad eco-check-bad || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, one

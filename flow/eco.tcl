@@ -440,11 +440,24 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
 # Route in rounds
-# A violation against a held wire cannot be cleared while that wire is held,
-# so after a round that ends with violations, the held nets named in them are
-# routed again as well, in a new session from the placed database. After
-# three rounds the whole block is routed again from its guides, as before the
-# held route existed.
+# A violation that the router reports against a held wire cannot be cleared
+# while that wire is held, so after such a round the held nets named in it are
+# routed again as well, in a new session from the placed database.
+#
+# The router's count alone is not the round's result: it does not apply the
+# corner-spacing and end-of-line rules between its nets and the held nets'
+# special wires (run v9: 0 violations, and 53 markers at sign-off, all new).
+# After each round the router's checker runs on the written result with the
+# held nets restored, in windows around the routed nets (flow/eco_check.py),
+# and on the routed database before the ECO in the same boxes. A marker of the
+# result that the database before did not have (same rule, layer and box) is
+# new; the round is clean only with no new marker and none of the router's.
+# The held nets that a new marker names are routed again in the next round,
+# as for the router's own violations. After the last round the whole block is
+# routed again from its guides, as before the held route existed. Other ways
+# to make the router keep those rules against held wires were tried on run
+# v9's placed ECO and failed (runs/eco.rst).
+set ::eco_rounds 3
 proc eco_route_round { round routed_file } {
   set results $::env(RESULTS_DIR)
   set route_log $::env(LOG_DIR)/6_0_eco_route_$round.log
@@ -465,7 +478,50 @@ proc eco_route_round { round routed_file } {
     utl::warn FLW 993 "round $round of the ECO's route failed ($route_log)"
     return -1
   }
-  return $violations
+
+  # The checker on the result and on the database before it, in the same boxes
+  set boxes $results/6_0_eco_check_boxes_$round.txt
+  set new_file $::env(REPORTS_DIR)/6_0_eco_check_new_$round.rpt
+  file delete -force $boxes $new_file
+  set ::env(FRLA_CHECK_NETS) $routed_file
+  set ::env(FRLA_CHECK_BOXES) $boxes
+  set ::env(FRLA_CHECK_NEW) $new_file
+  foreach {label odb} [list after $results/6_0_eco.odb before $results/5_route.odb] {
+    set ::env(FRLA_CHECK_ODB) $odb
+    set ::env(FRLA_CHECK_REPORT) $::env(REPORTS_DIR)/6_0_eco_check_${label}_$round.rpt
+    if { $label eq "before" } {
+      set ::env(FRLA_CHECK_AFTER) $::env(REPORTS_DIR)/6_0_eco_check_after_$round.rpt
+      set ::env(FRLA_CHECK_CACHE) $results/6_0_eco_check_cache
+    } else {
+      unset -nocomplain ::env(FRLA_CHECK_AFTER) ::env(FRLA_CHECK_CACHE)
+    }
+    set check_log $::env(LOG_DIR)/6_0_eco_check_${label}_$round.log
+    catch {exec /usr/bin/time -v $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+             -python $::eco_dir/eco_check.py >$check_log 2>@1}
+    set channel [open $check_log]
+    set check_text [read $channel]
+    close $channel
+    if { ![regexp {FLW-0978\][^\n]*status 0} $check_text check_line] } {
+      utl::warn FLW 993 "round $round: the check of the database $label the ECO failed ($check_log)"
+      return -1
+    }
+    puts "round $round, database $label the ECO: [string range $check_line 10 end]"
+  }
+  unset ::env(FRLA_CHECK_AFTER) ::env(FRLA_CHECK_CACHE)
+  if { ![regexp {FLW-0969\] (\d+) new markers} $check_text match new_count] || ![file exists $new_file] } {
+    utl::warn FLW 993 "round $round: the markers were not compared ($check_log)"
+    return -1
+  }
+  set ::eco_new_nets {}
+  set channel [open $new_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    if { $line ne "" } {
+      lappend ::eco_new_nets {*}[split [lindex [split $line "\t"] 3] " "]
+    }
+  }
+  close $channel
+  utl::info FLW 968 "round $round: the router ended with $violations violations, its checker found $new_count new markers"
+  return [expr {$violations + $new_count}]
 }
 
 # Nets named in the router's violations
@@ -488,10 +544,13 @@ proc eco_violation_nets { report } {
 set ::env(FRLA_ECO_PLACED) $results/6_0_eco_placed.odb
 set ::env(FRLA_ECO_ROUTED) $results/6_0_eco.odb
 set ::env(FRLA_ECO_ROUTE_ARGS) $route_args
+# The checker's reports of the database before the ECO, by box, from this run only
+file delete -force $results/6_0_eco_check_cache
 set routed_file $results/6_0_eco_routed_nets.txt
 set routed_nets $rerouted
 set held_route 0
-for {set round 1} {$round <= 3} {incr round} {
+set ::eco_new_nets {}
+for {set round 1} {$round <= $::eco_rounds} {incr round} {
   set channel [open $routed_file w]
   puts $channel [join $routed_nets "\n"]
   close $channel
@@ -504,7 +563,7 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   set freed {}
-  foreach name [eco_violation_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] {
+  foreach name [lsort -unique [concat [eco_violation_nets $::env(REPORTS_DIR)/6_0_eco_drc.rpt] $::eco_new_nets]] {
     set net [$block findNet $name]
     if { $name ni $routed_nets && $net != "NULL" && ![$net isSpecial] } {
       lappend freed $name
@@ -514,7 +573,9 @@ for {set round 1} {$round <= 3} {incr round} {
     utl::warn FLW 993 "round $round of the ECO's route ended with $violations violations on no held net"
     break
   }
-  file copy -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
+  if { [file exists $::env(REPORTS_DIR)/6_0_eco_drc.rpt] } {
+    file copy -force $::env(REPORTS_DIR)/6_0_eco_drc.rpt $::env(REPORTS_DIR)/6_0_eco_drc_$round.rpt
+  }
   utl::info FLW 966 "round $round ended with $violations violations, [llength $freed] held nets are routed again too: [join $freed]"
   set routed_nets [concat $routed_nets $freed]
 }
@@ -535,7 +596,7 @@ if { $held_route } {
     utl::warn FLW 993 "the ECO changed wires of nets that it did not route again ([expr {[info exists wires_line] ? $wires_line : "no result, see $::env(LOG_DIR)/6_0_eco_wires.log"}]), the routed database stands"
     return
   }
-  utl::info FLW 976 [string range $wires_line 7 end]
+  utl::info FLW 976 [string range $wires_line 10 end]
 } else {
   # Full route from the guides
   # The fall-back keeps no wire. It can stop on DRT-1231 at a pin of an
