@@ -452,12 +452,15 @@ if { [env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER] } {
 # and on the routed database before the ECO in the same boxes. A marker of the
 # result that the database before did not have (same rule, layer and box) is
 # new; the round is clean only with no new marker and none of the router's.
-# The held nets that a new marker names are routed again in the next round,
-# as for the router's own violations. After the last round the whole block is
-# routed again from its guides, as before the held route existed. Other ways
-# to make the router keep those rules against held wires were tried on run
-# v9's placed ECO and failed (runs/eco.rst).
-set ::eco_rounds 3
+# Routing the held nets that the new markers name in a further round did not
+# converge on run v9's placed ECO: 53 new markers with its 72 nets, 45 with
+# the 43 held nets that they named, 57 with 41 more, since each net routed
+# again meets the same unchecked rules against its own held neighbours. Nor
+# did the other ways tried to make the router keep those rules against held
+# wires (runs/eco.rst). One held round is therefore tried (the loop frees the
+# named held nets if more rounds are set), and if it does not end clean the
+# whole block is routed again from its guides.
+set ::eco_rounds 1
 proc eco_route_round { round routed_file } {
   set results $::env(RESULTS_DIR)
   set route_log $::env(LOG_DIR)/6_0_eco_route_$round.log
@@ -598,30 +601,41 @@ if { $held_route } {
   }
   utl::info FLW 976 [string range $wires_line 10 end]
 } else {
-  # Full route from the guides
-  # The fall-back keeps no wire. It can stop on DRT-1231 at a pin of an
-  # unchanged cell (runs/eco.rst), and then the routed database stands.
+  # Full route from the guides, in a session of its own
+  # The fall-back keeps no wire. In runs v3 to v8 it ran in this session, on a
+  # database whose pins kept the access points stored by the first route, and
+  # stopped on DRT-1231 at pins of unchanged cells (runs/eco.rst). It now runs
+  # like the held route in a session of its own that clears them
+  # (flow/eco_route.py with FRLA_ECO_ALL=1). With no held net, the router's own
+  # count covers every rule, as in the detailed route stage.
   utl::warn FLW 967 "the held route did not end clean, every signal net is routed again from its guides"
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
+  set full_args [lsearch -all -inline -not -exact $route_args -droute_end_iter]
+  set ::env(FRLA_ECO_ROUTE_ARGS) [lsearch -all -inline -not -exact $full_args 20]
+  set ::env(FRLA_ECO_ALL) 1
+  set ::env(FRLA_ECO_FREE) ""
+  set route_log $::env(LOG_DIR)/6_0_eco_route_full.log
+  file delete -force $results/6_0_eco.odb
+  catch {exec /usr/bin/time -v $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+           -python $::eco_dir/eco_route.py >$route_log 2>@1}
+  unset ::env(FRLA_ECO_ALL)
+  set channel [open $route_log]
+  set route_text [read $channel]
+  close $channel
+  foreach line [split $route_text "\n"] {
+    if { [regexp {FLW-0965|FLW-097[0-5]|Elapsed \(wall|Maximum resident} $line] } {
+      puts [string range $line 0 400]
     }
   }
-  set full_args [lsearch -all -inline -not -exact $route_args -droute_end_iter]
-  set full_args [lsearch -all -inline -not -exact $full_args 20]
-  if { [catch {detailed_route {*}$full_args} message] } {
-    utl::warn FLW 993 "the ECO's full route stopped ($message), the routed database stands"
+  if { ![regexp {FLW-0975\] wrote \S+, status 0} $route_text]
+       || ![regexp {FLW-0972\] detailed route ended with (\d+) violations} $route_text match violations] } {
+    utl::warn FLW 993 "the ECO's full route failed ($route_log), the routed database stands"
     return
   }
-  set violations [detailed_route_num_drvs]
   utl::info FLW 972 "full route ended with $violations violations"
-  if { $violations != 0 || ![design_is_routed] } {
-    utl::warn FLW 993 "the ECO's full route ended with $violations violations or unrouted nets, the routed database stands"
+  if { $violations != 0 } {
+    utl::warn FLW 993 "the ECO's full route ended with $violations violations, the routed database stands"
     return
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  orfs_write_db $results/6_0_eco.odb
 }
 
 eco_extract $results/6_0_eco.odb 6_0_eco_after

@@ -37,6 +37,17 @@ if free_file:
                 odb.dbWire.destroy(net.getWire())
 
 
+# Full route
+# With FRLA_ECO_ALL=1 every signal net loses its wire and is routed again from
+# its guides, in this session of its own with the access points cleared as
+# below: the fall-back when the held route does not end clean.
+if os.environ.get("FRLA_ECO_ALL", "0") == "1":
+    for net in block.getNets():
+        if not net.isSpecial() and net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+    say("INFO", 965, "every signal net is routed again from its guides")
+
+
 # Wire shapes as special boxes
 def wire_shapes(wire):
     shapes = []
@@ -101,7 +112,8 @@ foreach library [[ord::get_db] getLibs] {
 
 to_route = [net.getName() for net in block.getNets()
             if not net.isSpecial() and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
-say("INFO", 970, f"{len(held)} nets held as special wires, {len(to_route)} nets to route: {' '.join(sorted(to_route))}")
+say("INFO", 970, f"{len(held)} nets held as special wires, {len(to_route)} nets to route: "
+    f"{' '.join(sorted(to_route)) if len(to_route) <= 1000 else '(every signal net)'}")
 
 # The guides of held nets are kept aside too, since the router rejects the
 # guides of a special net (DRT-0218)
