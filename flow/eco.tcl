@@ -562,7 +562,7 @@ for {set round 1} {$round <= $::eco_rounds} {incr round} {
     set held_route 1
     break
   }
-  if { $violations < 0 } {
+  if { $violations < 0 || $round == $::eco_rounds } {
     break
   }
   set freed {}

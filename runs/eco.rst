@@ -51,14 +51,27 @@ written to ``6_0_eco.odb``.
 The route must end with no violation. The stage reads the router's own count
 of its last iteration (``detailed_route_num_drvs``, logged as FLW-0972). A
 round ends after 20 iterations, since a violation against a held wire cannot
-be repaired while that wire is held. If a round ends with violations, the held
-nets that the router's report names are routed again too, in a new round from
-the placed database (FLW-0966), for up to three rounds. If the third round is
-not clean, or a round names no held net, every signal wire is taken up and the
-block is routed again from its guides in the stage's own session (FLW-0967),
-which was the only route of release 1.0. A stopped route, a changed net left
-without wires or a final count other than 0 keeps the routed database
-(FLW-0993).
+be repaired while that wire is held. The router's count is not enough on its
+own: against special wires it does not apply every rule (next section). So
+after the round the router's checker runs on the written result in a session
+of its own (``flow/eco_check.py``, FLW-0978), in 20 um windows around the
+routed nets' wires, once on the routing grid and once on a grid shifted by
+half a step, and then on ``5_route.odb`` in the same boxes. Every marker of
+the result that ``5_route.odb`` does not have (same rule, layer and box) is
+new (FLW-0969, ``6_0_eco_check_new_1.rpt``). The round is clean only with no
+router violation and no new marker (FLW-0968).
+
+The stage runs one such round (``::eco_rounds``). More rounds, each routing
+again the held nets that the last one's violations and new markers name
+(FLW-0966), are kept in the loop but did not converge (next section). If the
+round is not clean, every signal net is routed again from its guides
+(FLW-0967) in a session of its own that clears the stored access points, as
+the held route does (``flow/eco_route.py`` with ``FRLA_ECO_ALL=1``). In
+release 1.0 that full route ran in the fill step's own session, on pins that
+kept the first route's access points, and stopped on DRT-1231. With no held
+net the router applies every rule, as in the detailed route stage, so its
+count is the result. A stopped route, a net left without wires or a final
+count other than 0 keeps the routed database (FLW-0993).
 
 After a clean held route, ``flow/eco_wires.py`` compares the raw wire data
 (op codes and values) of every net of ``5_route.odb`` that is not in
@@ -335,12 +348,86 @@ Limits and open points
   a second round routes the named held nets as well; that is a change to
   nets that the ECO did not touch, which the wire check accounts for and the
   log lists.
-- The full-route fall-back is kept as the last resort and was not reached in
-  runs ecoE and ecoF. It can stop on DRT-1231 as in release 1.0.
+- The router does not apply the corner-spacing and end-of-line rules between
+  its nets and special wires, so a held route is clean only where it
+  happens to keep those distances. On run v9's placed ECO it did not, and no
+  way tried made it (section above); that ECO goes to the full route, which
+  keeps no wire.
+- The full-route fall-back now runs in a session of its own with the stored
+  access points cleared (run v10, ``runs/run_v10.rst``).
 - The cause of DRT-1231 above rests on the six pins' geometry, the router's
   messages and the leads ruled out. It was not proved inside the router.
 - The wire check compares signal nets' wires only. Special nets and fill are
   not compared.
+
+The held route against the router's checker
+-------------------------------------------
+
+Run v9 (``runs/run_v9.rst``) was the first release run with the held route.
+Its second round ended at 0 violations by the router's count, and sign-off's
+routing check found 53 markers, each between a rerouted net and another net.
+The checker (``drt::check_drc``) gives the cause. On a copy of run v9's
+``6_0_eco.odb``, over the box (67, 91) to (72, 103) um, it found two corner
+spacing markers (``_001341_`` against ``net6822`` on M2, ``_017567_`` against
+``net7798`` on M3); with every held net made special again, as during the
+route, it found none in the same box. The router therefore leaves the corner
+spacing (20 nm on M2 and M3), end-of-line spacing (25 nm within 20 nm) and
+end-of-line keep-out rules unchecked between its nets and special wires,
+while it keeps the 18 nm minimum spacing; sign-off checks the same shapes as
+signal wires.
+
+Run in the route's own session after the held nets were restored, the
+checker also found no marker (31.5 GB): it reused the router's design, with
+the held nets still special. ``flow/eco_check.py`` therefore runs in a
+session of its own on the written database. On run v9's ``6_0_eco.odb`` with
+its 72 routed nets, 5 boxes of 24 windows, it found 539 markers, and 433 on
+``5_route.odb`` in the same boxes (about 3.5 min each on 8 threads, 14.5 GB).
+The difference is 53 new markers, and they are sign-off's 53: same rule,
+layer and centre within 2 nm, each of them. ``make eco-check-bad`` moves the
+driver of ``tun_valid`` (``tests/cases/eco_check_moved.txt``) two sites
+without a new route, and the check found 5 new markers and rejected it.
+
+Ways tried to make the route clean, each on a copy of run v9's placed ECO
+(``6_0_eco_placed.odb``, 72 nets to route) on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Result
+   * - Route again, with the changed nets, the held nets that the new markers
+       name (115 nets)
+     - Router 0 violations (8 min, 8.8 GB); 45 new markers: 9 at the 72
+       changed nets, 36 between the freed held nets and their own held
+       neighbours
+   * - The same once more (156 nets)
+     - Router 0 violations; 57 new markers. Each net routed again meets the
+       unchecked rules against its next held neighbours: no convergence
+   * - Obstructions over the 50 new markers' boxes, widened by 10 nm, for a
+       route of the same 72 nets
+     - Router stuck at 16 violations (shorts and end-of-line keep-outs on M2
+       and M3 against the obstructions) from the 6th iteration on; stopped
+   * - A non-default rule of twice the minimum spacing on M2 to M7 for the
+       routed nets
+     - 3,025, 2,334 and 2,004 violations in the first three iterations: the
+       rule bars the track beside every held wire; stopped
+   * - Held nets as signal nets marked do-not-touch
+     - Ignored by the router: iteration 0 routed every net again (24 GB,
+       9.5 min, 626 violations); stopped
+   * - Held nets as signal nets with wire type FIXED
+     - The same (iteration 0: 626 violations, 11.5 min, 24.5 GB); stopped
+   * - Held nets as signal nets without guides
+     - Iteration 0 routed every net again (649 violations, 24 GB), and
+       iteration 1 ended at 649 again; stopped
+   * - Repair in single steps (``detailed_route -single_step_dr``, then
+       ``detailed_route_step_drt`` in its DRC rip-up mode) on run v9's result
+       with every net a signal net
+     - Nothing rerouted, 0 violations reported: the steps repair only markers
+       that the router found itself, and ``drt::check_drc`` in the same
+       session (540 markers) does not hand its markers to them
+
+None of them ended clean, so the stage keeps one held round, checked as above,
+and routes the whole block again when that round is not clean.
 
 Earlier runs
 ------------
@@ -348,7 +435,7 @@ Earlier runs
 The runs below used the former recovery of the full route: when the route
 stopped on DRT-1231, the nets of that cell were routed again, and after a
 second stop every signal wire was taken up and the block routed again from
-its guides. That recovery is now only the last resort, after three held rounds.
+its guides. That recovery is now only the last resort, after the held round.
 
 Run slewA
 ~~~~~~~~~

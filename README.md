@@ -72,10 +72,13 @@ Release 1.1 is not reached. Main carries these changes since release 1.0:
 - The ECO routes only the nets that it changed, in a session where every
   other net is held as special wires, checks that every held net keeps its
   wires exactly (`make eco-wires-bad` shows the check rejecting a lost wire),
-  reads the router's count, frees the held nets that a violation names for a
-  second round, and keeps the full route only as a last resort. It repairs
-  hold to 5 ps at both corners, and only pins over a slew or capacitance
-  limit start its driver repair (`runs/eco.rst`).
+  and runs the router's checker on its result and on the routed database
+  before it in the same windows (`make eco-check-bad` shows it rejecting a
+  moved cell). The router does not apply the corner-spacing and end-of-line
+  rules against special wires, so a held route that leaves a new marker is
+  replaced by a full route from the guides in a session of its own, which
+  keeps no wire (`runs/eco.rst`). It repairs hold to 5 ps at both corners,
+  and only pins over a slew or capacitance limit start its driver repair.
 - The `core_clk` pin lies wholly inside the die on an M5 track, and the
   floorplan check rejects a pin or an obstruction past the die
   (`runs/supply_pins.rst`).
@@ -95,11 +98,18 @@ SIGNOFF FAIL frla (not signed off): 26 passed; failed: routing, drc; not applica
 ```
 
 Every marker (53 in the routing check, 12 in DRC) joins a net that the ECO
-routed again to its neighbour, and the ECO's router counted none of them.
-Both checks stand in `signoff/pending`. Timing met with margin: setup +28.1
-ps (func) and +30.6 ps (shift) at SS, hold +5.7 ps at FF in both modes, and
-the ECO's own figures agree with sign-off's within 0.1 ps. The run's record
-was not committed.
+routed again to its neighbour, and the ECO's router counted none of them:
+against special wires the router does not apply the corner-spacing and
+end-of-line rules. The ECO now runs the router's checker on its result and
+falls back to a full route in a session of its own when the held route leaves
+a new marker (`runs/eco.rst`). Run v10 ran that ECO, and the stages after
+it, on a copy of run v9's build folder (commit 07844fe, not a clean run,
+`runs/run_v10.rst`): the held round left the same 53 markers, the full route
+ended at 0 violations in 51 minutes, and sign-off passed `routing` and `drc`,
+which failed only on their pending rows; those rows are removed. Its other
+failure is `record`, against run v8's record (4,254 excepted endpoints
+against 6,776). Setup +31.7 ps (func) and +27.4 ps (shift) at SS, hold
++7.0 ps at FF in both modes. The next release run writes the record.
 
 ## Targets and results
 
@@ -158,8 +168,8 @@ clock trees with the gates represented on one register tree, clock gate
 clusters of at most 14 flops and 25 um kept off the macros, SRAM clock chains
 of at least one buffer, repair at both corners, routing, an ECO stage on the
 extracted design (driver resizing, splitting of wire-bound nets and of nets
-whose driver has no larger size, setup and hold repair, and a second route of
-a stopped cell's nets or of every net), fill, GDS and the hand-off views
+whose driver has no larger size, setup and hold repair, a held route of the
+changed nets checked by the router's checker, or a full route), fill, GDS and the hand-off views
 (`make handoff`: GDS, netlist, abstract LEF, Liberty at SS and FF, SPEF, a
 standalone SDC for each mode and the Gray-bus report, read back by
 `make handoff-check`), with the integration notes (`doc/integration.rst`).
@@ -168,11 +178,17 @@ the port clock skew of `core_clk` (run v7) pass in run v8.
 
 Open, with the figures of run v8 unless another run is named:
 
-- Release 1.1 is not signed off. Run v9 fails `routing` and `drc` at the
-  ECO's rerouted nets (`signoff/pending`, `runs/run_v9.rst`). The ECO needs a
-  check of its result by the router's checker with the held wires restored,
-  feeding the next round. The cause of DRT-1231 in a full ECO route is argued
-  from the pins' geometry and not proved inside the router (`runs/eco.rst`).
+- Release 1.1 is not signed off. A clean `make signoff SIGNOFF_FLAGS=--record`
+  of the present flow, and a second clean run for its `record` check, are
+  still to run. On run v9's routed database the ECO's held route leaves 53
+  markers that the router does not count, so the ECO routes the whole block
+  again (run v10: clean, 51 minutes, 25.8 GB) and keeps no wire: the ECO is
+  not incremental on this design. Ways tried to make the held route clean
+  are listed in `runs/eco.rst`. The ECO's changes come mostly from five
+  wire-bound nets whose slew the global route underestimates (55 pins over
+  the limit after routing); repairing them before detailed routing would
+  leave the ECO fewer nets. The cause of DRT-1231 in release 1.0's full ECO
+  route is argued from the pins' geometry and not proved inside the router.
 - Hold in release 1.0 is thin: +1.7 ps at FF. Run v9 reads +5.7 ps.
 - The 5.9 ps gap between the ECO's own setup and sign-off's in the clean
   rebuild of release 1.0 was not traced; in runs v8 and v9 the two agree
