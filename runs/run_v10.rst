@@ -118,8 +118,33 @@ record; the next release run writes it with ``--record``.
      - 0, 0
 
 The ECO's own worst setup (+27.4 ps, both modes under the flow SDC) equals
-sign-off's shift figure, and its hold (+7.0 ps) sign-off's at FF. The own
-reports, simulations and views were not run on run v10.
+sign-off's shift figure, and its hold (+7.0 ps) sign-off's at FF. 
+
+After the sign-off run, the own reports, simulations and views ran in the
+same clone (``make -k reports reports-bad simulations handoff lane-report
+lane-report-bad exception-report exception-report-bad handoff-check
+handoff-check-bad eco-wires-bad eco-check-bad``, 00:38 to 01:18 UTC, exit
+0). Each passed and rejected its bad inputs: clock tree, Gray, cell, lane and
+exception reports at both corners, scan shift and four-state runs, the
+hand-off views, and the two ECO checks. The read-back of the hand-off SDCs
+equals sign-off's slacks in both modes at SS and FF:
+
+.. code-block:: text
+
+   pass   frla_func_SS                   func   SS     setup        31.7       31.7
+   pass   frla_func_SS                   func   SS     hold         18.3       18.3
+   pass   frla_func_FF                   func   FF     setup       242.4      242.4
+   pass   frla_func_FF                   func   FF     hold          7.0        7.0
+   pass   frla_shift_SS                  shift  SS     setup        27.4       27.4
+   pass   frla_shift_SS                  shift  SS     hold         26.7       26.7
+   pass   frla_shift_FF                  shift  FF     setup       167.5      167.5
+   pass   frla_shift_FF                  shift  FF     hold          7.0        7.0
+   handoff_check: passed, 5 sessions
+   eco-wires-bad: the lost wire was rejected
+   [INFO FLW-0969] 5 new markers against the database before
+   eco-check-bad: the moved cell was rejected
+
+The skew record was not run on run v10's netlist.
 
 What it shows and what it does not
 ----------------------------------
