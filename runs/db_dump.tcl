@@ -19,16 +19,21 @@ foreach net [$block getNets] {
   set pins [lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
+  # The wire in its stored encoding: each element's opcode, data and, for
+  # points, its coordinates, in the order that the router wrote them
   set wire [$net getWire]
-  set shapes ""
+  set shapes {}
   if { $wire ne "NULL" } {
-    set shapes [lsort [lmap box [$wire getShapes] {
-      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    }]]
+    set n [$wire length]
+    for {set i 0} {$i < $n} {incr i} {
+      set op [$wire getOpcode $i]
+      lappend shapes "$op:[$wire getData $i]"
+    }
   }
   lappend lines "net [$net getName] [$net getSigType] {$pins} [llength $shapes] {$shapes}"
 }
 foreach line [lsort $lines] {
   puts $out $line
 }
+puts $out "end of dump"
 close $out

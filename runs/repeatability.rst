@@ -12,9 +12,17 @@ Two runs on one machine
 
 We built two clean clones of 5934b62 side by side on this machine, at 8
 threads each, and dumped every stage's database in name order with
-``runs/db_dump.tcl`` (each cell's master, location, orientation and status,
-and each net's pins and wire shapes). Run v8's own databases were dumped the
-same way.
+``runs/db_dump.tcl`` (each cell's master, location, orientation and status).
+Run v8's own databases were dumped the same way.
+
+Note that every dump of this record before the section *Wires included*
+below holds the cells only. The script was meant to write each net's pins
+and wire shapes after the cells, but it stopped with an error at the first
+net (it called a method that a wire does not have), and the error in its log
+went unnoticed. ``runs/db_dump.tcl`` now writes each net's pins and its wire
+in the router's stored encoding (every opcode and datum, coordinates
+included), and ends with the line ``end of dump``; a dump without that line
+is void.
 
 .. list-table::
    :header-rows: 1
@@ -145,21 +153,48 @@ stage keys agree, and so do their dumps:
    * - ``route.guide`` (file)
      - 0e6aac26
      - 0e6aac26
-   * - ``5_route`` (wires included)
+   * - ``5_route`` (cells only)
      - cd1825ec
      - cd1825ec
-   * - ``6_0_eco`` (the ECO's routed result)
+   * - ``6_0_eco`` (the ECO's routed result, cells only)
      - 22acd42b
      - 22acd42b
 
 Both detailed routes passed through the same violation counts (27,076,
-3,998, 2,617, 111, 2, 1, 1, 0), and the routed databases agree in every
-cell and in every net's wire shapes (``5_route`` dumps cd1825ec in both,
-167,336 lines). Both ECO stages made the same repairs, routed the same 71
-nets, freed the same held net (``_019687_``) after a first round with one
-violation, and wrote the same database. Run v9b's final report and sign-off
-had not run when the session ended, so its sign-off figures and its
-``record`` check are not compared.
+3,998, 2,617, 111, 2, 1, 1, 0), and their cells agree. Both ECO stages made
+the same repairs, routed the same 71 nets, freed the same held net
+(``_019687_``) after a first round with one violation, and wrote databases
+whose cells agree. Run v9b's final report and sign-off had not run when the
+session ended, so its sign-off figures and its ``record`` check are not
+compared.
+
+Wires included
+--------------
+
+The hashes above cover the cells only (see the note at the top). With the
+corrected ``runs/db_dump.tcl``, which writes every net's pins and wire, the
+databases of runs v9 and v9b that were still on this machine were dumped
+again on 25 December:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage result
+     - Run v9
+     - Run v9b
+     - Lines
+   * - ``5_route``
+     - 1ff1ca08
+     - 1ff1ca08
+     - 237,923
+   * - ``6_0_eco``
+     - 565501cf
+     - 565501cf
+     - 238,042
+
+So the two runs agree in every net's wire too, at detailed routing and after
+the ECO. The stages before detailed routing hold no wires, and their
+cell-only hashes stand.
 
 Not checked
 -----------

@@ -38,5 +38,5 @@ ecoD,84dae7f,ECO (refused),-3.0,,0.8,,4,,eco.rst,held route of 61 changed nets o
 ecoE,84dae7f,ECO (refused),17.0,,-4.5,,0,,eco.rst,held route in rounds: round 2 with 4 freed held nets ended at 0; refused on 24 slew misses and hold -4.5 ps from near-limit driver repairs
 ecoF,84dae7f,ECO,17.2,,4.9,,0,,eco.rst,committed stage on run v8's routed database: 3 cells and 7 nets changed; route 1.5 min 4.5 GB; all 68887 held nets exact
 v9,84dae7f,GDS and sign-off,28.1,0.0,5.7,0,53,10395,run_v9.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 6fe5d5b: global route hold +12.0 ps; before the ECO setup +27.6 ps hold +0.3 ps 55 slew misses; ECO 50 cells 72 nets in two held rounds, 70497 held nets exact; SIGNOFF FAIL on routing (53 markers) and drc (12) at ECO-routed nets; 26 checks pass; record not kept"
-v9b,84dae7f,ECO,28.1,,5.7,0,,,repeatability.rst,"make signoff in a second clean clone of 6fe5d5b, started an hour after v9: same databases as v9 through 5_route (wires included) and the ECO's 6_0_eco; stopped by the session end before its sign-off"
+v9b,84dae7f,ECO,28.1,,5.7,0,,,repeatability.rst,"make signoff in a second clean clone of 6fe5d5b, started an hour after v9: same databases as v9 through 5_route and the ECO's 6_0_eco (cells first; wires compared on 25 December, equal); stopped by the session end before its sign-off"
 v10,84dae7f,GDS and sign-off,27.4,,7.0,0,0,10395,run_v10.rst,"ECO stage of 07844fe on a copy of run v9's build (not a clean run): held round 71 nets, router 1 violation and 53 new checker markers, so full route in its own session 51 min 25.8 GB 0 violations; sign-off: routing and drc pass (pending rows removed), record fails on excepted endpoints 4254 against run v8's 6776; not recorded"
