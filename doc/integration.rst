@@ -7,26 +7,21 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Every figure here names its run. They come from run v9 unless marked
-otherwise: ``make signoff SIGNOFF_FLAGS=--record`` of commit 6fe5d5b, whose
-sign-off run passed 26 checks and ended in SIGNOFF FAIL on two, routing and
-DRC. Sign-off's router check found 53 spacing and end-of-line markers on M2
-to M5, each against a net that the ECO had routed again, and the DRC deck
-found 12 corner-to-corner spacing markers on M2 and M3. Run v9's views are
-therefore those of a design that is not signed off. Release 1.0 rests on run
-v8 (commit 74de827, SIGNOFF PASS), whose views differ from run v9's where
-this text says so.
+Every figure here names its run. They come from run v11 unless marked
+otherwise: ``make signoff SIGNOFF_FLAGS=--record`` of commit a6811d4, the
+run of release 1.1. Release 1.0 rests on run v8 (commit 74de827), whose
+views differ from run v11's where this text says so.
 
 Outline and pins
 ----------------
 
 The outline is fixed. The die is 220.88 x 148.70 um (``SIZE 220.883 BY
 148.703`` in the abstract LEF) and the core 216.54 x 144.18 um. The die area,
-32,846 um2 in run v9, is a goal of sign-off locked at 32,800 to 32,900 um2.
+32,846 um2 in run v11, is a goal of sign-off locked at 32,800 to 32,900 um2.
 The abstract LEF blocks M1 to M7 over the whole die.
 
 The pins are placed by ``flow/pins.tcl``. The pins below were read from the
-final database of run v9 (``runs/integration_figures.tcl`` with sign-off's SS
+final database of run v11 (``runs/integration_figures.tcl`` with sign-off's SS
 parasitics), and every signal pin but ``core_clk`` is where run v8 had it.
 Positions are of the pin's centre, in um from the die's lower left corner.
 
@@ -109,7 +104,7 @@ other. ``rx_clkN`` may stop while ``rx_rst_nN`` is low, and with the lane
 count at 3 ``rx_clk3`` may be absent altogether. In scan shift all five clock
 pins run at 100 MHz.
 
-The clock trees of run v9, from ``make clock-report`` on the final database
+The clock trees of run v11, from ``make clock-report`` on the final database
 with the parasitics that sign-off extracted, are in ps from the clock pin:
 
 .. list-table::
@@ -126,61 +121,61 @@ with the parasitics that sign-off extracted, are in ps from the clock pin:
      - FF skew
    * - ``core_clk``
      - 11,827 and 16 macros
-     - 331.6
-     - 228.3
-     - 69.3
-     - 215.9
-     - 140.4
-     - 54.9
+     - 330.1
+     - 227.3
+     - 69.1
+     - 214.4
+     - 140.0
+     - 54.3
    * - ``rx_clk0``
      - 344
-     - 131.4
-     - 95.2
-     - 18.6
-     - 77.3
+     - 130.9
+     - 95.1
+     - 18.3
+     - 77.2
      - 53.7
-     - 14.3
+     - 14.2
    * - ``rx_clk1``
      - 344
-     - 137.7
-     - 97.0
-     - 22.1
-     - 77.3
-     - 55.5
-     - 12.2
+     - 138.4
+     - 96.8
+     - 23.0
+     - 77.8
+     - 55.3
+     - 12.9
    * - ``rx_clk2``
      - 344
-     - 138.9
-     - 92.9
-     - 28.8
-     - 80.4
-     - 52.9
-     - 18.6
+     - 139.1
+     - 93.1
+     - 28.7
+     - 80.3
+     - 53.0
+     - 18.3
    * - ``rx_clk3``
      - 344
-     - 128.3
-     - 95.3
-     - 16.4
-     - 75.2
-     - 54.7
-     - 11.4
+     - 128.6
+     - 95.7
+     - 16.2
+     - 75.4
+     - 54.6
+     - 11.8
 
 Insertion is the latest sink with the late derate of 5%, earliest the first
 sink with the early derate, and skew the spread of the sinks with the late
 derate on both. The specification limits insertion to 350 ps and skew to
-80 ps on every clock. The SRAM clock pins of ``core_clk`` see 282.1 to
-330.6 ps at SS and 172.4 to 215.9 ps at FF. The latest sink at FF is the
-clock pin of ``u_repack.g_video[2].u_video_hi``, and at SS a register of
-``u_repack.g_pending[16]``, 1.0 ps after the latest macro. Sign-off's port
-check puts the ``core_clk`` port registers within 30.3 ps of their mean at
-SS (mean 268.1 ps, limit 47.05 ps), and the lane port registers within
-11.3 ps of theirs (limit 150 ps).
+80 ps on every clock. The SRAM clock pins of ``core_clk`` see 281.8 to
+328.4 ps at SS and 172.2 to 213.9 ps at FF. The latest sink at both corners
+is a register of ``u_repack.g_pending[16]``, 1.7 ps after the latest macro at
+SS and 0.5 ps at FF. Sign-off's port check puts the ``core_clk`` port
+registers within 29.1 ps of their mean at SS (mean 267.4 ps, limit
+47.05 ps), and the lane port registers within 11.6 ps of theirs (limit
+150 ps).
 
 The core-side budgets, and those of the scan ports, refer to the register
 whose clock arrival lies nearest the mean arrival of its clock. Sign-off's
 timing picks it in each mode and corner, and each hand-off SDC names the
 register that sign-off picked for its mode and corner, which ``make
-handoff`` checks. In run v9 both modes took the same registers at each
+handoff`` checks. In run v11 both modes took the same registers at each
 corner (the four SDCs of ``build/handoff``, each checked against sign-off's
 five references):
 
@@ -192,35 +187,35 @@ five references):
      - SS, ``frla_func_SS.sdc`` and ``frla_shift_SS.sdc``
      - FF, ``frla_func_FF.sdc`` and ``frla_shift_FF.sdc``
    * - ``core_clk``
-     - ``u_repack.g_pending[11].data[87]$_DFF_P_``
-     - ``u_config.g_queue[2].entry_word[19]$_DFF_P_``
+     - ``g_lane[2].u_deskew.fec_req_syndromes[27]$_DFF_P_``
+     - ``u_config.g_counter[4].count[21]$_SDFFE_PP0P_``
    * - ``rx_clk0``
-     - ``g_lane[0].u_elastic.g_entry[3].entry_data[15]$_DFF_P_``
-     - ``g_lane[0].u_elastic.g_entry[0].entry_data[8]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[6].entry_data[20]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[7].entry_data[20]$_DFF_P_``
    * - ``rx_clk1``
-     - ``g_lane[1].u_elastic.g_entry[3].entry_data[22]$_DFF_P_``
-     - ``g_lane[1].u_elastic.g_entry[3].entry_data[21]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[3].entry_data[20]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[3].entry_data[13]$_DFF_P_``
    * - ``rx_clk2``
-     - ``g_lane[2].u_lane_rx.wr_data[17]$_DFF_P_``
-     - ``g_lane[2].u_elastic.g_entry[3].entry_data[27]$_DFF_P_``
+     - ``g_lane[2].u_lane_rx.wr_data[21]$_DFF_P_``
+     - ``g_lane[2].u_elastic.g_entry[1].entry_data[25]$_DFF_P_``
    * - ``rx_clk3``
-     - ``g_lane[3].u_elastic.g_entry[0].entry_data[33]$_DFF_P_``
-     - ``g_lane[3].u_elastic.g_entry[7].entry_data[35]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[1].entry_data[25]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[1].entry_data[5]$_DFF_P_``
 
-The ``core_clk`` reference of run v9 sees its clock 268.1 ps after the pin at
-SS, against a mean of 268.1 ps over the clock pins of the ``core_clk``
-registers (sign-off's reference row and ``clock_arrival_core_clk_func_SS_ns``),
-and 165.5 ps against a mean of 165.5 ps at FF. A router that times the block
+The mean arrival over the clock pins of the ``core_clk`` registers in run
+v11 is 267.4 ps after the pin at SS and 164.9 ps at FF (sign-off's
+``clock_arrival_core_clk_func_SS_ns`` and ``_FF_ns``), and the reference is
+the register nearest that mean at each corner. A router that times the block
 at FF must therefore read the FF SDC, whose budgets count from another
 register. Run v8's references were other registers.
 
 The Liberty views carry the trees as minimum and maximum clock-tree paths
-without the derates. For the rising edge of ``core_clk`` in run v9 they are
-240.3 and 315.8 ps at SS and 147.8 and 205.6 ps at FF (``frla_SS.lib`` and
+without the derates. For the rising edge of ``core_clk`` in run v11 they are
+239.2 and 314.4 ps at SS and 147.4 and 204.2 ps at FF (``frla_SS.lib`` and
 ``frla_FF.lib``). With the early and late derates of 5% these give the
-earliest and latest sinks of the table above (240.3 x 0.95 = 228.3 ps and
-315.8 x 1.05 = 331.6 ps at SS). The falling edge reads up to 332.1 ps at SS
-and 220.0 ps at FF.
+earliest and latest sinks of the table above (239.2 x 0.95 = 227.3 ps and
+314.4 x 1.05 = 330.1 ps at SS). The falling edge reads up to 329.9 ps at SS
+and 217.8 ps at FF.
 
 Resets
 ------
@@ -406,21 +401,21 @@ that lies on no shape of its own net.
      - 17.6 mV
      - 2.51%
      - 123
-     - v9
+     - v11
    * - VDD
      - 13.4 mV
      - 1.91%
      - 162
-     - v9
+     - v11
 
 The specification limits the drop to 3% on each rail. The router's own grid
 drop adds to ours, and the router's share of the chip-level budget must leave
-the 3% to this block. Run v9's power analysis gave 91.4 mW for the block at
+the 3% to this block. Run v11's power analysis gave 91.4 mW for the block at
 TT with the activity of the sustained workload, 70.4 mW of it in the macros.
 Both rails' worst drop lies at ``u_repack.u_video_queue`` (89.4, 95.6 um), as
 in run v8.
 
-Run v9's abstract LEF holds these 44 and 42 shapes, and ``make
+Run v11's abstract LEF holds these 44 and 42 shapes, and ``make
 handoff-check`` found every feed point on one of them. Note that release
 1.0's abstract LEF (run v8) shows only the 20 core straps
 of each net as pins, and 48 of the VDD and 22 of the VSS feed points lie on
@@ -459,7 +454,7 @@ by the chain's length and inverted when that length is odd.
      - 983
      - inverted
 
-The lengths are those of run v9, where the shift test (``tests/scan_shift.py``)
+The lengths are those of run v11, where the shift test (``tests/scan_shift.py``)
 flushed a pattern through all 16 chains at 100 MHz on the final database
 (1,047 shifts, 16 chains traced, 0 failures), with the same lengths as in
 run v8. The chains hold 13,137 flops. The other 50 are the first stage of
@@ -480,7 +475,7 @@ Each lane's elastic buffer passes its write pointer to ``core_clk`` and its
 read pointer to ``rx_clkN`` as a 4-bit Gray count through a two-stage
 synchronizer. The specification bounds each bit's delay from the launch
 flop's clock pin to the first synchronizer stage at 800 ps, and the spread
-across the four bits of a bus at 250 ps. Run v9's figures, in ps, from
+across the four bits of a bus at 250 ps. Run v11's figures, in ps, from
 ``make gray-report`` on the final database with sign-off's SS and FF
 parasitics (``build/handoff/frla_gray.txt`` gives every bit):
 
@@ -498,61 +493,61 @@ parasitics (``build/handoff/frla_gray.txt`` gives every bit):
    * - Lane 0 write
      - ``g_lane[0].u_elastic.wr_ptr_gray[3:0]`` (bit 3: ``wr_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 121.2
-     - 29.1
-     - 61.1
-     - 13.6
+     - 121.7
+     - 29.8
+     - 61.5
+     - 14.0
    * - Lane 0 read
      - ``g_lane[0].u_elastic.rd_ptr_gray[3:0]`` (bit 3: ``rd_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 121.3
-     - 31.5
-     - 61.3
-     - 14.8
+     - 121.0
+     - 31.1
+     - 61.1
+     - 14.5
    * - Lane 1 write
      - ``g_lane[1].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 113.2
-     - 25.6
-     - 57.2
-     - 10.7
+     - 111.8
+     - 24.5
+     - 56.7
+     - 10.1
    * - Lane 1 read
      - ``g_lane[1].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_rd_ptr_sync.stage1[3:0]``
      - 120.0
-     - 34.4
+     - 33.3
      - 61.0
-     - 16.5
+     - 15.9
    * - Lane 2 write
      - ``g_lane[2].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 146.7
-     - 31.6
-     - 73.8
-     - 13.9
+     - 147.2
+     - 30.7
+     - 74.0
+     - 13.7
    * - Lane 2 read
      - ``g_lane[2].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 132.5
-     - 34.1
-     - 67.1
-     - 16.6
+     - 133.1
+     - 34.2
+     - 67.4
+     - 16.7
    * - Lane 3 write
      - ``g_lane[3].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 121.1
-     - 28.4
-     - 61.3
-     - 13.5
+     - 123.9
+     - 31.7
+     - 62.5
+     - 14.9
    * - Lane 3 read
      - ``g_lane[3].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 125.3
-     - 29.7
-     - 63.0
-     - 14.3
+     - 124.1
+     - 28.9
+     - 62.4
+     - 13.9
 
-At most 146.7 ps of delay and 34.4 ps of spread at SS, and 73.8 and 16.6 ps
+At most 147.2 ps of delay and 34.2 ps of spread at SS, and 74.0 and 16.7 ps
 at FF. The delay is the late-derated maximum of a bus's bits; the spread is
 the late-derated delay of its slowest bit less the early-derated delay of its
 fastest.
@@ -626,28 +621,28 @@ unexpected warning.
      - Hold, hand-off
      - Hold, sign-off
    * - ``frla_func_SS``
-     - +28.1 ps
-     - +28.1 ps
-     - +17.4 ps
-     - +17.4 ps
+     - +31.7 ps
+     - +31.7 ps
+     - +18.3 ps
+     - +18.3 ps
    * - ``frla_func_FF``
-     - +243.8 ps
-     - +243.8 ps
-     - +5.7 ps
-     - +5.7 ps
+     - +242.4 ps
+     - +242.4 ps
+     - +7.0 ps
+     - +7.0 ps
    * - ``frla_shift_SS``
-     - +30.6 ps
-     - +30.6 ps
-     - +26.5 ps
-     - +26.5 ps
+     - +27.4 ps
+     - +27.4 ps
+     - +26.7 ps
+     - +26.7 ps
    * - ``frla_shift_FF``
-     - +169.5 ps
-     - +169.5 ps
-     - +5.7 ps
-     - +5.7 ps
+     - +167.5 ps
+     - +167.5 ps
+     - +7.0 ps
+     - +7.0 ps
 
-Run v9's ``make signoff`` wrote all eleven files after its failed sign-off
-run, and ``make handoff-check`` printed ``handoff_check: passed, 5
+Run v11's ``make signoff`` wrote all eleven files after its sign-off run,
+and ``make handoff-check`` printed ``handoff_check: passed, 5
 sessions``. The abstract and both Liberty views hold the same 872 signal
 pins, every feed point lies on a supply pin of its net, and the only warnings
 were the platform Liberty's STA-1212 lines and the five reset inputs without
@@ -657,7 +652,7 @@ files, with one SDC for each mode resolved at SS.
 
 To rebuild the views alone, run ``make handoff``. ``make signoff`` rebuilds
 them together with sign-off and the project's own reports, whose figures
-then replace those of run v9 here.
+then replace those of run v11 here.
 
 The views have these caveats:
 
@@ -676,12 +671,12 @@ The views have these caveats:
   gate whose ``SE`` is held at 1. A router that times ``shift`` with those
   models therefore leaves every register behind a gate unclocked, and also
   every port budget that counts from such a register. Both ``core_clk``
-  references of run v9 (``u_repack.g_pending[11].data[87]`` and
-  ``u_config.g_queue[2].entry_word[19]``) are such registers, so all of the
+  references of run v11 (``g_lane[2].u_deskew.fec_req_syndromes[27]`` and
+  ``u_config.g_counter[4].count[21]``) are such registers, so all of the
   core-side budgets would be untimed. Sign-off's copies of those models
   pass the clock, and ``make handoff-check`` reads them. A router must time
   ``shift`` with clock-gate models that pass the clock, as sign-off's do.
-- The hold slack at FF is thin: +5.7 ps in run v9 in both modes, where the
+- The hold slack at FF is thin: +7.0 ps in run v11 in both modes, where the
   ECO repairs hold to 5 ps, on a data input of a video SRAM (from
   ``u_repack.g_channel[0].held_data[123]`` to
   ``u_repack.g_video[2].u_video_hi.u_ram``, pin ``wd_in[59]``). It touches

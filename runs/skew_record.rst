@@ -16,9 +16,13 @@ netlist of run v5 (``6_final.v`` of that run's database, in its clean clone),
 on the RTL and the final netlist of run v7 (``make skew-record``'s command
 in run v7's clone, both ``pass``, the netlist's ``skew:`` lines equal to the
 RTL's word for word, one BENCH PASS), and on the RTL and the final netlist of
-run v8, the signed-off run (the same command in run v8's clone, beside its
-``make signoff``; both ``pass``, the 14 ``skew:`` lines of each log equal to
-run v7's),
+run v8, the signed-off run of release 1.0 (the same command in run v8's
+clone, beside its ``make signoff``; both ``pass``, the 14 ``skew:`` lines of
+each log equal to run v7's), and on the RTL and the final netlist of run
+v11, the signed-off run of release 1.1 (the same command in run v11's clone
+on 25 December, 05:22 to 05:49 UTC, after its sign-off run; both ``pass``,
+netlist build 1,227 s and run 96 s, the 14 ``skew:`` lines of each log equal
+to run v8's),
 with the platform's cell models, the macro models and ``+output_delay_ns=0.1``
 for the flop models' output delay. The four logs of runs v3 and v5 have the
 same ``skew:`` lines, word for word, and one BENCH PASS each, and those of
