@@ -220,3 +220,14 @@ Run v8's figures come from ``runs/release_1_0.rst``, ``runs/reports_v8.txt``
 and its record; its drop fed only at its LEF's pins (2.96% on VDD, 2.74% on
 VSS) is in ``runs/supply_pins.rst``. Run v11's come from
 ``runs/reports_v11.txt`` and ``runs/signoff.csv``.
+
+At the release commit
+---------------------
+
+The commits after a6811d4 change ``README.md``, ``doc/`` and ``runs/`` only:
+run v11's record, its report excerpts and layout picture, these records,
+the integration notes and the dump script ``runs/db_dump.tcl``, which no
+stage reads. No stage input changed, so ``make`` builds the same database
+from the release commit. ``signoff run`` was not run again on run v11's
+database at the release commit; the record that it would compare is run
+v11's own, which run v11b's sign-off run compared (``record`` passed).
