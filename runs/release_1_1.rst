@@ -109,11 +109,11 @@ the release run of commit 6fe5d5b, whose flow up to the ECO is the same.
      - 1ff1ca08
    * - ``6_0_eco`` (the full route), wires included
      - 57f584ce
-     - killed, see below
+     - 57f584ce (ECO run again)
      - not run (run v10: 57f584ce)
    * - ``6_final``, wires included
      - 57f584ce
-     - not reached
+     - 57f584ce (ECO run again)
      - not run (run v10: 57f584ce)
 
 Both runs printed "inputs changed" for all 15 stages. Through detailed
@@ -142,8 +142,22 @@ copied into run v11b's clone before its sign-off run:
 The ECO stage does not stop ``make`` when its full route dies; only the
 sign-off run then stops the unrepaired database. This is listed in README.
 
-Run v11b's ECO stage was started again alone in the same clone at 05:44
-UTC, from its own routed database, with ``make final``.
+Run v11b's ECO stage was then run again alone in the same clone, from its
+own routed database, with ``make final`` (05:44 to 06:51 UTC; the ECO's
+stage key removed, so that it printed "inputs changed" for ``eco`` and the
+stages after it). It made the same 50 repairs and the same held round with
+53 new markers, and its full route ended at 0 violations in 46 min 52 s
+(25.9 GB):
+
+.. code-block:: text
+
+   [INFO FLW-0972] full route ended with 0 violations
+   [INFO FLW-0990] after the ECO: worst setup 27.4 ps, worst hold 7.0 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-0994] the ECO stands: 6_1_fill.odb is the repaired database
+
+Its ``6_0_eco`` and ``6_final`` dumps equal run v11's (57f584ce, wires
+included), so the two clean runs of a6811d4 gave the same final database.
+The sign-off run of run v11b's repaired database was not run in this session.
 
 Before and after
 ----------------
@@ -163,7 +177,7 @@ figure is sign-off's at its corner unless the row names another source.
      - SIGNOFF PASS
    * - Second clean run of the same commit
      - other database from detailed placement on; record failed
-     - same databases through detailed routing, wires included; its full route killed for memory, ECO started again
+     - same databases at every stage, wires included (ECO run again after its full route was killed for memory)
    * - Setup slack, SS, func / shift
      - +22.0 / +37.5 ps
      - +31.7 / +27.4 ps

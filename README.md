@@ -44,8 +44,11 @@ for lack of memory while run v11's sign-off run ran beside it. The ECO let
 the routed database stand (FLW-0993), and sign-off failed `electrical` alone,
 on the slew misses that the ECO repairs, and passed the other 28 checks,
 `record` among them against run v11's record copied into its clone.
-Its ECO stage was started again alone in the same clone at 05:44 UTC, from
-its own routed database (`runs/release_1_1.rst`).
+Its ECO stage, run again alone in the same clone from its own routed
+database (`make final`, 05:44 to 06:51 UTC), made the same repairs, routed
+every net again in 47 minutes to 0 violations and wrote the same database
+as run v11: the final databases of the two runs agree in every cell and
+every wire (`runs/release_1_1.rst`).
 
 The runs, their verdict lines, the comparison and the figures before and
 after are in `runs/release_1_1.rst`. `runs/signoff.csv` is run v11's record,
@@ -191,7 +194,7 @@ GDS and the hand-off views (`make handoff`: GDS, netlist, abstract LEF,
 Liberty at SS and FF, SPEF, a standalone SDC for each mode and corner and
 the Gray-bus report, read back by `make handoff-check`), with the
 integration notes (`doc/integration.rst`). Two clean runs of one commit
-give the same databases and the same sign-off figures (runs v11 and v11b).
+give the same databases, wires included (runs v11 and v11b).
 
 Open, with the figures of run v11 unless another run is named:
 
