@@ -157,7 +157,17 @@ stages after it). It made the same 50 repairs and the same held round with
 
 Its ``6_0_eco`` and ``6_final`` dumps equal run v11's (57f584ce, wires
 included), so the two clean runs of a6811d4 gave the same final database.
-The sign-off run of run v11b's repaired database was not run in this session.
+``make signoff-run`` then judged run v11b's repaired database in the same
+clone (06:52 to 07:05 UTC), with run v11's record in place:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Of the 112 figures in the two sign-off reports (``report.json``), all are
+equal but one, the RTL simulation's run time (9.2 s and 9.6 s). The own
+reports and views were not run again on run v11b's repaired database.
 
 Before and after
 ----------------
@@ -177,7 +187,7 @@ figure is sign-off's at its corner unless the row names another source.
      - SIGNOFF PASS
    * - Second clean run of the same commit
      - other database from detailed placement on; record failed
-     - same databases at every stage, wires included (ECO run again after its full route was killed for memory)
+     - same databases at every stage, wires included (ECO run again after its full route was killed for memory); SIGNOFF PASS with the same figures, record passed
    * - Setup slack, SS, func / shift
      - +22.0 / +37.5 ps
      - +31.7 / +27.4 ps

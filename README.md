@@ -48,7 +48,10 @@ Its ECO stage, run again alone in the same clone from its own routed
 database (`make final`, 05:44 to 06:51 UTC), made the same repairs, routed
 every net again in 47 minutes to 0 violations and wrote the same database
 as run v11: the final databases of the two runs agree in every cell and
-every wire (`runs/release_1_1.rst`).
+every wire. Its sign-off run on that database (`make signoff-run`, 06:52 to
+07:05 UTC) then ended in `SIGNOFF PASS frla: 29 passed`, `record` included,
+with all 112 of sign-off's figures equal to run v11's but the RTL
+simulation's run time (`runs/release_1_1.rst`).
 
 The runs, their verdict lines, the comparison and the figures before and
 after are in `runs/release_1_1.rst`. `runs/signoff.csv` is run v11's record,
@@ -194,7 +197,8 @@ GDS and the hand-off views (`make handoff`: GDS, netlist, abstract LEF,
 Liberty at SS and FF, SPEF, a standalone SDC for each mode and corner and
 the Gray-bus report, read back by `make handoff-check`), with the
 integration notes (`doc/integration.rst`). Two clean runs of one commit
-give the same databases, wires included (runs v11 and v11b).
+give the same databases, wires included, and the same sign-off figures
+(runs v11 and v11b).
 
 Open, with the figures of run v11 unless another run is named:
 
