@@ -41,4 +41,4 @@ v9,84dae7f,GDS and sign-off,28.1,0.0,5.7,0,53,10395,run_v9.rst,"make signoff SIG
 v9b,84dae7f,ECO,28.1,,5.7,0,,,repeatability.rst,"make signoff in a second clean clone of 6fe5d5b, started an hour after v9: same databases as v9 through 5_route and the ECO's 6_0_eco (cells first; wires compared on 25 December, equal); stopped by the session end before its sign-off"
 v10,84dae7f,GDS and sign-off,27.4,,7.0,0,0,10395,run_v10.rst,"ECO stage of 07844fe on a copy of run v9's build (not a clean run): held round 71 nets, router 1 violation and 53 new checker markers, so full route in its own session 51 min 25.8 GB 0 violations; sign-off: routing and drc pass (pending rows removed), record fails on excepted endpoints 4254 against run v8's 6776; not recorded"
 v11,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_1.rst,"release 1.1: make signoff SIGNOFF_FLAGS=--record in a clean clone of a6811d4, 8 threads: databases equal run v9's through detailed route (wires included); ECO held round 71 nets, 1 router violation and 53 new checker markers, so full route in its own session 51 min 25.8 GB 0 violations; after it setup +27.4 ps hold +7.0 ps 0 slews; SIGNOFF PASS, 28 checks; own reports, views and both ECO checks pass; final database equals run v10's (wires included); skew record passes on its netlist"
-v11b,84dae7f,sign-off (failed),,,,0,0,,release_1_1.rst,"make signoff in a second clean clone of a6811d4 beside v11: same databases as v11 through detailed route (wires included) and the same ECO held round; its full route killed for memory while v11's sign-off run ran, so the routed database stood (FLW-0993) and sign-off failed electrical on 52 slew pins at SS; the other 28 checks passed, record among them against v11's record; its ECO run again alone (make final): full route 47 min 0 violations, 6_0_eco and 6_final equal to v11's with wires; make signoff-run then SIGNOFF PASS 29 checks, record passed, every figure equal to v11's but the RTL simulation time"
+v11b,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_1.rst,"make signoff in a second clean clone of a6811d4 beside v11: same databases as v11 through detailed route (wires included) and the same ECO held round; its full route killed for memory while v11's sign-off run ran, so the routed database stood (FLW-0993) and sign-off failed electrical on 52 slew pins at SS; the other 28 checks passed, record among them against v11's record; its ECO run again alone (make final): full route 47 min 0 violations, 6_0_eco and 6_final equal to v11's with wires; make signoff-run then SIGNOFF PASS 29 checks, record passed, every figure equal to v11's but the RTL simulation time"
