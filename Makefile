@@ -454,9 +454,11 @@ function-check:
 early-check: $(RESULTS)/$(detail_place_result)
 	signoff run signoff/frla.toml --early $< --out $(SIGNOFF_OUT)/early
 
-ci: function-check place early-check check
+ci: function-check eco-function-check place early-check check
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(WORK_HOME)/keys
+
+include eco/eco.mk
 
 FORCE:

@@ -221,6 +221,120 @@ Each got a directed test or a check, and each was run on the design of commit
      - ``test=framing`` (lengths 1 to 249 of both kinds)
      - passes (bench, commit 84dae7f)
 
+Release 1.2: fetch-and-clear counters
+-------------------------------------
+
+Release 1.2 changes the counter rule and the write response (*Interface*,
+section Configuration requests, revision 1.2) as an ECO on release 1.1's
+database. Each row below gives a case that the change could break.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 16 10
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 19
+     - Firmware reads a counter and clears it with a write. Every event
+       counted from the read's cycle to the write's is lost from its totals,
+       so the error rates it reports read low.
+     - serious
+     - Revision 1.2: a write answers with the counter before its own cycle's
+       increments and leaves that cycle's increment. In ``frla_config`` only
+       ``count[1:0]`` of each counter (their value on a clear) and read data
+       bits 31:0 of a write's response change.
+     - ``test=config`` poll of all 20 counters (patched bench), ``make
+       config-unit``
+     - passes (bench of the patched copy; fails on release 1.1's RTL)
+   * - 20
+     - The clear now selects the increment into the low count bits. A longer
+       path from the request decode through the clear mux could miss setup
+       at 1.0625 GHz at SS.
+     - moderate
+     - The new logic is copied from the resynthesized netlist, placed beside
+       its loads, and timed on extracted wires before sign-off.
+     - The ECO's timing at SS and FF, sign-off timing
+     - see *Release 1.2* in README
+   * - 21
+     - Hold: the ``increment`` register is clocked by the ungated core clock
+       and the low count bits behind the counter's clock gate, whose clock
+       arrives later. The new path from ``increment`` through the clear mux
+       could be too short at FF.
+     - serious
+     - The ECO's timing checks hold at FF in both modes with a margin of
+       5 ps and repairs it with buffers where it misses.
+     - The ECO's timing at FF, sign-off hold at FF
+     - see *Release 1.2* in README
+   * - 22
+     - A new register would change the scan chains and the clock trees,
+       which an ECO cannot rebuild.
+     - moderate
+     - The change adds no register: the same 13,187 flops and 263 clock
+       gates before and after, each gate clocking the same registers
+       (``eco/netlist_patch.py``, FLW-1103).
+     - Scan shift simulation, clock tree report and ``[frozen]`` clock tree
+       of the changed design
+     - see *Release 1.2* in README
+   * - 23
+     - The counter's clock gate opens only on an increment, so a write with
+       no increment in its cycle would leave the count unchanged.
+     - serious
+     - The gate's enable already holds the clear (``clear | increment != 0 |
+       ~rst_n``), unchanged.
+     - ``make config-unit``: a clear with no increment ticks the gated clock
+       exactly once
+     - passes
+   * - 24
+     - Reset and a clear in the same cycle, and the first write after reset.
+     - moderate
+     - Reset keeps its priority over the clear and gives zero.
+     - ``test=core_reset``, four-state simulation of the changed netlist
+     - passes (bench of the patched copy)
+   * - 25
+     - A write to a saturated counter must answer ``FFFFFFFF`` and leave only
+       that cycle's increment.
+     - moderate
+     - Saturation is unchanged and the clear comes first.
+     - ``make config-unit`` (no top-level run reaches 2\ :sup:`32` events)
+     - passes
+   * - 26
+     - ``high_full`` lags the count by one increment. After a clear of a
+       saturated counter it stays set for that increment, and a byte carry
+       then would saturate the counter falsely.
+     - serious
+     - After a clear the count is at most 2, so at least 127 increments come
+       before the next byte carry, and ``high_full`` is refreshed by the
+       first of them.
+     - ``make config-unit``: counting on through the carries at 256, 512 and
+       768 after a saturated clear
+     - passes
+   * - 27
+     - The database's flop names carry the synthesis cell type
+       (``count[0]$_SDFF_PP0_``), which a rewritten clear can change, and
+       synthesis keeps lane 0's merged Gray and binary top bit under another
+       name. A patch that matched names literally would miss or duplicate
+       registers.
+     - moderate
+     - Registers are matched by their RTL name without the suffix, merged
+       registers by their next state, and the database's names are kept. The
+       patch fails on a changed register that it cannot match.
+     - ``eco/netlist_patch.py`` (FLW-1102, FLW-1190)
+     - passes
+   * - 28
+     - The patched database must equal the patched RTL and nothing else may
+       change.
+     - serious
+     - Every sink of the patched database is compared with the resynthesized
+       netlist in random patterns, and every sink outside the change keeps
+       its cone's structure. Sign-off's equivalence then compares the layout
+       with the resynthesized netlist.
+     - ``eco/netlist_patch.py`` (FLW-1106), sign-off ``equiv`` and ``rtl``
+     - see *Release 1.2* in README
+
 Checked and found sound
 -----------------------
 

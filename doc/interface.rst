@@ -370,7 +370,8 @@ A configuration response is one word with ``tun_sop`` and ``tun_eop``:
    * - 96
      - Write flag
    * - 95:64
-     - Read data; zero for a write and for an address that is not a register
+     - Read data; zero for an address that is not a register, and for a write
+       in release 1.1 (revision 1.2 below answers a write with the register)
    * - 63:0
      - Zero
 
@@ -450,10 +451,40 @@ is answered by one response, in request order.
      - Unlocks of lane N by time
 
 Unused bits read zero and are ignored on a write. A write to STATUS is ignored. Counters are 32 bits and
-saturate at ``FFFFFFFF``. A write of any data clears a counter. A write and an
-increment of the same counter in the same cycle leave the counter at zero: the
-write wins and that increment is lost. A read returns the value before the
-increments of its own cycle. A CTRL write takes effect in the next cycle.
+saturate at ``FFFFFFFF``. A read returns the value before the increments of
+its own cycle. A CTRL write takes effect in the next cycle. How a write
+changes a counter, and what it answers, differs between the two revisions
+below.
+
+Release 1.1: clear on write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write of any data clears a counter. A write and an increment of the same
+counter in the same cycle leave the counter at zero: the write wins and that
+increment is lost. A write answers with zero read data. Firmware that reads a
+counter and then clears it with a write loses every event counted from the
+read's cycle up to the write's.
+
+Revision 1.2: fetch and clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 changes the counter rule and the write response, and nothing else:
+
+* A write to a counter answers with the counter's value before the increments
+  of its own cycle, which is the value that a read in its place would return.
+  It sets the counter to the increment of its own cycle: 0 or 1, and up to 2
+  for ``VIOLATION[N]``. Saturation at ``FFFFFFFF`` is unchanged, so a write to
+  a saturated counter answers ``FFFFFFFF`` and leaves only that cycle's
+  increment.
+* A write to CTRL answers with CTRL before the write, and a write to STATUS
+  answers with STATUS as a read would. The write flag is returned as before.
+* A write to an address that is not a register answers with zero read data
+  and status bit 1, as a read does.
+
+Firmware that polls each counter with writes alone, and adds each answer to its
+total, then counts every event exactly once. For example, a counter that holds
+5 and sees one increment in the write's cycle answers 5 and holds 1
+afterwards. The next write answers 1 plus the increments that came in between.
 
 Data-island and video buffers
 -----------------------------

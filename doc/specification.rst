@@ -839,7 +839,12 @@ last packet still arrives.
      - ``tun_ready`` held low for long stretches. Packets are dropped whole and
        every forwarded packet is correct
    * - ``test=config``
-     - Every register, counter saturation and a write that meets an increment
+     - Every register and every write's answer. In release 1.1: writes that
+       meet the increments of continuous violations, and the count after
+       them. In revision 1.2: all 20 counters polled by writes alone while
+       their events come, with increments of one and two meeting writes; the
+       answers plus the count left must equal the events exactly. No run
+       reaches a saturated counter (2\ :sup:`32` events)
    * - ``test=framing``
      - Packet lengths that are no multiple of eight, headers and PKT
        characters in uncorrectable code words, a control character inside a
@@ -849,6 +854,16 @@ last packet still arrives.
      - Every reset falling and rising between the edges of its clocks in
        mid-traffic. Outputs change only at ``core_clk`` edges, and the other
        lanes stay locked while one lane is in reset
+
+Counter saturation is checked on the configuration unit alone
+(``tests/config_unit.py``, ``make config-unit``), from counts and
+``high_full`` set near ``FFFFFFFF`` through hierarchical references:
+saturation with increments of one and two, a write to a saturated counter,
+counting on through the next byte carries after that clear, a clear with no
+increment, and carries through the upper bytes. It runs on release 1.1's RTL
+under its rule and on the patched RTL under revision 1.2. Release 1.1's
+documents claimed that ``test=config`` covered saturation, which it never
+reached.
 
 The flow adds its own checks on the placed design (macro orientation,
 keep-outs, pin sides), the clock tree report (skew per domain and insertion

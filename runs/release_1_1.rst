@@ -133,7 +133,7 @@ copied into run v11b's clone before its sign-off run:
 
 .. code-block:: text
 
-   [WARNING FLW-0993] the ECO's full route failed (/work/v11b/build/flow/logs/asap7/frla/base/6_0_eco_route_full.log), the routed database stands
+   [WARNING FLW-0993] the ECO's full route failed (build/flow/logs/asap7/frla/base/6_0_eco_route_full.log), the routed database stands
    FAIL  electrical   7 of 13 items passed, 327 s
            fail slew/func/SS: 52 pins over; worst _101905_/A 0.3733 ns (at most 0.32), _056848_/A1 0.3733 ns (at most 0.32)
    PASS  record       16 of 16 items passed, 0 s

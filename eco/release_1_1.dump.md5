@@ -1,0 +1,1 @@
+57f584ceefffe0611d4359e5e7ee0ccf
