@@ -53,7 +53,7 @@ $(ECO_RESULTS)/1_2_yosys.v: $(ECO_KEYS)/synth.key
 ECO_BASE_ODB  = $(RESULTS)/$(final_result)
 ECO_PLATFORM  = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 ECO_OPENROAD  = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
-ECO_FILL      = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_L)
+ECO_FILL      = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_TIME      = /usr/bin/time -v
 
 .PHONY: eco-base-dump eco-patch eco-place eco-route
@@ -110,3 +110,104 @@ config-unit-bad:
 # patched copy
 eco-function-check: base-check eco-src config-unit config-unit-bad
 	signoff run signoff/frla_eco1.toml --only lock,design,bench,faults --out $(SIGNOFF_OUT)/eco_function
+
+# Extraction with the platform's OpenRCX rules, in a session of its own, and
+# timing of each mode at each corner on it (eco/timing.tcl)
+ECO_RCX = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+# $(call eco_timing,ODB,LABEL)
+define eco_timing
+	@echo "read_db $(1); extract_parasitics -ext_model_file $(ECO_RCX); write_spef $(ECO_RESULTS)/$(2).spef" \
+	  > $(ECO_RESULTS)/$(2)_extract.tcl
+	$(ECO_OPENROAD) $(ECO_RESULTS)/$(2)_extract.tcl >$(ECO_LOGS)/$(2)_extract.log 2>&1 \
+	  || { tail -5 $(ECO_LOGS)/$(2)_extract.log; exit 1; }
+	@for session in func:slow func:fast shift:slow shift:fast; do \
+	  mode=$${session%%:*}; corner=$${session#*:}; \
+	  $(ECO_PLATFORM) FRLA_ODB=$(1) FRLA_SDC=$(CURDIR)/constraints/frla_$$mode.sdc FRLA_CORNER=$$corner \
+	    FRLA_SPEF=$(ECO_RESULTS)/$(2).spef ECO_TIMING_OUT=$(ECO_RESULTS)/$(2)_$${mode}_$$corner.txt \
+	    openroad -no_init -no_splash -exit -threads 2 eco/timing.tcl >$(ECO_LOGS)/$(2)_$${mode}_$$corner.log 2>&1 & \
+	done; wait; \
+	for session in func:slow func:fast shift:slow shift:fast; do \
+	  file=$(ECO_RESULTS)/$(2)_$${session%%:*}_$${session#*:}.txt; \
+	  [ -s $$file ] || { echo "eco timing: no result for $$session, see $(ECO_LOGS)/$(2)_$${session%%:*}_$${session#*:}.log"; exit 1; }; \
+	  cat $$file; \
+	done
+endef
+
+# Route of the ECO's nets alone: their global route, then held rounds with the
+# router's checker and the wire check (eco/route.py)
+$(eval $(call eco_key,route,$(ECO_KEYS)/place.key,eco/route_prep.tcl eco/route.py eco/held_route.py flow/eco_check.py flow/eco_wires.py))
+eco-route: $(ECO_RESULTS)/6_0_routed.odb
+$(ECO_RESULTS)/6_0_routed.odb: $(ECO_KEYS)/route.key $(ECO_RESULTS)/6_0_placed.odb
+	@rm -f $@
+	ECO_PLACED_ODB=$(ECO_RESULTS)/6_0_placed.odb ECO_ROUTE_NETS=$(ECO_RESULTS)/route_nets.txt \
+	  ECO_GUIDED_ODB=$(ECO_RESULTS)/6_0_guided.odb $(ECO_OPENROAD) eco/route_prep.tcl \
+	  >$(ECO_LOGS)/6_0_route_prep.log 2>&1 || { grep -E "FLW|ERROR" $(ECO_LOGS)/6_0_route_prep.log | tail; exit 1; }
+	@grep "FLW-1131" $(ECO_LOGS)/6_0_route_prep.log
+	@awk '/^net removed/ {print $$3}' $(ECO_REPORTS)/patch.rpt > $(ECO_RESULTS)/removed_nets.txt
+	ECO_LOGS=$(ECO_LOGS) NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" python3 eco/route.py \
+	  $(ECO_RESULTS)/6_0_guided.odb $(ECO_BASE_ODB) $@ $(ECO_RESULTS)/route_nets.txt \
+	  $(ECO_RESULTS)/removed_nets.txt $(ECO_REPORTS)/route.rpt
+
+# Timing of the routed ECO at SS and FF in both modes, against the stage's
+# margins of release 1.1: setup 0 ps to start a repair, hold +5 ps
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN  = 5
+.PHONY: eco-timing eco-final
+eco-timing: $(ECO_RESULTS)/6_0_timing.txt
+$(ECO_RESULTS)/6_0_timing.txt: $(ECO_RESULTS)/6_0_routed.odb eco/timing.tcl flow/timing_corner.tcl
+	$(call eco_timing,$(ECO_RESULTS)/6_0_routed.odb,6_0_routed) > $@.new
+	@cat $@.new
+	@awk -v setup=$(ECO_SETUP_MARGIN) -v hold=$(ECO_HOLD_MARGIN) \
+	  '/ setup / { if ($$4 < setup || $$6 < hold || $$8 > 0 || $$10 > 0) { bad = 1; print "eco-timing: misses in " $$1 " " $$2 } } \
+	   END { exit bad }' $@.new || { echo "eco-timing: the routed ECO misses the stage's margins, see $(ECO_LOGS)/6_0_routed_*.log"; exit 1; }
+	@mv $@.new $@
+
+# The routed ECO as the fill step's result of its own flow variant, then the
+# base's final report and GDS steps on it
+eco-final: $(ECO_RESULTS)/$(gds_result)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_timing.txt
+	cp $(ECO_RESULTS)/6_0_routed.odb $@
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+$(ECO_RESULTS)/$(final_result): $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_LATE) FLOW_VARIANT=$(ECO) do-6_final.sdc do-6_report
+	@touch $@
+$(ECO_RESULTS)/$(gds_result): $(ECO_RESULTS)/$(final_result)
+	$(ORFS_LATE) FLOW_VARIANT=$(ECO) do-gds
+	@touch $@
+
+# Sign-off of the changed design with its own configuration, then the own
+# reports, simulations and views on it, in folders of their own
+ECO_SIGNOFF_RUN = build/signoff/frla_$(ECO)
+ECO_HANDOFF     = build/handoff_$(ECO)
+ECO_SPEF_slow   = $(wildcard $(ECO_SIGNOFF_RUN)/parasitics/SS.spef)
+ECO_SPEF_fast   = $(wildcard $(ECO_SIGNOFF_RUN)/parasitics/FF.spef)
+ECO_OWN = REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) REPORT_ODB=$(ECO_RESULTS)/$(final_result) \
+  SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) REPORT_SPEF_slow=$(ECO_SPEF_slow) REPORT_SPEF_fast=$(ECO_SPEF_fast) \
+  SIM_ODB=$(ECO_RESULTS)/$(final_result) HANDOFF=$(ECO_HANDOFF) HANDOFF_RESULTS=$(ECO_RESULTS) \
+  HANDOFF_LOGS=$(ECO_LOGS) HANDOFF_SIGNOFF=$(ECO_SIGNOFF_RUN) EXCEPTION_RUN="run $(ECO_RUN)"
+ECO_RUN ?= eco1
+
+# The [frozen] table and the ECO's own targets, from the stage's lists (generated, committed)
+signoff/frla_$(ECO).frozen.toml: $(ECO_RESULTS)/6_0_routed.odb eco/frozen.py
+	python3 eco/frozen.py $(ECO_REPORTS)/patch.rpt $(ECO_REPORTS)/place.rpt $(ECO_REPORTS)/route.rpt $@
+
+.PHONY: eco-signoff-run eco-signoff eco-layout
+eco-signoff-run: $(ECO_RESULTS)/$(gds_result) signoff/frla_$(ECO).frozen.toml eco-layout
+	signoff run signoff/frla_$(ECO).toml --out $(ECO_SIGNOFF_RUN) $(ECO_SIGNOFF_FLAGS)
+
+# Final picture with the ECO's cells marked
+eco-layout: $(ECO_REPORTS)/layout_final.png
+$(ECO_REPORTS)/layout_final.png: $(ECO_RESULTS)/$(final_result) flow/picture.tcl eco/picture.py eco/picture_marks.tcl
+	FRLA_ODB=$< FRLA_BOXES=$(ECO_REPORTS)/layout_final.boxes openroad -no_init -no_splash -exit \
+	  flow/picture.tcl >$(ECO_LOGS)/picture_final.log 2>&1
+	FRLA_ODB=$< FRLA_BOXES=$(ECO_REPORTS)/layout_final.boxes openroad -no_init -no_splash -exit \
+	  eco/picture_marks.tcl >>$(ECO_LOGS)/picture_final.log 2>&1
+	klayout -b -r eco/picture.py -rd boxes=$(ECO_REPORTS)/layout_final.boxes -rd png=$@ \
+	  -rd width=900 >>$(ECO_LOGS)/picture_final.log 2>&1
+
+eco-signoff:
+	@status=0; \
+	$(MAKE) eco-signoff-run || { status=1; echo "eco-signoff: signoff run failed, the own reports run all the same"; }; \
+	$(MAKE) -k $(ECO_OWN) reports reports-bad simulations handoff lane-report lane-report-bad \
+	  exception-report exception-report-bad handoff-check handoff-check-bad || status=1; \
+	exit $$status

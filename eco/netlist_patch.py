@@ -174,24 +174,39 @@ pins_before = {net.getName(): sorted(f"{iterm.getInst().getName()}/{iterm.getMTe
                                      for iterm in net.getITerms())
                for net in block.getNets() if not net.isSpecial()}
 
-# Database nets by structure, the driver's own net first
+# Database nets by structure, buffered copies too
 by_signature = {}
 for name in sorted(before.driver):
-    signature = before.signature(name)
-    driver = before.driver[name]
-    buffered = driver[0] is not None and family(before.instances[driver[0]][0]) in ("BUF", "HB1", "HB2", "HB3", "HB4")
-    if signature not in by_signature or (by_signature[signature][1] and not buffered):
-        by_signature[signature] = (name, buffered)
+    by_signature.setdefault(before.signature(name), []).append(name)
 
 # and by function, for nets of up to 16 sources, whose truth tables are
 # compared in full
 by_support = {}
-for name in sorted(before.driver, key=lambda net: (by_signature.get(before.signature(net), ("", True))[0] != net, net)):
+for name in sorted(before.driver):
     if before.source(name) is not None:
         continue
     support = before.support(name, SUPPORT_LIMIT)
     if support:
         by_support.setdefault(support, []).append(name)
+
+
+# Of several database nets that carry the same signal, a copy takes the one
+# whose driver is nearest to the changed register: a buffered copy near it,
+# not the root of a buffer tree, which a new load would slow down
+def driver_location(name):
+    inst, pin = before.driver[name]
+    if inst is None:
+        box = block.findBTerm(pin).getBBox()
+        return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    return block.findInst(inst).getLocation()
+
+
+def nearest(names, anchor):
+    def distance(name):
+        x, y = driver_location(name)
+        return (abs(x - anchor[0]) + abs(y - anchor[1]), name)
+    return min(names, key=distance)
+
 
 registers = {}
 for name, (master, _) in before.instances.items():
@@ -199,18 +214,19 @@ for name, (master, _) in before.instances.items():
         registers.setdefault(before.register(name), []).append(name)
 ties = {family(master): pins for name, (master, pins) in before.instances.items() if is_tie(master)}
 
-def database_net(new_net):
+def database_net(new_net, anchor):
     """The database net that already carries a net of the new netlist, or None"""
     signature = new.signature(new_net)
     if signature in by_signature:
-        return by_signature[signature][0]
+        return nearest(by_signature[signature], anchor)
     support = new.support(new_net, SUPPORT_LIMIT)
     if support and support in by_support:
         order = sorted(support, key=str)
         table = new.truth_table(new_net, functions, order)
-        for candidate in by_support[support]:
-            if before.truth_table(candidate, functions, order) == table:
-                return candidate
+        matches = [candidate for candidate in by_support[support]
+                   if before.truth_table(candidate, functions, order) == table]
+        if matches:
+            return nearest(matches, anchor)
     name, pin = new.driver.get(new_net, (None, None))
     if name is None:
         if pin is None:
@@ -237,14 +253,17 @@ def database_net(new_net):
 # either a database net or the output of a copied cell
 plan = {}
 copied = []
+anchors = {}
 for key in changed:
+    targets = registers.get(key[1], [])
+    anchor = block.findInst(targets[0]).getLocation() if len(targets) == 1 else (0, 0)
     stack = [new_sinks[key][0][1]]
     while stack:
         net = stack[-1]
         if net in plan:
             stack.pop()
             continue
-        existing = database_net(net)
+        existing = database_net(net, anchor)
         if existing is not None:
             plan[net] = existing
             stack.pop()
@@ -260,6 +279,7 @@ for key in changed:
         else:
             plan[net] = f"{PREFIX}{net}"
             copied.append(name)
+            anchors[name] = anchor
         stack.pop()
 
 # Copy
@@ -282,6 +302,40 @@ for name in copied:
                 fail(f"net {plan[net_name]} for {name}/{pin} is not in the database")
                 continue
             inst.findITerm(pin).connect(net)
+
+# Fanout of the database's nets
+# A copy may give a net of the database many new loads: the response's bad
+# address flag, once one gate before the read data, reaches each of its 32
+# bits in the new netlist, and a flop's output then slows to 367 ps against
+# the limit of 320 ps at SS. Where a net gains more than MAX_NEW_LOADS loads,
+# the new loads are split by place into groups behind buffers of their own,
+# so that the start cells on the net see no slower edge.
+MAX_NEW_LOADS = 8
+FANOUT_BUFFER = "BUFx4f_ASAP7_75t_L"
+buffers = 0
+for name in sorted(pins_before):
+    net = block.findNet(name)
+    if net is None or net.isSpecial():
+        continue
+    loads = [iterm for iterm in net.getITerms()
+             if iterm.isInputSignal() and iterm.getInst().getName().startswith(PREFIX)]
+    if len(loads) <= MAX_NEW_LOADS:
+        continue
+    loads.sort(key=lambda iterm: (anchors.get(iterm.getInst().getName()[len(PREFIX):], (0, 0)),
+                                  iterm.getInst().getName()))
+    groups = (len(loads) + MAX_NEW_LOADS - 1) // MAX_NEW_LOADS
+    size = (len(loads) + groups - 1) // groups
+    for start_index in range(0, len(loads), size):
+        buffer = odb.dbInst.create(block, database.findMaster(FANOUT_BUFFER), f"{PREFIX}_fanout_{buffers}")
+        output = odb.dbNet.create(block, f"{PREFIX}_fanout_net_{buffers}")
+        buffer.findITerm("A").connect(net)
+        buffer.findITerm("Y").connect(output)
+        for iterm in loads[start_index:start_index + size]:
+            iterm.disconnect()
+            iterm.connect(output)
+        added.append(buffer)
+        buffers += 1
+    say("INFO", 1113, f"net {name} gains {len(loads)} loads, split behind {groups} {FANOUT_BUFFER}")
 
 # Each changed sink onto its copy
 moved = []

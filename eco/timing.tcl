@@ -12,7 +12,10 @@ set slews [sta::max_slew_violation_count]
 set caps [sta::max_capacitance_violation_count]
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -through [get_pins -quiet eco1*/*] -format full_clock_expanded -digits 1
+set new_pins [get_pins -quiet eco1*/*]
+if { [llength $new_pins] > 0 } {
+  report_checks -path_delay min -through $new_pins -format full_clock_expanded -digits 1
+}
 
 set channel [open $::env(ECO_TIMING_OUT) w]
 puts $channel [format "%s %s setup %.1f hold %.1f slew %d cap %d" [file rootname [file tail $::env(FRLA_SDC)]] \
