@@ -84,13 +84,14 @@ $(ECO_RESULTS)/6_0_patched.odb: $(ECO_KEYS)/patch.key $(ECO_RESULTS)/base_dump.m
 	@grep -E "FLW-110[3-7]" $(ECO_LOGS)/6_0_patch.log
 
 # New cells in free sites, start cells locked
-$(eval $(call eco_key,place,$(ECO_KEYS)/patch.key,eco/place.tcl))
+$(eval $(call eco_key,place,$(ECO_KEYS)/patch.key,eco/place.py))
 eco-place: $(ECO_RESULTS)/6_0_placed.odb
 $(ECO_RESULTS)/6_0_placed.odb: $(ECO_KEYS)/place.key $(ECO_RESULTS)/6_0_patched.odb
 	ECO_PATCHED_ODB=$(ECO_RESULTS)/6_0_patched.odb ECO_PLACED_ODB=$@ ECO_PLACE_REPORT=$(ECO_REPORTS)/place.rpt \
-	  FILL_CELLS="$(ECO_FILL)" $(ECO_OPENROAD) eco/place.tcl >$(ECO_LOGS)/6_0_place.log 2>&1 \
+	  ECO_ROUTE_NETS=$(ECO_RESULTS)/route_nets.txt FILL_CELLS="$(ECO_FILL)" \
+	  openroad -no_init -no_splash -exit -python eco/place.py >$(ECO_LOGS)/6_0_place.log 2>&1 \
 	  || { rm -f $@; grep -E "FLW-11|ERROR|Error" $(ECO_LOGS)/6_0_place.log | tail -20; exit 1; }
-	@grep -E "FLW-112[0-2]" $(ECO_LOGS)/6_0_place.log
+	@grep -E "FLW-112[0-9]" $(ECO_LOGS)/6_0_place.log
 
 # Counters near saturation, on the configuration unit alone: the patched RTL
 # under the rule of revision 1.2 and release 1.1's under its own, and the
@@ -157,10 +158,15 @@ eco-timing: $(ECO_RESULTS)/6_0_timing.txt
 $(ECO_RESULTS)/6_0_timing.txt: $(ECO_RESULTS)/6_0_routed.odb eco/timing.tcl flow/timing_corner.tcl
 	$(call eco_timing,$(ECO_RESULTS)/6_0_routed.odb,6_0_routed) > $@.new
 	@cat $@.new
-	@awk -v setup=$(ECO_SETUP_MARGIN) -v hold=$(ECO_HOLD_MARGIN) \
-	  '/ setup / { if ($$4 < setup || $$6 < hold || $$8 > 0 || $$10 > 0) { bad = 1; print "eco-timing: misses in " $$1 " " $$2 } } \
-	   END { exit bad }' $@.new || { echo "eco-timing: the routed ECO misses the stage's margins, see $(ECO_LOGS)/6_0_routed_*.log"; exit 1; }
+	@$(call eco_margins,$@.new,$(ECO_SETUP_MARGIN),$(ECO_HOLD_MARGIN)) \
+	  || { echo "eco-timing: the routed ECO misses the stage's margins, see $(ECO_LOGS)/6_0_routed_*.log"; exit 1; }
 	@mv $@.new $@
+
+# $(call eco_margins,TIMING FILE,SETUP MARGIN,HOLD MARGIN): fails on a miss,
+# and on a file without its four sessions
+eco_margins = awk -v setup=$(2) -v hold=$(3) \
+  '/ setup / { rows++; if ($$4 < setup || $$6 < hold || $$8 > 0 || $$10 > 0) { bad = 1; print "eco-timing: misses in " $$1 " " $$2 } } \
+   END { if (rows != 4) { print "eco-timing: " rows " of 4 sessions timed"; bad = 1 } exit bad }' $(1)
 
 # The routed ECO as the fill step's result of its own flow variant, then the
 # base's final report and GDS steps on it
@@ -210,4 +216,73 @@ eco-signoff:
 	$(MAKE) eco-signoff-run || { status=1; echo "eco-signoff: signoff run failed, the own reports run all the same"; }; \
 	$(MAKE) -k $(ECO_OWN) reports reports-bad simulations handoff lane-report lane-report-bad \
 	  exception-report exception-report-bad handoff-check handoff-check-bad || status=1; \
+	FRLA_UNIT=$(ECO_SRC)/rtl/frla_config.sv python3 tests/four_state.py rtl || status=1; \
+	$(MAKE) -k config-unit eco-bad eco-handoff-compare eco-handoff-compare-bad || status=1; \
 	exit $$status
+
+# Bad inputs of the ECO's own checks, each of which must fail
+.PHONY: eco-bad base-check-bad eco-patch-bad eco-route-bad eco-timing-bad
+eco-bad: base-check-bad eco-patch-bad eco-route-bad eco-timing-bad config-unit-bad
+
+# A release 1.1 file changed by one character
+base-check-bad:
+	@mkdir -p $(ECO_LOGS) && rm -rf $(ECO_RESULTS)/base_bad && mkdir -p $(ECO_RESULTS)/base_bad/rtl
+	@sed 's/CTRL_RESET = 16.h0043/CTRL_RESET = 16'"'"'h0042/' rtl/frla_config.sv > $(ECO_RESULTS)/base_bad/rtl/frla_config.sv
+	@sed 's#  rtl/frla_config.sv#  $(ECO_RESULTS)/base_bad/rtl/frla_config.sv#' eco/release_1_1.sha256 > $(ECO_RESULTS)/base_bad.sha256
+	@if sha256sum --quiet -c $(ECO_RESULTS)/base_bad.sha256 >$(ECO_LOGS)/base_check_bad.log 2>&1; then \
+	   echo "base-check-bad: the changed file passed"; exit 1; fi; \
+	 grep -q "frla_config.sv: FAILED" $(ECO_LOGS)/base_check_bad.log \
+	   || { echo "base-check-bad: failed without naming the file, see $(ECO_LOGS)/base_check_bad.log"; exit 1; }; \
+	 echo "base-check-bad: the changed file was rejected"
+
+# A changed register that the database does not have: the new netlist's
+# count[0] of counter 3 under another name
+eco-patch-bad: $(ECO_RESULTS)/6_0_patched.odb
+	@sed 's/u_config.g_counter\\\\\[3\\\\\].count\\\\\[0\\\\\]/u_config.g_counter\\\\[3\\\\].renamed\\\\[0\\\\]/g' \
+	   $(ECO_RESULTS)/graph_$(ECO).json > $(ECO_RESULTS)/graph_bad.json
+	@if $(ECO_PLATFORM) ECO_BASE_GRAPH=$(ECO_RESULTS)/graph_base.json ECO_NEW_GRAPH=$(ECO_RESULTS)/graph_bad.json \
+	     ECO_START_ODB=$(ECO_BASE_ODB) ECO_PATCHED_ODB=$(ECO_RESULTS)/patched_bad.odb ECO_REPORT=$(ECO_REPORTS)/patch_bad.rpt \
+	     ECO_ROUTE_NETS=$(ECO_RESULTS)/route_nets_bad.txt \
+	     openroad -no_init -no_splash -exit -python eco/netlist_patch.py >$(ECO_LOGS)/patch_bad.log 2>&1; then \
+	   echo "eco-patch-bad: the unmatched register passed"; exit 1; fi; \
+	 grep -E "FLW-1190.*count\\\\\[0\\\\\]|FLW-1190.*renamed" $(ECO_LOGS)/patch_bad.log | head -3; \
+	 if [ -e $(ECO_RESULTS)/patched_bad.odb ] || ! grep -q "FLW-1199" $(ECO_LOGS)/patch_bad.log; then \
+	   echo "eco-patch-bad: failed without its verdict, or wrote a database"; exit 1; fi; \
+	 echo "eco-patch-bad: the unmatched register was rejected"
+
+# A route that dies: the router under a 2 GB memory limit, as a killed route
+eco-route-bad: $(ECO_RESULTS)/6_0_guided.odb
+	@rm -f $(ECO_RESULTS)/routed_bad.odb
+	@if (ulimit -v 2000000; ECO_LOGS=$(ECO_LOGS) ECO_ROUTE_ROUNDS=1 NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" \
+	     python3 eco/route.py $(ECO_RESULTS)/6_0_guided.odb $(ECO_BASE_ODB) $(ECO_RESULTS)/routed_bad.odb \
+	       $(ECO_RESULTS)/route_nets.txt $(ECO_RESULTS)/removed_nets.txt $(ECO_REPORTS)/route_bad.rpt) \
+	     >$(ECO_LOGS)/route_bad.log 2>&1; then \
+	   echo "eco-route-bad: the dead route passed"; exit 1; fi; \
+	 grep "FLW-1149" $(ECO_LOGS)/route_bad.log; \
+	 if [ -e $(ECO_RESULTS)/routed_bad.odb ] || ! grep -q "FLW-1149.*stopped" $(ECO_LOGS)/route_bad.log; then \
+	   echo "eco-route-bad: failed without its verdict, or wrote a database"; exit 1; fi; \
+	 echo "eco-route-bad: the dead route was rejected"
+
+# The routed ECO's timing against a hold margin that it cannot meet
+eco-timing-bad: $(ECO_RESULTS)/6_0_timing.txt
+	@if $(call eco_margins,$<,$(ECO_SETUP_MARGIN),50); then echo "eco-timing-bad: a 50 ps hold margin passed"; exit 1; fi
+	@echo "eco-timing-bad: a 50 ps hold margin was rejected"
+
+# The views' boundary against release 1.1's (build/handoff, written by the
+# base's sign-off in the same make signoff): LEF pins and obstructions equal,
+# and the Liberty arcs that differ listed
+.PHONY: eco-handoff-compare eco-handoff-compare-bad
+eco-handoff-compare:
+	python3 eco/handoff_compare.py $(HANDOFF) $(ECO_HANDOFF) $(ECO_REPORTS)/handoff_compare.rpt
+
+# The changed design's LEF with one pin shape moved by 1 nm must fail
+eco-handoff-compare-bad:
+	@rm -rf $(ECO_RESULTS)/handoff_bad && mkdir -p $(ECO_RESULTS)/handoff_bad
+	@cp $(ECO_HANDOFF)/frla_SS.lib $(ECO_HANDOFF)/frla_FF.lib $(ECO_RESULTS)/handoff_bad/
+	@awk '/PIN cfg_data\[0\]/ { pin = 1 } pin && /RECT/ && !done { $$2 = sprintf("%.3f", $$2 + 0.001); done = 1 } { print }' \
+	   $(ECO_HANDOFF)/frla.lef > $(ECO_RESULTS)/handoff_bad/frla.lef
+	@if python3 eco/handoff_compare.py $(HANDOFF) $(ECO_RESULTS)/handoff_bad $(ECO_REPORTS)/handoff_compare_bad.rpt \
+	     >$(ECO_LOGS)/handoff_compare_bad.log 2>&1; then echo "eco-handoff-compare-bad: the moved pin passed"; exit 1; fi; \
+	 grep -q "LEF differs: PIN cfg_data\[0\]" $(ECO_LOGS)/handoff_compare_bad.log \
+	   || { echo "eco-handoff-compare-bad: failed without naming the pin, see $(ECO_LOGS)/handoff_compare_bad.log"; exit 1; }; \
+	 echo "eco-handoff-compare-bad: the moved pin was rejected"

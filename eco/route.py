@@ -20,7 +20,7 @@ import time
 guided, start, routed, nets_file, removed_file, report_file = sys.argv[1:7]
 work = os.path.splitext(routed)[0] + "_rounds"
 logs = os.environ.get("ECO_LOGS", os.path.dirname(routed))
-rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "3"))
+rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "4"))
 threads = os.environ.get("NUM_CORES", "8")
 openroad = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, "-python"]
 here = os.path.dirname(os.path.abspath(__file__))
@@ -65,6 +65,7 @@ placed = guided
 free = []
 free_all = []
 rows = []
+times = []
 clean = False
 for round_number in range(1, rounds + 1):
     result = f"{work}/round_{round_number}.odb"
@@ -83,6 +84,22 @@ for round_number in range(1, rounds + 1):
     routed_now = len(free) if round_number > 1 else len(eco_nets)
     say("INFO", 1140, f"round {round_number}: {routed_now} nets routed, {violations} violations, "
         f"{seconds / 60:.1f} min, {peak:.1f} GB")
+    times.append((seconds, peak))
+
+    # A round that the router ends with violations goes on to the next with
+    # the nets that they name; the checker runs only on a clean round
+    if violations > 0:
+        named = set()
+        for sources in re.findall(r"srcs:([^\n]*)", open(f"{work}/drc.rpt").read()):
+            named.update(re.findall(r"net:(\S+)", sources))
+        named -= {"VDD", "VSS"}
+        free = sorted(named)
+        free_all = sorted(set(free_all) | named)
+        rows.append((round_number, routed_now, violations, None))
+        say("INFO", 1142, f"round {round_number}: {len(free)} nets named by the violations, routed again in the "
+            f"next round: {' '.join(free[:40])}")
+        placed = result
+        continue
 
     # The router's checker on the result, and on the database before the ECO
     # in the same boxes, around every net routed so far
@@ -121,11 +138,8 @@ for round_number in range(1, rounds + 1):
         clean = True
         break
 
-    # Nets named by the router's violations and by the new markers route again
+    # Nets named by the new markers route again
     named = set()
-    if os.path.exists(f"{work}/drc.rpt"):
-        for sources in re.findall(r"srcs:([^\n]*)", open(f"{work}/drc.rpt").read()):
-            named.update(re.findall(r"net:(\S+)", sources))
     for line in open(new_file):
         fields = line.rstrip("\n").split("\t")
         if len(fields) > 3:
@@ -139,7 +153,7 @@ for round_number in range(1, rounds + 1):
 
 if not clean:
     fail(f"the held route did not end clean in {rounds} rounds: {rows[-1][2]} violations, "
-         f"{rows[-1][3]} new markers")
+         f"{rows[-1][3] if rows[-1][3] is not None else 'unchecked'} new markers")
 
 # Every net that the ECO did not route keeps its wire exactly
 freed_held = sorted(set(free_all) - set(eco_nets))
@@ -154,10 +168,23 @@ if status != 0 or not line:
     fail(f"the ECO changed wires of nets that it did not route ({logs}/6_0_wires.log)")
 say("INFO", 1143, line.group(1))
 
+# Layers whose wires changed
+status, text, seconds, peak = run("6_0_wire_layers", f"{here}/wire_layers.py", {
+    "ECO_WIRES_BEFORE": start, "ECO_WIRES_AFTER": placed, "ECO_WIRES_NETS": changed_file,
+    "ECO_WIRES_OUT": os.path.join(os.path.dirname(report_file), "route_layers.txt")})
+line = re.search(r"FLW-1145\] ([^\n]*)", text)
+if status != 0 or not line:
+    fail(f"the wire lengths by layer were not written ({logs}/6_0_wire_layers.log)")
+say("INFO", 1145, line.group(1))
+
 shutil.copyfile(placed, routed)
 with open(report_file, "w") as report:
-    for number, count, violations, markers in rows:
-        report.write(f"round {number} nets {count} violations {violations} new_markers {markers}\n")
+    for (number, count, violations, markers), (seconds, peak) in zip(rows, times):
+        report.write(f"round {number} nets {count} violations {violations} "
+                     f"new_markers {'unchecked' if markers is None else markers} "
+                     f"minutes {seconds / 60:.1f} peak_gb {peak:.1f}\n")
+    report.write(f"route minutes {sum(seconds for seconds, _ in times) / 60:.1f} "
+                 f"peak_gb {max(peak for _, peak in times):.1f}\n")
     for name in eco_nets:
         report.write(f"routed net {name}\n")
     for name in freed_held:
