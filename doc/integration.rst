@@ -7,6 +7,13 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
+Release 1.2 changes only how a counter answers and takes a write (*Interface*,
+section Configuration requests, revision 1.2). It is built as an ECO on
+release 1.1's database, and its boundary is release 1.1's: the same pins,
+outline, obstructions, supply pins, clock trees and port budgets. Section
+Release 1.2 below gives what the router's integrator and its firmware need
+to know.
+
 Every figure here names its run. They come from run v11 unless marked
 otherwise: ``make signoff SIGNOFF_FLAGS=--record`` of commit a6811d4, the
 run of release 1.1. Release 1.0 rests on run v8 (commit 74de827), whose
@@ -551,6 +558,25 @@ At most 147.2 ps of delay and 34.2 ps of spread at SS, and 74.0 and 16.7 ps
 at FF. The delay is the late-derated maximum of a bus's bits; the spread is
 the late-derated delay of its slowest bit less the early-derated delay of its
 fastest.
+
+Release 1.2
+-----------
+
+For the firmware, every write to a counter now answers with the counter's
+value before the increments of the write's own cycle and leaves only those
+increments. A poll that writes each counter once per interval and adds each
+answer to its total counts every event exactly once; no read is needed. A
+firmware written for release 1.1 that reads a counter and then clears it
+with a write keeps working as before, and it still loses the events between
+its read and its write unless it adds the write's answer instead of the read.
+A write to CTRL answers with CTRL before the write, and a write to STATUS
+answers with STATUS. A write to an address that is not a register answers as
+before.
+
+For the integrator, nothing at the block's boundary changes. The LEF of
+release 1.2 has release 1.1's pins and obstructions, and the timing views
+differ only in the arcs listed below, from the comparison that ``make
+signoff`` runs (``eco/handoff_compare.py``).
 
 Hand-off views
 --------------

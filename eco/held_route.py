@@ -151,6 +151,19 @@ say("INFO", 1070, f"{len(held)} nets held as special wires ({patches} patches), 
 
 # The guides of held nets are kept aside too, since the router rejects the
 # guides of a special net (DRT-0218)
+# Obstructions for this round alone (FRLA_ECO_BLOCKS: layer and box in
+# database units, one a line), taken out again before the result is written
+blocks = []
+blocks_file = os.environ.get("FRLA_ECO_BLOCKS", "")
+if blocks_file:
+    with open(blocks_file) as channel:
+        for line in channel:
+            if line.strip():
+                layer, *box = line.split()
+                blocks.append(odb.dbObstruction.create(block, block.getDataBase().getTech().findLayer(layer),
+                                                       *map(int, box)))
+    say("INFO", 1076, f"{len(blocks)} obstructions for this round")
+
 status = 0
 if design.evalTclString(f"catch {{detailed_route {route_args}}} message") != "0":
     say("WARNING", 1071, f"detailed route stopped: {design.evalTclString('set message')}")
@@ -158,6 +171,9 @@ if design.evalTclString(f"catch {{detailed_route {route_args}}} message") != "0"
 else:
     violations = int(design.evalTclString("detailed_route_num_drvs"))
     say("INFO", 1072, f"detailed route ended with {violations} violations")
+
+for obstruction in blocks:
+    odb.dbObstruction.destroy(obstruction)
 
 # Held nets back as they were
 for net, wire, guides in held:

@@ -20,7 +20,7 @@ import time
 guided, start, routed, nets_file, removed_file, report_file = sys.argv[1:7]
 work = os.path.splitext(routed)[0] + "_rounds"
 logs = os.environ.get("ECO_LOGS", os.path.dirname(routed))
-rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "4"))
+rounds = int(os.environ.get("ECO_ROUTE_ROUNDS", "5"))
 threads = os.environ.get("NUM_CORES", "8")
 openroad = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", threads, "-python"]
 here = os.path.dirname(os.path.abspath(__file__))
@@ -67,6 +67,8 @@ free_all = []
 rows = []
 times = []
 clean = False
+blocks_file = f"{work}/blocks_0.txt"
+open(blocks_file, "w").close()
 for round_number in range(1, rounds + 1):
     result = f"{work}/round_{round_number}.odb"
     free_file = f"{work}/free_{round_number}.txt"
@@ -74,7 +76,7 @@ for round_number in range(1, rounds + 1):
         channel.write("".join(f"{name}\n" for name in free))
     status, text, seconds, peak = run(f"6_0_route_{round_number}", f"{here}/held_route.py", {
         "FRLA_ECO_PLACED": placed, "FRLA_ECO_ROUTED": result, "FRLA_ECO_FREE": free_file,
-        "FRLA_ECO_ROUTE_ARGS": route_args})
+        "FRLA_ECO_ROUTE_ARGS": route_args, "FRLA_ECO_BLOCKS": blocks_file})
     found = re.search(r"FLW-1072\] detailed route ended with (\d+) violations", text)
     wrote = re.search(r"FLW-1075\] wrote (\S+), status 0", text)
     if status != 0 or not found or not wrote or not os.path.exists(result):
@@ -95,6 +97,8 @@ for round_number in range(1, rounds + 1):
         named -= {"VDD", "VSS"}
         free = sorted(named)
         free_all = sorted(set(free_all) | named)
+        blocks_file = f"{work}/blocks_{round_number}.txt"
+        open(blocks_file, "w").close()
         rows.append((round_number, routed_now, violations, None))
         say("INFO", 1142, f"round {round_number}: {len(free)} nets named by the violations, routed again in the "
             f"next round: {' '.join(free[:40])}")
@@ -138,12 +142,25 @@ for round_number in range(1, rounds + 1):
         clean = True
         break
 
-    # Nets named by the new markers route again
+    # Nets named by the new markers route again. A marker of one net alone is
+    # the router's own via stack: a short M3 stub between a VIA23 and a
+    # VIA34 that the checker takes for an end-of-line keep-out. Routed again
+    # as it was, the net took the same stub (run eco1, _000229_, rounds 3 and
+    # 4), so it is routed once more with the stub's tracks obstructed for
+    # that round, 1 um each side along the row and 50 nm across it.
     named = set()
+    blocks = []
+    blocks_file = f"{work}/blocks_{round_number}.txt"
     for line in open(new_file):
         fields = line.rstrip("\n").split("\t")
         if len(fields) > 3:
             named.update(fields[3].split())
+            box = re.findall(r"[-0-9.]+", fields[2])
+            if len(fields[3].split()) == 1 and len(box) == 4:
+                x1, y1, x2, y2 = (round(float(value) * 1000) for value in box)
+                blocks.append(f"{fields[1]} {x1 - 1000} {y1 - 50} {x2 + 1000} {y2 + 50}\n")
+    with open(blocks_file, "w") as channel:
+        channel.write("".join(sorted(set(blocks))))
     named -= {"VDD", "VSS"}
     free = sorted(named)
     free_all = sorted(set(free_all) | named)
