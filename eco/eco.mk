@@ -148,6 +148,7 @@ $(ECO_RESULTS)/6_0_routed.odb: $(ECO_KEYS)/route.key $(ECO_RESULTS)/6_0_placed.o
 	ECO_LOGS=$(ECO_LOGS) NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" python3 eco/route.py \
 	  $(ECO_RESULTS)/6_0_guided.odb $(ECO_BASE_ODB) $@ $(ECO_RESULTS)/route_nets.txt \
 	  $(ECO_RESULTS)/removed_nets.txt $(ECO_REPORTS)/route.rpt
+	@sha256sum $@ > $@.sha256
 
 # Timing of the routed ECO at SS and FF in both modes, against the stage's
 # margins of release 1.1: setup 0 ps to start a repair, hold +5 ps
@@ -171,7 +172,10 @@ eco_margins = awk -v setup=$(2) -v hold=$(3) \
 # The routed ECO as the fill step's result of its own flow variant, then the
 # base's final report and GDS steps on it
 eco-final: $(ECO_RESULTS)/$(gds_result)
+# The database that the route stage checked and wrote, and no other, goes on
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_timing.txt
+	@sha256sum --quiet -c $(ECO_RESULTS)/6_0_routed.odb.sha256 \
+	  || { echo "eco-final: 6_0_routed.odb is not the database that the route stage wrote"; exit 1; }
 	cp $(ECO_RESULTS)/6_0_routed.odb $@
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 $(ECO_RESULTS)/$(final_result): $(ECO_RESULTS)/6_1_fill.odb

@@ -155,7 +155,7 @@ for round_number in range(1, rounds + 1):
         fields = line.rstrip("\n").split("\t")
         if len(fields) > 3:
             named.update(fields[3].split())
-            box = re.findall(r"[-0-9.]+", fields[2])
+            box = re.findall(r"-?[0-9]+(?:\.[0-9]+)?", fields[2])
             if len(fields[3].split()) == 1 and len(box) == 4:
                 x1, y1, x2, y2 = (round(float(value) * 1000) for value in box)
                 blocks.append(f"{fields[1]} {x1 - 1000} {y1 - 50} {x2 + 1000} {y2 + 50}\n")
