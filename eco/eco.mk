@@ -177,7 +177,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_timing.txt
 	@sha256sum --quiet -c $(ECO_RESULTS)/6_0_routed.odb.sha256 \
 	  || { echo "eco-final: 6_0_routed.odb is not the database that the route stage wrote"; exit 1; }
 	cp $(ECO_RESULTS)/6_0_routed.odb $@
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/
 $(ECO_RESULTS)/$(final_result): $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS_LATE) FLOW_VARIANT=$(ECO) do-6_final.sdc do-6_report
 	@touch $@

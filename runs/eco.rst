@@ -1,5 +1,319 @@
-ECO stage on the routed database
-================================
+ECO stages on the routed database
+=================================
+
+Two ECO stages work on a routed database. The functional ECO of release 1.2
+(``eco/``) applies a change of the RTL to release 1.1's final database, and
+is described first. The repair stage of the base flow (``flow/eco.tcl``)
+runs in every build of releases 1.0 and 1.1 and is described after it.
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 makes a counter write a fetch and clear (*Interface*, section
+Configuration requests, revision 1.2). The frozen design's files stay as
+release 1.1 has them (``make base-check`` compares 75 of them with
+``eco/release_1_1.sha256``), and ``eco/eco.mk`` adds the stages below,
+each keyed on the contents of its inputs like the base's stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Stage
+     - Script
+     - Result
+   * - ``eco-src``
+     - ``eco/*.patch``
+     - the patched RTL, model and testbench in ``build/eco1/src``
+   * - ``eco-synth``
+     - ``flow/synth.tcl``
+     - the patched RTL synthesized with the base's settings, flow variant
+       ``eco1``
+   * - ``eco-base-dump``
+     - ``runs/db_dump.tcl``
+     - the base's final database must dump to run v11's 57f584ce
+   * - ``eco-patch``
+     - ``eco/netlist_patch.py``
+     - ``6_0_patched.odb``: the new cones copied in, dead gates swept
+   * - ``eco-place``
+     - ``eco/place.py``
+     - ``6_0_placed.odb``: new cells on free sites, start cells untouched
+   * - ``eco-route``
+     - ``eco/route_prep.tcl``, ``eco/route.py``, ``eco/held_route.py``
+     - ``6_0_routed.odb``: the ECO's nets routed in held rounds, checked
+   * - ``eco-timing``
+     - ``eco/timing.tcl``
+     - both modes at SS and FF on the extracted result, against the
+       stage's margins
+   * - ``eco-final``
+     - the base's final report and GDS steps
+     - ``6_final.odb``, ``6_final.gds`` of variant ``eco1``
+
+Run eco1 below is the development run of these stages, on a copy of run
+v11's build folder whose final database dumps to 57f584ce. It is not the
+release run of release 1.2, which is one clean ``make signoff``.
+
+The patch
+~~~~~~~~~
+
+No tool computes a functional patch. ``eco/netlist_patch.py`` links both
+synthesized netlists with OpenROAD (``eco/netlist_graph.py``), so that names
+are spelled as in the database, and compares every register input, clock
+gate enable, macro input and output port (a sink) of the two. Registers are
+known by their RTL name, without the synthesis cell type that ends a flop's
+name. A sink whose cone has the same structure is unchanged. The others,
+7,370 here because ABC maps the whole design again, are simulated in
+4 x 65,536 random patterns from the registers, ports and macros, and 152 of
+them differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Changed sinks
+     - Count
+   * - ``count[0]`` of each of the 20 counters
+     - 20
+   * - ``count[1]`` of ``VIOLATION[0]`` to ``[3]``, whose increment can be 2
+     - 4
+   * - ``entry_word[31:0]`` of the four response queue entries
+     - 128
+
+``count[1]`` of the other counters does not change, since their increment
+is 0 or 1. Synthesis kept lane 0's merged top bit of the binary and Gray
+elastic-buffer pointers under the Gray name in the new netlist and under the
+binary name in the base; the two are matched by their next state (FLW-1102).
+The 263 clock gates clock the same registers in both netlists, 25 of them in
+``u_config`` (FLW-1103), and no register is added or removed.
+
+The new netlist's cone of each changed sink is copied in down to the nets
+that the database already carries: by structure, or, for nets of at most 16
+sources, by a full truth table. Of several database nets with the same
+signal the one whose driver is nearest to the changed register is taken, a
+buffered copy rather than the root of a buffer tree. The sink is moved onto
+the copy, and gates that then drive nothing are removed. Every sink of the
+result equals the new netlist's in the random patterns, and every sink
+outside the change keeps its cone's structure (FLW-1106, 0 differ). A
+copy gave the response's bad-address flag 32 new loads, one in each bit
+of the read data, and the flop then drove its net at 367 ps against the
+limit of 320 ps at SS (a trial route); a net that gains more than eight new
+loads now has them behind BUFx4f buffers of their own (5 nets, 13 buffers).
+
+.. code-block:: text
+
+   [INFO FLW-1104] 152 of 14815 sinks changed
+   [INFO FLW-1105] 152 sinks moved, 176 cells added, 86 cells removed
+   [INFO FLW-1106] 14815 sinks equal the new netlist's in 262144 random patterns (0 differ); 14663 sinks outside the change keep their cones (0 do not)
+   [INFO FLW-1107] 386 nets to route, 86 nets removed
+
+The 176 cells are 163 copied gates (39 OA211, 24 AND3, 21 OR3, 21 AO21,
+20 NAND2, 15 INV and 23 others) and the 13 buffers; the 86 removed gates are
+32 OA211, 24 XOR2, 24 OA21, 4 XNOR2, one AND2 and one BUFx2 of the old
+cones. The 386 nets are the 176 new ones and 210 nets of the database whose
+pins changed.
+
+Placement
+~~~~~~~~~
+
+New cells go only where fill cells are, and only the fill under them is taken
+out. The first placement legalized them beside their targets with
+``detailed_placement`` and every start cell locked. Its route's first round
+stopped at 88 violations, most of them M2 shorts at new pins under held M2
+wires, and routing the 87 nets that they named took a second round.
+``eco/place.py`` now gives each cell, of the free sites within 8 um and 8
+rows of the mean of its connections, the one with the least held M2 wire
+over it and its neighbouring sites (cost: distance plus twice the wire, in
+um). The held M2 over the new cells fell from 167.7 um to 56.2 um, and the
+first round from 88 violations to 3:
+
+.. code-block:: text
+
+   [INFO FLW-1122] 176 new cells placed, 56.2 um of held M2 over them; 223 fill cells removed under them, 440 added in the holes; 0 start cells moved
+
+Route
+~~~~~
+
+Release 1.1's held route (``flow/eco_route.py``) left new markers of the
+router's checker because of two faults of its held copy, found on run v11's
+own placed ECO (71 nets):
+
+- The held nets' special-wire copies had no shape type. Against a special
+  box of type ``NONE`` (or ``SHIELD``) the router applies only the minimum
+  spacing and leaves out the corner spacing; against any other type it
+  applies the rule as to a signal wire. On a small crop around 6 markers,
+  only the shape type decided whether the checker found them. This gave 34
+  of run v11's 53 new markers.
+- ``dbWirePathItr``, which built the copy, skips the rectangles that the
+  router adds to wires as patches (op code 14). 119,116 patches of held nets
+  were missing, and each of 18 more markers lay within 40 nm of one.
+
+The last marker was a short at a new buffer's output pin, all of whose M2
+tracks were held across the cell. ``eco/held_route.py`` is
+``flow/eco_route.py`` with the patches copied and shape type ``STRIPE``. On
+run v11's placed ECO its first round ended at 1 violation and 1 new marker
+(the short), and a second round of the two nets that the short named ended
+clean: 0 violations, 0 new markers, 70,497 held nets exact, 72 nets routed
+(7 min and 1 min 22 s, 8.0 GB).
+
+``eco/route.py`` runs the rounds. A round that the router ends with
+violations is followed by one that routes only the nets that they name,
+starting from its result. A round that the router ends clean is checked by
+``flow/eco_check.py`` on the result and on release 1.1's final database in
+the same boxes, and the nets that a new marker names are routed in the next
+round. A new marker of one net alone is the router's own via stack, a short
+M3 stub between a VIA23 and a VIA34, which the checker reports as an
+end-of-line keep-out; routed again as it was, ``_000229_`` took the same stub
+in two rounds, so that net is routed once more with the stub's tracks
+obstructed for that round (1 um along the row, 50 nm across). The stage
+fails, and writes no database, when a route stops, when the last round
+(the fifth) is not clean, or when the wire check fails, and ``make`` stops
+there (``make eco-route-bad`` kills the router with a 2 GB memory limit:
+``round 1: the route stopped or wrote no result``). The routed database's
+hash is kept, and the final step refuses a database that is not it.
+
+Run eco1 (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router's violations
+     - New markers
+     - Minutes, peak GB
+   * - 1
+     - 386 ECO nets
+     - 3 (M2 shorts)
+     - not checked
+     - 11.5, 15.7
+   * - 2
+     - 6 named (3 held)
+     - 0
+     - 7
+     - 1.5, 4.6
+   * - 3
+     - 7 named (2 held), one stub obstructed
+     - 1
+     - not checked
+     - 2.0, 5.5
+   * - 4
+     - 2 named (1 held)
+     - 0
+     - 3 (the stub of ``_000229_``)
+     - 0.9, 3.7
+   * - 5
+     - ``_000229_``, its stub obstructed
+     - 0
+     - 0
+     - 0.8, 3.4
+
+.. code-block:: text
+
+   [INFO FLW-1141] round 5: checker after: 392 routed nets, 5 boxes of 22 windows checked on two grids: 369 markers, status 0; before: 392 routed nets, 5 boxes given in .../boxes_5.txt checked on two grids: 373 markers, status 0; 0 new markers
+   [INFO FLW-1143] 70267 held nets keep their wires exactly, 478 nets routed again
+   [INFO FLW-1145] wires of the routed nets changed on M2 M3 M4 M5 M6 M7; 4793.6 um before, 7258.7 um after
+   [INFO FLW-1144] wrote .../6_0_routed.odb: 386 ECO nets and 6 held nets routed, 0 violations, 0 new markers
+
+The six held nets routed again, each named by the router or the checker:
+``_051464_``, ``net5543`` and ``net7752`` (round 1's M2 shorts),
+``_014516_`` and ``_025199_`` (corner spacing against ECO nets on M3,
+round 2) and ``_039469_`` (round 3's violation). The wire check compares
+the 70,267 other nets with release 1.1's final database; its 478 changed
+nets are the 392 routed ones and the 86 that the patch removed. The routed
+nets' wire by layer (``route_layers.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Before, um
+     - After, um
+   * - M2
+     - 1,259.4
+     - 1,382.8
+   * - M3
+     - 2,419.2
+     - 3,093.3
+   * - M4
+     - 877.1
+     - 1,880.5
+   * - M5
+     - 121.8
+     - 629.9
+   * - M6
+     - 116.0
+     - 268.5
+   * - M7
+     - 0.0
+     - 3.7
+   * - Vias
+     - 7,226
+     - 10,852
+
+The route's five rounds took 16.8 minutes and peaked at 15.7 GB in the first,
+against the ECO's targets of 15 minutes and 12 GB. The first round alone
+took 11.5 minutes, most of them in the router's pin access and its first
+iteration, which visit the whole block; its memory rose from 7.6 to 15.4 GB
+in the fourth iteration. Each checker run took about 3.5 minutes at about
+12.8 GB, and the checks of release 1.1's database in the same boxes were
+reused from the round before.
+
+Timing
+~~~~~~
+
+``eco/timing.tcl`` times the routed result in the session of the base's
+reports (``flow/timing_corner.tcl``) on its OpenRCX extraction. On release
+1.1's final database the same session gives exactly run v11's sign-off
+figures (setup +31.7 and +27.4 ps at SS, hold +7.0 ps at FF). The ECO missed
+nothing, so it repaired nothing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, run v11
+     - Setup, eco1
+     - Hold, run v11
+     - Hold, eco1
+   * - func, SS
+     - +31.7 ps
+     - +31.7 ps
+     - +18.3 ps
+     - +18.3 ps
+   * - func, FF
+     - +246.7 ps
+     - +246.9 ps
+     - +7.0 ps
+     - +6.6 ps
+   * - shift, SS
+     - +27.4 ps
+     - +26.5 ps
+     - +30.3 ps
+     - +30.3 ps
+   * - shift, FF
+     - +167.5 ps
+     - +167.1 ps
+     - +8.3 ps
+     - +8.3 ps
+
+No pin is over its slew or capacitance limit. Before the fanout split, a
+trial of the same route had 35 slew misses on the loads of the bad-address
+flag.
+
+Bad inputs
+~~~~~~~~~~
+
+``make eco-bad`` runs each of the ECO's own checks on a bad input: a release
+1.1 file changed by one character (``base-check-bad``), a changed register
+that the database does not have (``eco-patch-bad``: the new netlist's
+``count[0]`` of counter 3 under another name), a route that dies
+(``eco-route-bad``), a hold margin that the result cannot meet
+(``eco-timing-bad``) and release 1.1's RTL under the rule of revision 1.2
+(``config-unit-bad``). ``make eco-handoff-compare-bad`` moves one pin of the
+changed design's LEF by 1 nm.
+
+Repair stage of the base
+------------------------
+
 
 ``flow/eco.tcl`` runs in the fill step's session on ``5_route.odb``. It
 extracts the routed design with the platform's OpenRCX rules in a session of
