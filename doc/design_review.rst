@@ -258,7 +258,7 @@ database. Each row below gives a case that the change could break.
      - The new logic is copied from the resynthesized netlist, placed beside
        its loads, and timed on extracted wires before sign-off.
      - The ECO's timing at SS and FF, sign-off timing
-     - see *Release 1.2* in README
+     - passes (run eco1: setup +31.7 ps in func and +26.5 ps in shift at SS)
    * - 21
      - Hold: the ``increment`` register is clocked by the ungated core clock
        and the low count bits behind the counter's clock gate, whose clock
@@ -268,7 +268,7 @@ database. Each row below gives a case that the change could break.
      - The ECO's timing checks hold at FF in both modes with a margin of
        5 ps and repairs it with buffers where it misses.
      - The ECO's timing at FF, sign-off hold at FF
-     - see *Release 1.2* in README
+     - passes (run eco1: +6.6 ps at FF in both modes, no repair)
    * - 22
      - A new register would change the scan chains and the clock trees,
        which an ECO cannot rebuild.
@@ -278,7 +278,7 @@ database. Each row below gives a case that the change could break.
        (``eco/netlist_patch.py``, FLW-1103).
      - Scan shift simulation, clock tree report and ``[frozen]`` clock tree
        of the changed design
-     - see *Release 1.2* in README
+     - passes (run eco1: ``[frozen]`` clock_tree 0 changes)
    * - 23
      - The counter's clock gate opens only on an increment, so a write with
        no increment in its cycle would leave the count unchanged.
@@ -333,7 +333,7 @@ database. Each row below gives a case that the change could break.
        its cone's structure. Sign-off's equivalence then compares the layout
        with the resynthesized netlist.
      - ``eco/netlist_patch.py`` (FLW-1106), sign-off ``equiv`` and ``rtl``
-     - see *Release 1.2* in README
+     - passes (run eco1)
 
 Checked and found sound
 -----------------------

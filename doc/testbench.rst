@@ -90,6 +90,10 @@ Mutants
      - 29 of 30
      - 19 of 20
      - 25, 100
+   * - ``signoff/frla_eco1.toml`` (the patched copy), run eco1
+     - 29 of 30
+     - 19 of 20
+     - 24, 100
 
 Mutant 107 inverts ``!rst_n`` in the enable of the clock gate of lane 3's
 request entry 0 in ``frla_locator_pool``, so the entry loads the lane's request
@@ -99,6 +103,9 @@ only when a lane has two requests waiting. The overload phase above makes that
 happen. The older request is overwritten by the newer one, its result never
 comes back, lane 3 stalls the merge and the deskew buffers overrun. With the
 mutant the run fails with ``ALIGN_LOSS`` and ``OVERRUN`` at 2.
+
+Mutant 24 of the patched copy is mutant 25 above, numbered again because
+the patched files change the draw.
 
 The other two change no output, and the proof of sign-off gives up on them
 only because of the size of the design.

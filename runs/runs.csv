@@ -42,3 +42,5 @@ v9b,84dae7f,ECO,28.1,,5.7,0,,,repeatability.rst,"make signoff in a second clean 
 v10,84dae7f,GDS and sign-off,27.4,,7.0,0,0,10395,run_v10.rst,"ECO stage of 07844fe on a copy of run v9's build (not a clean run): held round 71 nets, router 1 violation and 53 new checker markers, so full route in its own session 51 min 25.8 GB 0 violations; sign-off: routing and drc pass (pending rows removed), record fails on excepted endpoints 4254 against run v8's 6776; not recorded"
 v11,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_1.rst,"release 1.1: make signoff SIGNOFF_FLAGS=--record in a clean clone of a6811d4, 8 threads: databases equal run v9's through detailed route (wires included); ECO held round 71 nets, 1 router violation and 53 new checker markers, so full route in its own session 51 min 25.8 GB 0 violations; after it setup +27.4 ps hold +7.0 ps 0 slews; SIGNOFF PASS, 28 checks; own reports, views and both ECO checks pass; final database equals run v10's (wires included); skew record passes on its netlist"
 v11b,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_1.rst,"make signoff in a second clean clone of a6811d4 beside v11: same databases as v11 through detailed route (wires included) and the same ECO held round; its full route killed for memory while v11's sign-off run ran, so the routed database stood (FLW-0993) and sign-off failed electrical on 52 slew pins at SS; the other 28 checks passed, record among them against v11's record; its ECO run again alone (make final): full route 47 min 0 violations, 6_0_eco and 6_final equal to v11's with wires; make signoff-run then SIGNOFF PASS 29 checks, record passed, every figure equal to v11's but the RTL simulation time"
+eco1-legalizer,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,88,,eco.rst,"functional ECO of release 1.2 on a copy of run v11's build: 163 copied cells legalized beside their targets; held route round 1 ended at 88 violations (M2 shorts at new pins under held wires), a second round of the 87 named nets at 0 and 26 new checker markers; placement replaced by the site choice"
+eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,eco.rst,"functional ECO of release 1.2 at c99a2b1 on a copy of run v11's build (base dump 57f584ce): 152 sinks changed, 176 cells added, 86 swept; site choice (held M2 over new cells 56.2 um against 167.7); held route in 5 rounds, 386 ECO nets and 6 held nets, 0 violations, 0 new markers, 70267 held nets exact, 16.8 min and 15.7 GB; no timing repair; SIGNOFF PASS frla_eco1, 30 checks, its own record"

@@ -13,3 +13,17 @@ frla,setup_slack_ns,0.027387
 frla,synth_cells,60341
 frla,timed_endpoints,58078
 frla,wire_length_um,564461
+frla_eco1,bench_frl_chars_per_kcycle,2509
+frla_eco1,cell_area_um2,10401.6
+frla_eco1,core_area_um2,31220.7
+frla_eco1,die_area_um2,32846
+frla_eco1,excepted_endpoints,4254
+frla_eco1,exceptions,10
+frla_eco1,hold_slack_ns,0.006641
+frla_eco1,max_delays_ns,0.8
+frla_eco1,period_ns,0.941
+frla_eco1,power_mw,91.4693
+frla_eco1,setup_slack_ns,0.026545
+frla_eco1,synth_cells,60664
+frla_eco1,timed_endpoints,58078
+frla_eco1,wire_length_um,566855

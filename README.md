@@ -18,6 +18,59 @@ lanes' rx logic (green, south) beside their pins and the pass-through stages
 (green) at the west and east edges. Flops are dark blue, other logic light
 blue.
 
+## Release 1.2, in progress
+
+Release 1.2 makes a counter write a fetch and clear: a write answers with
+the counter before its own cycle's increments and leaves only those
+increments, so that firmware that polls by writes alone counts every event
+once (*Interface*, section Configuration requests, revision 1.2). The change
+is an ECO on release 1.1's final database. The frozen design's RTL, scripts
+and `signoff/frla.toml` stay as release 1.1 has them (`make base-check`), and
+the change is a set of patches in `eco/` that `make eco-src` applies to
+copies in `build/eco1/src`: the RTL of `frla_config` alone, the reference
+model and the testbench. The ECO stage (`eco/eco.mk`, described in
+`runs/eco.rst`) synthesizes the patched RTL with the base's settings,
+copies the changed registers' cones into release 1.1's final database,
+places the new cells in free sites with every start cell in place, routes
+only the ECO's nets and the held nets that the route names, checks the
+result against release 1.1's database with the router's checker and wire by
+wire, times it at SS and FF in both modes and writes flow variant `eco1`.
+It has its own sign-off configuration, `signoff/frla_eco1.toml`, with the
+same locked limits, a `[frozen]` table written from the stage's own lists,
+and the ECO's targets.
+
+Release 1.2 is not released yet: its release run, one clean `make signoff
+SIGNOFF_FLAGS=--record` that builds release 1.1's database, signs it against
+run v11's record and then applies and signs the ECO, and a second clean run
+of the same commit, have not been run. Run eco1 is the development run of
+the ECO stage on a copy of run v11's build folder (its final database dumps
+to run v11's 57f584ce), at commit c99a2b1, 8 threads:
+
+```
+SIGNOFF PASS frla_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
+```
+
+Its record is in `runs/signoff.csv` under `frla_eco1`; release 1.1's rows
+are unchanged.
+
+| ECO target | Limit | Run eco1 |
+|---|---|---|
+| Start cells moved or resized | none outside the patch's cones | 0 moved, 0 resized (`[frozen]` placement and the goals); 86 gates of the old cones removed, 176 cells added, 223 fill cells taken out under them |
+| Nets routed again | the ECO's nets and listed held nets | 386 ECO nets and 6 held nets, each named by a violation or a new marker; 70,267 held nets keep their wires exactly |
+| Route clean | 0 violations, no new checker marker | 0 and 0, in five rounds |
+| Route time and memory, 8 threads | 15 minutes and 12 GB | 16.8 minutes and 15.7 GB: missed |
+| Setup, SS and FF, both modes | not negative | +26.5 ps (shift, SS), +31.7 ps (func, SS) |
+| Hold, SS and FF, both modes | at least +5 ps | +6.6 ps (FF, both modes) |
+| Release 1.1's limits | all | SIGNOFF PASS, 30 checks |
+| Port clock skew, core_clk, SS | at most 47.05 ps | 29.35 ps (run v11: 29.17 ps) |
+| Static IR drop | at most 3% | 2.51% on VSS, 1.91% on VDD, as run v11 |
+
+The clock trees, their cells and wires are release 1.1's (`[frozen]`
+clock_tree, and the wire check holds every clock net). The core clock's mean
+arrival at SS rose by 0.4 ps, from 267.4 to 267.8 ps. Since no clock cell
+or clock wire changed, we put it down to the coupling of the new wires in the
+extraction; this was not traced net by net.
+
 ## Release 1.1
 
 This is release 1.1 of `frla`, and the design is signed off. The release
