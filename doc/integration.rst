@@ -574,9 +574,50 @@ answers with STATUS. A write to an address that is not a register answers as
 before.
 
 For the integrator, nothing at the block's boundary changes. The LEF of
-release 1.2 has release 1.1's pins and obstructions, and the timing views
-differ only in the arcs listed below, from the comparison that ``make
-signoff`` runs (``eco/handoff_compare.py``).
+release 1.2 has release 1.1's pins, obstructions and size, compared section
+by section (``eco/handoff_compare.py``, which ``make signoff`` runs). The
+timing views have the same 1,318 arcs. Their values differ by at most
+1.73 ps at SS and 1.01 ps at FF, in run eco1 (the ECO's development run on
+release 1.1's database):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Arcs
+     - Tables changed at SS
+     - Largest at SS
+     - Largest at FF
+   * - ``cfg_data`` setup and hold, whose registers' nets the ECO routed again
+     - 88 of 88
+     - 1.73 ps
+     - 0.81 ps
+   * - ``pt_out_*`` clock to output
+     - 549 of 1,028
+     - 1.35 ps
+     - 1.01 ps
+   * - ``scan_out`` clock to output
+     - 32 of 64
+     - 1.29 ps
+     - 0.99 ps
+   * - Other core clock ports (``pt_in_*``, ``tun_*``, ``cfg_valid``,
+       ``cfg_ready``, ``scan_in``)
+     - 1,358 of 1,633
+     - 0.73 ps
+     - 0.35 ps
+   * - Lane ports (``rx_*``)
+     - 22 of 616
+     - 0.13 ps
+     - 0.08 ps
+   * - ``core_clk`` clock tree path
+     - 4 of 4
+     - 0.66 ps
+     - 0.37 ps
+
+Only the ``cfg_data`` arcs lie on the ECO's paths. The others are core clock
+arcs, and the views' core clock tree path itself changed by 0.66 ps at SS:
+the clock trees keep their cells and wires, and the change comes through the
+extraction of the new wires beside them. This was not traced net by net.
 
 Hand-off views
 --------------

@@ -257,7 +257,8 @@ eco-patch-bad: $(ECO_RESULTS)/6_0_patched.odb
 # A route that dies: the router under a 2 GB memory limit, as a killed route
 eco-route-bad: $(ECO_RESULTS)/6_0_guided.odb
 	@rm -f $(ECO_RESULTS)/routed_bad.odb
-	@if (ulimit -v 2000000; ECO_LOGS=$(ECO_LOGS) ECO_ROUTE_ROUNDS=1 NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" \
+	@mkdir -p $(ECO_LOGS)/route_bad
+	@if (ulimit -v 2000000; ECO_LOGS=$(ECO_LOGS)/route_bad ECO_ROUTE_ROUNDS=1 NUM_CORES=$(NUM_CORES) FILL_CELLS="$(ECO_FILL)" \
 	     python3 eco/route.py $(ECO_RESULTS)/6_0_guided.odb $(ECO_BASE_ODB) $(ECO_RESULTS)/routed_bad.odb \
 	       $(ECO_RESULTS)/route_nets.txt $(ECO_RESULTS)/removed_nets.txt $(ECO_REPORTS)/route_bad.rpt) \
 	     >$(ECO_LOGS)/route_bad.log 2>&1; then \

@@ -268,7 +268,12 @@ for key in changed:
             plan[net] = existing
             stack.pop()
             continue
-        name, pin = new.driver[net]
+        name, pin = new.driver.get(net, (None, None))
+        if name is None or is_sequential(new.instances[name][0]) or is_tie(new.instances[name][0]):
+            # a source that the database lacks, already reported
+            plan[net] = None
+            stack.pop()
+            continue
         inputs = [inner for _, inner in new.inputs(name)]
         missing = [inner for inner in inputs if inner not in plan]
         if missing:
@@ -281,6 +286,10 @@ for key in changed:
             copied.append(name)
             anchors[name] = anchor
         stack.pop()
+
+if failures:
+    say("ERROR", 1199, f"the patch failed on {len(failures)} counts, see above; nothing written")
+    sys.exit(1)
 
 # Copy
 added = []

@@ -15,8 +15,10 @@ if [ "$1" = "--scrub" ]; then
 fi
 
 RUN=$1
-B=$2/build/flow/reports/asap7/frla/base
-LG=$2/build/flow/logs/asap7/frla/base
+# VARIANT=eco1 takes the functional ECO's reports and stage logs
+VARIANT=${VARIANT:-base}
+B=$2/build/flow/reports/asap7/frla/$VARIANT
+LG=$2/build/flow/logs/asap7/frla/$VARIANT
 S="$3"
 OUT=/work/main/runs/reports_$RUN.txt
 {
@@ -32,8 +34,15 @@ for c in slow fast; do
 done
 echo; echo "== flow/report_cells.tcl"
 grep -E "^(vt|LVT|SLVT|RVT|core area|macro area|row area|standard-cell|utilization|pass|FAIL)" $B/cells.txt
-echo; echo "== ECO stage (flow/eco.tcl)"
-grep -E "FLW-099|FLW-098[2-5]|FLW-096[67]|FLW-097[0256]|DRT-1231|DRT-0199" $LG/6_1_fill.log | cut -c1-300 | sed 's/^[^[]*//'
+if [ "$VARIANT" = base ]; then
+  echo; echo "== ECO stage (flow/eco.tcl)"
+  grep -E "FLW-099|FLW-098[2-5]|FLW-096[67]|FLW-097[0256]|DRT-1231|DRT-0199" $LG/6_1_fill.log | cut -c1-300 | sed 's/^[^[]*//'
+else
+  echo; echo "== functional ECO stages (eco/)"
+  grep -hE "FLW-110[2-7]|FLW-1113|FLW-112[0-9]|FLW-113[0-9]" $LG/6_0_patch.log $LG/6_0_place.log $LG/6_0_route_prep.log | cut -c1-300
+  grep -hE "FLW-114[0-9]" $S | cut -c1-300
+  grep -hE "^frla_(func|shift) " $S
+fi
 echo; echo "== make signoff: sign-off verdict lines, then the own reports, simulations and views"
 grep -E "^(PASS|FAIL|OPEN|N/A)  |^SIGNOFF|chains traced|rejected|four_state|scan-shift|four-state|^[0-9]+ +(rx|core)_clk|^wrote|passed at|failed at|^report_|^FAIL|handoff-check|^clock groups|^bounded|^excepted|^timed" $S
 } > $OUT

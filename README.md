@@ -310,13 +310,15 @@ Open, with the figures of run v11 unless another run is named:
 | `runs/` | Run table and records of the runs that decided something |
 | `tests/` | Scan shift and four-state simulations |
 | `tests/cases/` | Inputs that the project's own checks are shown to reject |
+| `tests/faults/` | Faults of the release 1.2 patch that the changed design's bench must fail |
+| `eco/` | Release 1.2: the patches, the ECO stage's scripts and its make targets (`eco/eco.mk`) |
 
 ## Tools
 
 The project needs the machine's installed tools and nothing from the
 network: OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and
-the sign-off command `signoff`, which judges the design. Only a `signoff run`
+`patch`, and the sign-off command `signoff`, which judges the design. Only a `signoff run`
 that ends in SIGNOFF PASS is sign-off.
 
 ## Test command
@@ -326,20 +328,27 @@ make ci
 ```
 
 It runs `signoff run signoff/frla.toml --only lock,design,bench,coverage,mutants`,
-then the flow through placement, `signoff run --early` on the placed database,
+then the release 1.2 checks that need no layout (`make eco-function-check`:
+the base files against release 1.1's, the patched copy, the unit check of
+the counters near saturation and its bad input, and `signoff run
+signoff/frla_eco1.toml --only lock,design,bench,faults`), then the flow
+through placement, `signoff run --early` on the placed database,
 and the floorplan and scan check (`flow/check_floorplan.tcl`), which is also
 shown to reject a bad input. `.ci/run` calls it.
 
-`make signoff` builds the design to GDS, runs the whole `signoff run` and then,
+`make signoff` builds release 1.1's design to GDS, runs the whole `signoff run` and then,
 whether or not that passed, the project's own reports and simulations (`make
 reports reports-bad simulations`), writes the hand-off views (`make handoff`,
 into `build/handoff`, which needs the sign-off run's output), and runs the
 lane-clock and exception reports, the views' read-back and both ECO checks
 on a bad input (`make lane-report exception-report handoff-check
 eco-wires-bad eco-check-bad`). It fails if any of them failed. Each own
-check is shown to reject its bad input in `tests/cases/`. With
-`SIGNOFF_FLAGS=--record` it also writes `runs/signoff.csv`, the figures that
-later runs are held to. Run v11 would take about three hours and ten
+check is shown to reject its bad input in `tests/cases/`. It then applies the ECO of release 1.2 and signs the changed design
+(`make eco-signoff`: `signoff run signoff/frla_eco1.toml`, the same own
+reports, simulations, views and read-back on it, the unit check, the ECO's
+own checks on their bad inputs and the views' comparison with release
+1.1's). With `SIGNOFF_FLAGS=--record` it writes the changed design's figures
+into `runs/signoff.csv` and compares release 1.1's with its own rows. Run v11 would take about three hours and ten
 minutes to the end of its sign-off run on 8 threads alone (46 minutes to
 the end of global route, 47 of detailed route, 66 of ECO with its full
 route, 19 of sign-off), with up to 27 GB of memory in each of the two routes; the own reports,
