@@ -299,6 +299,68 @@ No pin is over its slew or capacitance limit. Before the fanout split, a
 trial of the same route had 35 slew misses on the loads of the bad-address
 flag.
 
+Sign-off of run eco1
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco-signoff ECO_SIGNOFF_FLAGS=--record`` ran ``signoff run
+signoff/frla_eco1.toml`` on the result (SIGNOFF PASS, 30 checks; frozen:
+ports, pins, pin order, outline, clock tree and placement 0 changes, the 86
+swept gates excepted; goals: cells added 176, removed 86, resized 0, moved
+0, nets rerouted 478 as the stage's lists give) and then the own reports,
+simulations, views and read-back on it (``runs/reports_eco1.txt``). Figures
+that the ECO cannot change, against run v11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run v11
+     - Run eco1
+   * - Setup, SS, func / shift
+     - +31.7 / +27.4 ps
+     - +31.7 / +26.5 ps
+   * - Hold, FF, both modes
+     - +7.0 ps
+     - +6.6 ps
+   * - Port clock skew, core_clk, SS (mean arrival)
+     - 29.17 ps (267.4 ps)
+     - 29.35 ps (267.8 ps)
+   * - Core clock insertion and skew, SS
+     - 330.1 and 69.1 ps
+     - 330.8 and 69.8 ps
+   * - Core clock insertion and skew, FF
+     - 214.4 and 54.3 ps
+     - 214.8 and 54.6 ps
+   * - Lane clocks, SS and FF
+     - 128.6 to 139.1 ps, skew 16.2 to 28.7 ps (SS)
+     - the same to 0.1 ps
+   * - Gray buses, SS and FF
+     - at most 147.2 and 34.2 ps (SS), 74.0 and 16.7 ps (FF)
+     - the same, every line
+   * - Static IR drop, VSS and VDD
+     - 2.51% and 1.91%
+     - the same
+   * - Clock slew, TT
+     - 50.9 ps
+     - the same
+   * - Scan chains
+     - 16 traced, 0 failures, 1,047 shifts
+     - the same; 13,137 scan flops
+   * - Cells placed, SLVT
+     - 69,660, 249
+     - 69,750, 249
+   * - Power, test=workload, TT
+     - 91.43 mW
+     - 91.47 mW
+   * - Wire length
+     - 564,461 um
+     - 566,855 um
+
+The clock trees keep their cells and wires (``[frozen]`` clock_tree and the
+wire check), and the core clock's arrivals moved by less than 1 ps. We put
+that down to the coupling of the new wires in the extraction; it was not
+traced net by net.
+
 Bad inputs
 ~~~~~~~~~~
 

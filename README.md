@@ -253,6 +253,37 @@ integration notes (`doc/integration.rst`). Two clean runs of one commit
 give the same databases, wires included, and the same sign-off figures
 (runs v11 and v11b).
 
+Release 1.2's ECO (run eco1, not yet its release run): the change as
+patches with the specification's revision 1.2, the review's rows, the
+write-only poll of all 20 counters in the patched bench, the unit check of
+saturation, two faults, the functional patch with its own equivalence check,
+the site choice, the held route that ends clean against the router's checker
+and keeps every other wire, the ECO's sign-off (SIGNOFF PASS, 30 checks, its
+own record) and the views' comparison with release 1.1's.
+
+Open for release 1.2:
+
+- Its release run has not been run: one clean `make signoff
+  SIGNOFF_FLAGS=--record` of one commit (release 1.1's database, its
+  sign-off against run v11's record, the ECO and the changed design's
+  sign-off), and a second clean run of the same commit for both records.
+  Run eco1 ran the ECO's stages on a copy of run v11's build folder.
+- The ECO's route took 16.8 minutes and 15.7 GB at 8 threads (five rounds;
+  the first alone 11.5 minutes and 15.7 GB), against its targets of 15
+  minutes and 12 GB. The router's pin access and first iteration visit the
+  whole block, and its memory doubled in the first round's fourth iteration;
+  neither was traced further.
+- The ECO routed 6 held nets again, each named by a router violation or a
+  new checker marker, and the stub of one net alone was cleared by an
+  obstruction for one round (`runs/eco.rst`).
+- The timing views of release 1.2 differ from release 1.1's in 1,008 of
+  1,318 arcs, by at most 1.73 ps at SS. The largest are on `cfg_data`, on the
+  ECO's paths; the others follow the core clock's arrivals, which moved by
+  less than 1 ps although no clock cell or wire changed (`doc/integration.rst`).
+- The base's own repair stage still lets a routed database stand when its
+  full route dies (run v11b); that stays as it is in release 1.1. The ECO's
+  stage stops `make` there instead.
+
 Open, with the figures of run v11 unless another run is named:
 
 - The ECO is not incremental on this design. Its held route leaves markers
