@@ -189,8 +189,10 @@ $(ECO_RESULTS)/$(gds_result): $(ECO_RESULTS)/$(final_result)
 # reports, simulations and views on it, in folders of their own
 ECO_SIGNOFF_RUN = build/signoff/frla_$(ECO)
 ECO_HANDOFF     = build/handoff_$(ECO)
-ECO_SPEF_slow   = $(wildcard $(ECO_SIGNOFF_RUN)/parasitics/SS.spef)
-ECO_SPEF_fast   = $(wildcard $(ECO_SIGNOFF_RUN)/parasitics/FF.spef)
+# Named, not looked up: the recipe that passes them is expanded before the
+# sign-off run writes them
+ECO_SPEF_slow   = $(ECO_SIGNOFF_RUN)/parasitics/SS.spef
+ECO_SPEF_fast   = $(ECO_SIGNOFF_RUN)/parasitics/FF.spef
 ECO_OWN = REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) REPORT_ODB=$(ECO_RESULTS)/$(final_result) \
   SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) REPORT_SPEF_slow=$(ECO_SPEF_slow) REPORT_SPEF_fast=$(ECO_SPEF_fast) \
   SIM_ODB=$(ECO_RESULTS)/$(final_result) HANDOFF=$(ECO_HANDOFF) HANDOFF_RESULTS=$(ECO_RESULTS) \
