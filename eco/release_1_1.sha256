@@ -73,3 +73,32 @@ ec2b4bb0e5145fabd8f1211489c6a860a109005ffed5552baad92062377e70f3  signoff/frla.p
 760fc6b7509d35843177fdc160de4e247542674b88818f252c12d961c4546f69  signoff/frla.toml
 510c4ce11f5465b31b7b48cc4394ff03e37285d141225bb18cd6c67aad1cb4da  tb/frla_model.sv
 a0b4a5bf86b79c5192a206bd7aa680a4541c0fe30b8f776d881931762ec46bf0  tb/frla_tb.sv
+991c364d78d5d09963fbcc49eddff27e34c35096649e409784b1ca69cbabcebd  tests/cases/cells_slvt.tcl
+fa2b0256c38d375057af8a6154f9ee179dac27d1daa1fb7b4756d92dcc3d69f5  tests/cases/clock_ideal.tcl
+076de094c2f91c2729bfc9eab6d4086c270d856187cdc49bb69063a0bc407c40  tests/cases/clock_late_sink.tcl
+8dbdfd25174440460ebc0ba64ad852fa142a43cb92c9740bf28e6469adf152f6  tests/cases/eco_check_moved.txt
+8dbdfd25174440460ebc0ba64ad852fa142a43cb92c9740bf28e6469adf152f6  tests/cases/eco_wire_lost.txt
+f9714253f42215194804d201c84ac0a0511fc399b3b4d9a1d8dbd3f5f7d1537f  tests/cases/exception_missing.tcl
+8e6f891343f5e3ab0e60538f75b6e3794f0e336606d9975c3ff03e9b56f87a6d  tests/cases/exceptions_row_extra.txt
+0865ad76fbfdd391012b06617232449fd986b2b273e38d5416f0f699ab3681d9  tests/cases/exceptions_row_missing.txt
+9d290d195da1504580d1e018abc24b8e309f932568e4ebffa2ecfdd13e97582e  tests/cases/floorplan_bad.tcl
+c609be56e920aaa7f008cab7e28fc4f10ff65393928e2147e8bb7433802d4a19  tests/cases/floorplan_pin_outside.tcl
+fc1603b730a68497e5432a8512146b022c4ee8d0020bb517d468c9456456bb39  tests/cases/frla_tunnel_out_no_reset.sv
+48679a6b7c68ef55e8f762bfa03958ca36e64dc8a407f0783137b3d2d01c7b62  tests/cases/gray_missing_bit.tcl
+3f4c63119ac3cdaa5386babadb1ef1fcac0ac678cebc919d7e88c095234da1d6  tests/cases/gray_slow_bit.tcl
+0d4877459efe671bdc92326d794bf3e1d88f7e8b1acd4d50fb28f5fa2c2cb06c  tests/cases/handoff_report_changed.json
+78a2ecbed3cc68010e18010891037a6255178f7ec8f41f92524e61e1a5cf4c02  tests/cases/handoff_unknown_pin.sdc
+a30a019f56acc2076f2a1e15d0f94cd8560319bee119c7cdcfd40218b26826f1  tests/cases/in_packet_no_reset.tcl
+a58a3a42424a779b74940136fe2b642aecd9fee8ed70eb691000cbaa7b7344ed  tests/cases/lane_clock_groups.tcl
+1472cc54d08751551dcd7d98767c33360341b8404ad42abffa52b10555b6c9a2  tests/cases/lane_clock_path.tcl
+700063f62b9ebece2adda3e2e7bdd57cc5bde4de96f4d67c5bd2d37d5194dacf  tests/cases/scan_cut.tcl
+58a90ac1eaebe3951696320f18377a391d21b9e4cf59428d27f3f86c20d19046  tests/cases/scan_enable_low.tcl
+e5673c9155e061eafaf519457a505c4f8436afb19182613bb5c703b12e8d3d11  tests/cases/skew_corrupt_char.txt
+becc58d211a58e91efc678de6ce88c543e4d44719c856727a5c462228a5d70af  tests/four_state.py
+b2776f25a914b3749105e2121332893b3a48658b11e1b3bd3b2454f215428b40  tests/four_state/ICGx1_ASAP7_75t_L.v
+a172bf6f5b7fd0e2dc98912beb8dc2ab46c7ebca435ca70d83626310b591ade5  tests/four_state/four_state_tb.sv
+0362316b8103bd9094c86de1f758db40f1233c9910d9e557e9914cf371c623de  tests/netlist_sim.py
+a57b6c12606bc8c0050f4f529b400e7efa40d2e6ff321660889ac0f68593fad2  tests/scan_shift.py
+7bc214da75475010864d23b278ddd08e4980c98feb7a55abc5ec0ce664e25ff9  tests/scan_shift/scan_shift_tb.sv
+de3ea322d1b41b2653267b1dc20568454224bb6fb5678e1c17d206a2c1875d22  tests/skew_record.py
+8f67be038d257c6277a0b2f0ceb93409d37df3ded18851ef032e5ad55eee5dcf  tests/write_netlist.tcl

@@ -11,7 +11,7 @@ Functional ECO of release 1.2
 
 Release 1.2 makes a counter write a fetch and clear (*Interface*, section
 Configuration requests, revision 1.2). The frozen design's files stay as
-release 1.1 has them (``make base-check`` compares 75 of them with
+release 1.1 has them (``make base-check`` compares 104 of them, the tests' scripts and cases among them, with
 ``eco/release_1_1.sha256``), and ``eco/eco.mk`` adds the stages below,
 each keyed on the contents of its inputs like the base's stages:
 
