@@ -11,9 +11,10 @@ Functional ECO of release 1.2
 
 Release 1.2 makes a counter write a fetch and clear (*Interface*, section
 Configuration requests, revision 1.2). The frozen design's files stay as
-release 1.1 has them (``make base-check`` compares 104 of them, the tests' scripts and cases among them, with
-``eco/release_1_1.sha256``), and ``eco/eco.mk`` adds the stages below,
-each keyed on the contents of its inputs like the base's stages:
+release 1.1 has them (``make base-check`` compares 104 of them, the
+tests' scripts and cases among them, with ``eco/release_1_1.sha256``), and
+``eco/eco.mk`` adds the stages below, each keyed on the contents of its
+inputs like the base's stages:
 
 .. list-table::
    :header-rows: 1
@@ -298,6 +299,11 @@ nothing, so it repaired nothing:
 No pin is over its slew or capacitance limit. Before the fanout split, a
 trial of the same route had 35 slew misses on the loads of the bad-address
 flag.
+
+Run again on the same inputs, the patch and the placement wrote the same
+reports, line for line. Two routes of the same placed database gave the
+same first two rounds; the third differed because only the second route
+read the obstruction's boxes correctly.
 
 Sign-off of run eco1
 ~~~~~~~~~~~~~~~~~~~~
