@@ -262,39 +262,49 @@ Timing
 ~~~~~~
 
 ``eco/timing.tcl`` times the routed result in the session of the base's
-reports (``flow/timing_corner.tcl``) on its OpenRCX extraction. On release
-1.1's final database the same session gives exactly run v11's sign-off
-figures (setup +31.7 and +27.4 ps at SS, hold +7.0 ps at FF). The ECO missed
-nothing, so it repaired nothing:
+reports (``flow/timing_corner.tcl``) on its OpenRCX extraction. The ECO
+missed nothing there, so it repaired nothing. Beside it, run v11's and run
+eco1's sign-off figures:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Setup, run v11
-     - Setup, eco1
-     - Hold, run v11
-     - Hold, eco1
+     - Setup, ECO's session
+     - Setup, sign-off (v11 / eco1)
+     - Hold, ECO's session
+     - Hold, sign-off (v11 / eco1)
    * - func, SS
      - +31.7 ps
-     - +31.7 ps
+     - +31.7 / +31.7 ps
      - +18.3 ps
-     - +18.3 ps
+     - +18.3 / +18.3 ps
    * - func, FF
-     - +246.7 ps
      - +246.9 ps
-     - +7.0 ps
+     - +242.4 / +242.8 ps
      - +6.6 ps
+     - +7.0 / +6.6 ps
    * - shift, SS
-     - +27.4 ps
      - +26.5 ps
+     - +27.4 / +26.5 ps
      - +30.3 ps
-     - +30.3 ps
+     - +26.7 / +26.7 ps
    * - shift, FF
-     - +167.5 ps
      - +167.1 ps
+     - +167.5 / +167.1 ps
      - +8.3 ps
-     - +8.3 ps
+     - +7.0 / +6.6 ps
+
+The ECO's session and sign-off agree in ``func`` at SS and on the worst
+hold, but not everywhere: on run v11's database the same session gives
++246.7 ps of setup at FF and +30.3 and +8.3 ps of shift hold at SS and FF,
+the same gaps as here. The session reads the platform's clock-gate models,
+with which no clock passes a gate whose SE is held at 1 (*Integration
+notes*, section Scan), so in ``shift`` it leaves the registers behind the
+gates untimed, and sign-off times them; that explains the ``shift`` gaps.
+The 4 ps of ``func`` setup at FF was not traced. The ECO's hold margin is
+therefore judged in ``shift`` on fewer paths than sign-off's; sign-off's
+figures meet it (+6.6 ps).
 
 No pin is over its slew or capacitance limit. Before the fanout split, a
 trial of the same route had 35 slew misses on the loads of the bad-address

@@ -280,6 +280,11 @@ Open for release 1.2:
   1,318 arcs, by at most 1.73 ps at SS. The largest are on `cfg_data`, on the
   ECO's paths; the others follow the core clock's arrivals, which moved by
   less than 1 ps although no clock cell or wire changed (`doc/integration.rst`).
+- The ECO's own timing session reads the platform's clock-gate models and
+  so, in `shift`, leaves the registers behind gates with SE held at 1
+  untimed: its shift hold reads +8.3 ps at FF where sign-off reads +6.6 ps
+  (the same gap on release 1.1's database). Sign-off's figures meet the
+  ECO's margin (`runs/eco.rst`).
 - The base's own repair stage still lets a routed database stand when its
   full route dies (run v11b); that stays as it is in release 1.1. The ECO's
   stage stops `make` there instead.
