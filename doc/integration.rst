@@ -617,7 +617,11 @@ release 1.1's database):
 Only the ``cfg_data`` arcs lie on the ECO's paths. The others are core clock
 arcs, and the views' core clock tree path itself changed by 0.66 ps at SS:
 the clock trees keep their cells and wires, and the change comes through the
-extraction of the new wires beside them. This was not traced net by net.
+extraction: in sign-off's SS parasitics of release 1.2's release run, 473 of
+the 1,828 clock nets changed capacitance, by at most 0.93 fF, almost all of
+it coupling to the nets that the ECO routed or removed, and the rest
+coupling to other nets that a new wire now partly shields
+(``runs/spef_coupling.py``; figures in ``runs/release_1_2.rst``).
 
 Hand-off views
 --------------

@@ -51,8 +51,10 @@ inputs like the base's stages:
      - ``6_final.odb``, ``6_final.gds`` of variant ``eco1``
 
 Run eco1 below is the development run of these stages, on a copy of run
-v11's build folder whose final database dumps to 57f584ce. It is not the
-release run of release 1.2, which is one clean ``make signoff``.
+v11's build folder whose final database dumps to 57f584ce. The release run
+of release 1.2, run v12, is one clean ``make signoff``; its ECO databases
+dump to run eco1's at every step, and its route's rounds took 13.4 minutes
+against run eco1's 16.8 (``runs/release_1_2.rst``).
 
 The patch
 ~~~~~~~~~
@@ -373,9 +375,14 @@ that the ECO cannot change, against run v11:
      - 566,855 um
 
 The clock trees keep their cells and wires (``[frozen]`` clock_tree and the
-wire check), and the core clock's arrivals moved by less than 1 ps. We put
-that down to the coupling of the new wires in the extraction; it was not
-traced net by net.
+wire check), and the core clock's arrivals moved by less than 1 ps. The
+change comes through coupling in the extraction: ``runs/spef_coupling.py``
+splits each clock net's change of capacitance in sign-off's SS parasitics by
+what it couples to. Of 1,828 clock nets, 473 changed, by at most +0.93 fF
+(``clknet_2_3_0_core_clk``: +1.62 fF of coupling to the nets that the ECO
+routed or removed, -0.44 fF of coupling to other nets, -0.25 fF to ground).
+The figures are run v12's, whose parasitics of the changed design come from
+the same database as run eco1's (``runs/release_1_2.rst``).
 
 Bad inputs
 ~~~~~~~~~~

@@ -44,3 +44,5 @@ v11,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_1.rst,"release 1.1
 v11b,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_1.rst,"make signoff in a second clean clone of a6811d4 beside v11: same databases as v11 through detailed route (wires included) and the same ECO held round; its full route killed for memory while v11's sign-off run ran, so the routed database stood (FLW-0993) and sign-off failed electrical on 52 slew pins at SS; the other 28 checks passed, record among them against v11's record; its ECO run again alone (make final): full route 47 min 0 violations, 6_0_eco and 6_final equal to v11's with wires; make signoff-run then SIGNOFF PASS 29 checks, record passed, every figure equal to v11's but the RTL simulation time"
 eco1-legalizer,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,88,,eco.rst,"functional ECO of release 1.2 on a copy of run v11's build: 163 copied cells legalized beside their targets; held route round 1 ended at 88 violations (M2 shorts at new pins under held wires), a second round of the 87 named nets at 0 and 26 new checker markers; placement replaced by the site choice"
 eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,eco.rst,"functional ECO of release 1.2 at c99a2b1 on a copy of run v11's build (base dump 57f584ce): 152 sinks changed, 176 cells added, 86 swept; site choice (held M2 over new cells 56.2 um against 167.7); held route in 5 rounds, 386 ECO nets and 6 held nets, 0 violations, 0 new markers, 70267 held nets exact, 16.8 min and 15.7 GB; no timing repair; SIGNOFF PASS frla_eco1, 30 checks, its own record"
+v12,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_2.rst,"release 1.2, first part: make signoff SIGNOFF_FLAGS=--record in a clean clone of 7110b05, 8 threads, alone, 14:11 to 18:52 UTC: release 1.1's database rebuilt with the same dumps as run v11 at every stage (6_final 57f584ce); SIGNOFF PASS frla, 29 checks, record passed against run v11's; own reports, views and bad inputs pass"
+v12-eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,release_1_2.rst,"release 1.2, second part of the same make: ECO stages on the rebuilt database, dumps equal run eco1's (6_final 0d6e9298); route 5 rounds, 13.4 min of rounds, 24.7 min with checks, 15.6 GB; 0 violations, 0 new markers; SIGNOFF PASS frla_eco1, 30 checks, record rows unchanged; own reports, views, read-back and bad inputs pass"

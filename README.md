@@ -18,47 +18,56 @@ lanes' rx logic (green, south) beside their pins and the pass-through stages
 (green) at the west and east edges. Flops are dark blue, other logic light
 blue.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 makes a counter write a fetch and clear: a write answers with
-the counter before its own cycle's increments and leaves only those
-increments, so that firmware that polls by writes alone counts every event
-once (*Interface*, section Configuration requests, revision 1.2). The change
-is an ECO on release 1.1's final database. The frozen design's RTL, scripts
-and `signoff/frla.toml` stay as release 1.1 has them (`make base-check`), and
-the change is a set of patches in `eco/` that `make eco-src` applies to
-copies in `build/eco1/src`: the RTL of `frla_config` alone, the reference
-model and the testbench. The ECO stage (`eco/eco.mk`, described in
-`runs/eco.rst`) synthesizes the patched RTL with the base's settings,
-copies the changed registers' cones into release 1.1's final database,
-places the new cells in free sites with every start cell in place, routes
-only the ECO's nets and the held nets that the route names, checks the
-result against release 1.1's database with the router's checker and wire by
-wire, times it at SS and FF in both modes and writes flow variant `eco1`.
-It has its own sign-off configuration, `signoff/frla_eco1.toml`, with the
-same locked limits, a `[frozen]` table written from the stage's own lists,
-and the ECO's targets.
+This is release 1.2 of `frla`. It makes a counter write a fetch and clear:
+a write answers with the counter before its own cycle's increments and
+leaves only those increments, so that firmware that polls by writes alone
+counts every event once (*Interface*, section Configuration requests,
+revision 1.2). The change is an ECO on release 1.1's final database. The
+frozen design's RTL, scripts and `signoff/frla.toml` stay as release 1.1
+has them (`make base-check`), and the change is a set of patches in `eco/`
+that `make eco-src` applies to copies in `build/eco1/src`: the RTL of
+`frla_config` alone, the reference model and the testbench. The ECO stage
+(`eco/eco.mk`, described in `runs/eco.rst`) synthesizes the patched RTL
+with the base's settings, copies the changed registers' cones into release
+1.1's final database, places the new cells in free sites with every start
+cell in place, routes only the ECO's nets and the held nets that the route
+names, checks the result against release 1.1's database with the router's
+checker and wire by wire, times it at SS and FF in both modes and writes
+flow variant `eco1`. It has its own sign-off configuration,
+`signoff/frla_eco1.toml`, with the same locked limits, a `[frozen]` table
+written from the stage's own lists, and the ECO's targets.
 
-Release 1.2 is not released yet: its release run, one clean `make signoff
-SIGNOFF_FLAGS=--record` that builds release 1.1's database, signs it against
-run v11's record and then applies and signs the ECO, and a second clean run
-of the same commit, have not been run. Run eco1 is the development run of
-the ECO stage on a copy of run v11's build folder (its final database dumps
-to run v11's 57f584ce), at commit c99a2b1, 8 threads:
+Release 1.2 rests on run v12, one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 7110b05 (25 December
+2026, 14:11 to 18:52 UTC, 8 threads, alone on the machine). It rebuilt
+release 1.1's database with the same dumps as run v11 at every stage,
+signed it against run v11's record, applied the ECO and signed the changed
+design, and both ended in SIGNOFF PASS:
 
 ```
+SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS frla_eco1: 30 passed; not applicable: antenna, rebuilt, levels, record
 ```
 
-Its record is in `runs/signoff.csv` under `frla_eco1`; release 1.1's rows
-are unchanged.
+The same `make` ran the own reports, simulations, views, read-back and bad
+inputs of both designs, and every one passed and rejected its bad input
+(`runs/reports_v12.txt`, `runs/reports_v12_eco1.txt`). The ECO's databases
+equal those of run eco1, its development run on a copy of run v11's build
+folder, at every step. The changed design's record is in `runs/signoff.csv`
+under `frla_eco1`; release 1.1's rows are unchanged. The second clean run
+of the same commit, which must pass both records, has not been run yet
+(open items). The runs, the before-and-after table and the stage's figures
+are in `runs/release_1_2.rst`; the ECO's layout is in `runs/layout_eco1.png`
+(run eco1, the same database).
 
-| ECO target | Limit | Run eco1 |
+| ECO target | Limit | Run v12 |
 |---|---|---|
 | Start cells moved or resized | none outside the patch's cones | 0 moved, 0 resized (`[frozen]` placement and the goals); 86 gates of the old cones removed, 176 cells added, 223 fill cells taken out under them |
 | Nets routed again | the ECO's nets and listed held nets | 386 ECO nets and 6 held nets, each named by a violation or a new marker; 70,267 held nets keep their wires exactly |
 | Route clean | 0 violations, no new checker marker | 0 and 0, in five rounds |
-| Route time and memory, 8 threads | 15 minutes and 12 GB | 16.8 minutes and 15.7 GB: missed |
+| Route time and memory, 8 threads | 15 minutes and 12 GB | router rounds 13.4 minutes, 24.7 minutes with the checker runs; 15.6 GB in the first round, 12.3 GB in the checker: memory missed, time missed with the checks |
 | Setup, SS and FF, both modes | not negative | +26.5 ps (shift, SS), +31.7 ps (func, SS) |
 | Hold, SS and FF, both modes | at least +5 ps | +6.6 ps (FF, both modes) |
 | Release 1.1's limits | all | SIGNOFF PASS, 30 checks |
@@ -67,9 +76,10 @@ are unchanged.
 
 The clock trees, their cells and wires are release 1.1's (`[frozen]`
 clock_tree, and the wire check holds every clock net). The core clock's mean
-arrival at SS rose by 0.4 ps, from 267.4 to 267.8 ps. Since no clock cell
-or clock wire changed, we put it down to the coupling of the new wires in the
-extraction; this was not traced net by net.
+arrival at SS rose by 0.4 ps, from 267.4 to 267.8 ps. In sign-off's SS
+parasitics, 473 of 1,828 clock nets changed capacitance, by at most
+0.93 fF, through their coupling to the nets that the ECO routed or removed
+(`runs/spef_coupling.py`, `runs/release_1_2.rst`).
 
 ## Release 1.1
 
@@ -253,33 +263,40 @@ integration notes (`doc/integration.rst`). Two clean runs of one commit
 give the same databases, wires included, and the same sign-off figures
 (runs v11 and v11b).
 
-Release 1.2's ECO (run eco1, not yet its release run): the change as
-patches with the specification's revision 1.2, the review's rows, the
-write-only poll of all 20 counters in the patched bench, the unit check of
-saturation, two faults, the functional patch with its own equivalence check,
-the site choice, the held route that ends clean against the router's checker
-and keeps every other wire, the ECO's sign-off (SIGNOFF PASS, 30 checks, its
-own record) and the views' comparison with release 1.1's.
+Release 1.2 (run v12): the change as patches with the specification's
+revision 1.2, the review's rows, the write-only poll of all 20 counters in
+the patched bench, the unit check of saturation, two faults, the functional
+patch with its own equivalence check, the site choice, the held route that
+ends clean against the router's checker and keeps every other wire, the
+ECO's sign-off (SIGNOFF PASS, 30 checks, its own record), release 1.1's
+database rebuilt and signed against its record in the same run, and the
+views' comparison with release 1.1's.
 
 Open for release 1.2:
 
-- Its release run has not been run: one clean `make signoff
-  SIGNOFF_FLAGS=--record` of one commit (release 1.1's database, its
-  sign-off against run v11's record, the ECO and the changed design's
-  sign-off), and a second clean run of the same commit for both records.
-  Run eco1 ran the ECO's stages on a copy of run v11's build folder.
-- The ECO's route took 16.8 minutes and 15.7 GB at 8 threads (five rounds;
-  the first alone 11.5 minutes and 15.7 GB), against its targets of 15
-  minutes and 12 GB. The router's pin access and first iteration visit the
-  whole block, and its memory doubled in the first round's fourth iteration;
-  neither was traced further.
+- The second clean `make signoff` of commit 7110b05, which must pass both
+  `record` checks, has not been run. It takes about 4 h 40 min alone on this
+  machine, as run v12 did.
+- The ECO's route missed its targets of 15 minutes and 12 GB at 8 threads.
+  In run v12 the router's five rounds took 13.4 minutes, the first 9.2
+  minutes at 15.6 GB, and the three checker runs after the clean rounds 8.1
+  minutes more at up to 12.3 GB: 24.7 minutes in all. The router's pin access
+  and first iteration visit the whole block, and its memory doubled in the
+  first round's fourth iteration; neither was traced further. A route of a
+  crop around the ECO's nets, or a checker limited to the changed nets' own
+  shapes, are the leads not tried.
 - The ECO routed 6 held nets again, each named by a router violation or a
   new checker marker, and the stub of one net alone was cleared by an
   obstruction for one round (`runs/eco.rst`).
 - The timing views of release 1.2 differ from release 1.1's in 1,008 of
   1,318 arcs, by at most 1.73 ps at SS. The largest are on `cfg_data`, on the
   ECO's paths; the others follow the core clock's arrivals, which moved by
-  less than 1 ps although no clock cell or wire changed (`doc/integration.rst`).
+  less than 1 ps through the clock nets' coupling to the ECO's new and
+  removed wires (`doc/integration.rst`, `runs/release_1_2.rst`). The issue's
+  bound, arcs that differ only where the ECO's paths meet a port, is
+  therefore not met to the letter.
+- The DRC check's stock-rule markers (not judged) rose from 28,672 to 28,809
+  in its 69 windows; they were not located against the ECO's cells.
 - The ECO's own timing session reads the platform's clock-gate models and
   so, in `shift`, leaves the registers behind gates with SE held at 1
   untimed: its shift hold reads +8.3 ps at FF where sign-off reads +6.6 ps
