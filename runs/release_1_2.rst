@@ -105,8 +105,8 @@ The ECO
 -------
 
 The ECO stage began at 17:30 UTC on the rebuilt database, in flow variant
-``eco1``, and its lines equal run eco1's (``runs/eco.rst``), which ran the
-same stages on a copy of run v11's build folder: 152 of 14,815 sinks
+``eco1``, and its lines equal run eco1's but for the rounds' minutes
+(``runs/eco.rst``); run eco1 ran the same stages on a copy of run v11's build folder: 152 of 14,815 sinks
 changed, 176 cells added and 86 removed, no start cell moved, 386 ECO nets
 and the same 6 held nets routed in five rounds, 0 violations, 0 new
 markers, 70,267 held nets with their wires exact, and the same timing
@@ -140,13 +140,13 @@ clean build, and so is the route of the held rounds.
 The route took 24.7 minutes from the guided database to the written result
 (17:33:19 to 17:57:59 UTC). Of these, the router's five rounds took 13.4
 minutes (9.2, 1.4, 1.4, 0.6 and 0.8), the three checker runs after the
-clean rounds 8.1 minutes (2.8, 2.6 and 2.7 at 12.1 to 12.3 GB) and the wire
-check and layer count the rest. The first round peaked at 15.6 GB. Against
+clean rounds 8.1 minutes (2.8, 2.6 and 2.7 at 12.1 to 12.3 GB), and the
+rest went to the wire check, the layer count and the sessions between. The first round peaked at 15.6 GB. Against
 the ECO's targets of 15 minutes and 12 GB at 8 threads, the router's rounds
 meet the time and the stage with its checks does not, and the memory is
 missed by both the first round and the checker (``README.md``, open items).
-Run eco1's rounds took 16.8 minutes for the same work; its machine was not
-reserved for it.
+Run eco1's rounds took 16.8 minutes for the same work; the difference was
+not traced.
 
 Before and after
 ----------------
