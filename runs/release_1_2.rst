@@ -148,6 +148,13 @@ missed by both the first round and the checker (``README.md``, open items).
 Run eco1's rounds took 16.8 minutes for the same work; the difference was
 not traced.
 
+In the first round (``6_0_route_1.log``), pin access over the whole block
+took 2.2 minutes at 1.5 GB. The router's iterations then ended at 710, 98,
+65, 24, 24, 3, 3, 3 and 3 violations; the sixth took 2.3 minutes and raised
+its memory from 5.9 to 13.8 GB (peak 15.2 GB), and the last three repaired
+nothing: the 3 violations are shorts against held M2 wires, which only the
+next round, with the nets that they name freed, can repair.
+
 Before and after
 ----------------
 

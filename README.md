@@ -280,11 +280,14 @@ Open for release 1.2:
 - The ECO's route missed its targets of 15 minutes and 12 GB at 8 threads.
   In run v12 the router's five rounds took 13.4 minutes, the first 9.2
   minutes at 15.6 GB, and the three checker runs after the clean rounds 8.1
-  minutes more at up to 12.3 GB: 24.7 minutes in all. The router's pin access
-  and first iteration visit the whole block, and its memory doubled in the
-  first round's fourth iteration; neither was traced further. A route of a
-  crop around the ECO's nets, or a checker limited to the changed nets' own
-  shapes, are the leads not tried.
+  minutes more at up to 12.3 GB: 24.7 minutes in all. In the first round,
+  pin access over the whole block took 2.2 minutes; the router's sixth
+  iteration took 2.3 minutes and raised its memory from 5.9 to 13.8 GB
+  (peak 15.2 GB) to go from 24 violations to 3, and the three after it left
+  those 3, shorts against held M2 wires that only the next round frees. The
+  checker builds the whole block to check five boxes. Leads not tried: end
+  the first round before that iteration and free the nets that its
+  violations name, and route and check a crop around the ECO's nets.
 - The ECO routed 6 held nets again, each named by a router violation or a
   new checker marker, and the stub of one net alone was cleared by an
   obstruction for one round (`runs/eco.rst`).
