@@ -155,6 +155,39 @@ its memory from 5.9 to 13.8 GB (peak 15.2 GB), and the last three repaired
 nothing: the 3 violations are shorts against held M2 wires, which only the
 next round, with the nets that they name freed, can repair.
 
+Two trials after run v12 tested the first lead, ending the rounds earlier,
+on run v12's guided database (``eco/route.py`` of commit f4c80c5 run from a
+scratch copy with its ``-droute_end_iter 10`` changed; nothing of it is
+committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``-droute_end_iter``
+     - First round
+     - Later rounds
+     - Result
+   * - 10 (run v12)
+     - 3 violations, 9.2 min, 15.6 GB
+     - 4 rounds, clean in the fifth
+     - 0 violations, 0 new markers
+   * - 5 (six iterations)
+     - 3 violations, 8.2 min, 15.6 GB
+     - the same nets named in round 2; stopped there
+     - not finished
+   * - 4 (five iterations)
+     - 24 violations, 5.7 min, 7.6 GB
+     - 17, 7, 5, 5 nets routed; 8, 4, 7, 4 violations
+     - not clean after 5 rounds (14.1 min, 7.6 GB)
+
+The sixth iteration is the one that repairs most of the first round's
+violations, and without it the later rounds, which free only the named
+nets, swing between the same five nets (``eco1_025869_``,
+``eco1_fanout_net_2``, ``net5847``, ``net7842`` and ``_025972_`` or
+``_003704_``) without ending clean. Ending the rounds earlier is therefore
+not enough on its own; the crop of the route and the checker is the lead
+left.
+
 Before and after
 ----------------
 

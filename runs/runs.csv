@@ -46,3 +46,5 @@ eco1-legalizer,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,88,,e
 eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,eco.rst,"functional ECO of release 1.2 at c99a2b1 on a copy of run v11's build (base dump 57f584ce): 152 sinks changed, 176 cells added, 86 swept; site choice (held M2 over new cells 56.2 um against 167.7); held route in 5 rounds, 386 ECO nets and 6 held nets, 0 violations, 0 new markers, 70267 held nets exact, 16.8 min and 15.7 GB; no timing repair; SIGNOFF PASS frla_eco1, 30 checks, its own record"
 v12,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_2.rst,"release 1.2, first part: make signoff SIGNOFF_FLAGS=--record in a clean clone of 7110b05, 8 threads, alone, 14:11 to 18:52 UTC: release 1.1's database rebuilt with the same dumps as run v11 at every stage (6_final 57f584ce); SIGNOFF PASS frla, 29 checks, record passed against run v11's; own reports, views and bad inputs pass"
 v12-eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,release_1_2.rst,"release 1.2, second part of the same make: ECO stages on the rebuilt database, dumps equal run eco1's (6_final 0d6e9298); route 5 rounds, 13.4 min of rounds, 24.7 min with checks, 15.6 GB; 0 violations, 0 new markers; SIGNOFF PASS frla_eco1, 30 checks, record rows unchanged; own reports, views, read-back and bad inputs pass"
+eco1-iter5,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,,,release_1_2.rst,"eco/route.py of f4c80c5 with -droute_end_iter 5 on run v12's guided database, scratch copy: first round 3 violations, 8.2 min, 15.6 GB (the sixth iteration kept); stopped after round 2"
+eco1-iter4,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,4,,release_1_2.rst,"eco/route.py of f4c80c5 with -droute_end_iter 4 on run v12's guided database, scratch copy: first round 24 violations, 5.7 min, 7.6 GB; rounds 2 to 5 swing between the same 5 nets (8, 4, 7, 4 violations); not clean, 14.1 min"

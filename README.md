@@ -285,9 +285,11 @@ Open for release 1.2:
   iteration took 2.3 minutes and raised its memory from 5.9 to 13.8 GB
   (peak 15.2 GB) to go from 24 violations to 3, and the three after it left
   those 3, shorts against held M2 wires that only the next round frees. The
-  checker builds the whole block to check five boxes. Leads not tried: end
-  the first round before that iteration and free the nets that its
-  violations name, and route and check a crop around the ECO's nets.
+  checker builds the whole block to check five boxes. Ending every round
+  before that iteration was tried after run v12: the first round then took
+  5.7 minutes at 7.6 GB, but the rounds did not end clean in five
+  (`runs/release_1_2.rst`). The lead not tried is to route and check a crop
+  around the ECO's nets.
 - The ECO routed 6 held nets again, each named by a router violation or a
   new checker marker, and the stub of one net alone was cleared by an
   obstruction for one round (`runs/eco.rst`).
