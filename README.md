@@ -297,9 +297,9 @@ Open for release 1.2:
   1,318 arcs, by at most 1.73 ps at SS. The largest are on `cfg_data`, on the
   ECO's paths; the others follow the core clock's arrivals, which moved by
   less than 1 ps through the clock nets' coupling to the ECO's new and
-  removed wires (`doc/integration.rst`, `runs/release_1_2.rst`). The issue's
-  bound, arcs that differ only where the ECO's paths meet a port, is
-  therefore not met to the letter.
+  removed wires (`doc/integration.rst`, `runs/release_1_2.rst`). The
+  hand-off's aim for release 1.2, arcs that differ only where the ECO's
+  paths meet a port, is therefore not met to the letter.
 - The DRC check's stock-rule markers (not judged) rose from 28,672 to 28,809
   in its 69 windows; they were not located against the ECO's cells.
 - The ECO's own timing session reads the platform's clock-gate models and
