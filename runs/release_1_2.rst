@@ -13,9 +13,14 @@ ECO of release 1.2 (``eco/eco.mk``), signed the changed design with
 simulations, views, read-back and bad inputs on the changed design. Its log
 ended with ``make rc=0``.
 
-A second clean run of the same commit, which must pass both ``record``
-checks, has not been run: it takes as long as run v12 alone on the machine,
-and did not fit after it (``README.md``, open items).
+Run v12b, a second clean clone of the same commit, ran ``make signoff``
+without ``--record`` on 8 threads from 20:06 UTC on 25 December 2026 to
+00:27 UTC on 26 December, alone on the machine but for the dumps of
+finished stages, which ran beside it at low priority, as in run v12. Its
+log ended with ``make rc=0``. Its databases dump to
+run v12's at every stage of both designs, and both ``record`` checks
+passed: release 1.1's against run v11's rows, the changed design's against
+run v12's rows (section "The second run").
 
 Verdicts
 --------
@@ -139,9 +144,12 @@ clean build, and so is the route of the held rounds.
 
 The route took 24.7 minutes from the guided database to the written result
 (17:33:19 to 17:57:59 UTC). Of these, the router's five rounds took 13.4
-minutes (9.2, 1.4, 1.4, 0.6 and 0.8), the three checker runs after the
-clean rounds 8.1 minutes (2.8, 2.6 and 2.7 at 12.1 to 12.3 GB), and the
-rest went to the wire check, the layer count and the sessions between. The first round peaked at 15.6 GB. Against
+minutes (9.2, 1.4, 1.4, 0.6 and 0.8) and the four runs of the checker over
+the whole block 10.8 minutes at 12.1 to 12.3 GB: three on the result of the
+clean rounds 2, 4 and 5 (2.8, 2.6 and 2.7 minutes) and one on the database
+before, in round 2 (2.7 minutes), whose markers rounds 4 and 5 read again
+in 2 seconds each. The rest, half a minute, went to the wire check, the
+layer count and the sessions between. The first round peaked at 15.6 GB. Against
 the ECO's targets of 15 minutes and 12 GB at 8 threads, the router's rounds
 meet the time and the stage with its checks does not, and the memory is
 missed by both the first round and the checker (``README.md``, open items).
@@ -188,6 +196,87 @@ nets, swing between the same five nets (``eco1_025869_``,
 not enough on its own; the crop of the route and the checker is the lead
 left.
 
+The second run
+--------------
+
+Run v12b cloned commit 7110b05 again into a new folder, pointed ``build``
+at an empty folder and ran ``make signoff`` without ``--record``, alone on
+the machine at 8 threads. Each stage's database was dumped with
+``runs/db_dump.tcl`` once the next stage had begun, as in run v12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage result
+     - Run v12b
+     - Run v12
+   * - ``3_place``
+     - 0ca6be91
+     - 0ca6be91
+   * - ``4_cts``
+     - ec763a58
+     - ec763a58
+   * - ``5_1_grt``
+     - b6e3f942
+     - b6e3f942
+   * - ``route.guide`` (file)
+     - 0e6aac26
+     - 0e6aac26
+   * - ``5_route``, wires included
+     - 1ff1ca08
+     - 1ff1ca08
+   * - ``6_final``, wires included
+     - 57f584ce
+     - 57f584ce
+   * - ECO ``6_0_patched``
+     - 4bf98bdc
+     - 4bf98bdc
+   * - ECO ``6_0_placed``
+     - 9247f789
+     - 9247f789
+   * - ECO ``6_0_routed``, wires included
+     - 0d6e9298
+     - 0d6e9298
+   * - ECO ``6_final``, wires included
+     - 0d6e9298
+     - 0d6e9298
+
+The base's held round found the same 539 markers and its ECO round the same
+53 new markers before the full route. The ECO stage printed the same lines
+as run v12 but for the route's minutes and memory: 152 sinks changed, 176
+cells added and 86 removed, 0 start cells moved, the same 6 held nets named
+in the same rounds, 0 violations, 0 new markers, 70,267 held nets with
+their wires exact. Its rounds took 12.7 minutes (8.8, 1.3, 1.3, 0.6 and
+0.7; the first at 15.7 GB), the four checker runs 10.2 minutes at 12.1 GB,
+and the route 23.4 minutes from the guided database to the written result
+(23:12:53 to 23:36:19 UTC): against the targets of 15 minutes and 12 GB, the
+same misses as run v12.
+
+Both sign-off runs passed, with ``record`` compared:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  faults       2 of 2 items passed, 90 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS frla_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The ``figures:`` lines of both sign-off runs equal run v12's. In the two
+sign-off reports (``report.json``), every value equals run v12's but the
+checks' run times, the RTL simulation's run time, folder names in the
+checks' texts, the order in which the two faults are listed, and the byte
+sums of the final ODB and GDS files. The canonical dumps above are the
+comparison of the databases. The GDS files are of equal length, and 864 of
+their 103 million bytes differ, at offsets from 18 to 2,261,768 in both
+designs' files; the differing bytes were not decoded. The own reports,
+simulations, views, read-back and bad inputs of both designs passed again
+(``runs/reports_v12b.txt`` and ``runs/reports_v12b_eco1.txt``, written
+by ``runs/reports_excerpt.sh``): the excerpts equal run v12's line for line
+but for run times, the order of the checks' lines, and the changed design's
+``record`` line, compared in run v12b and written in run v12. Run v12b's
+clone was unchanged after the run (``git status`` clean).
+
 Before and after
 ----------------
 
@@ -210,7 +299,7 @@ source.
      - clean clone of 7110b05; release 1.1's database rebuilt exactly, then the ECO
    * - Second clean run of the same commit
      - same databases at every stage; record passed
-     - not run
+     - run v12b: same databases at every stage of both designs; both records passed
    * - Cells added / removed / resized / moved
      - (base)
      - 176 / 86 / 0 / 0 (``goals``, ``frozen``)

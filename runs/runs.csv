@@ -10,7 +10,7 @@ gp-channels-soft,a99ac34,global placement without pins (failed),,,,,,,regions_an
 gp-channels-hard,a99ac34,global placement without pins (failed),,,,,,,regions_and_channels.rst,hard channel blockages (GPL-0305)
 gp-channels-halo,a99ac34,global placement without pins,,,,,,,regions_and_channels.rst,halos kept no cells out of the channels
 base-6,a99ac34,detailed placement,-0.8,-0.8,9.4,0.099,0,17093,placement.rst,make ci from the committed flow files; check-floorplan passed and rejected the bad case
-ci-6891e09,a99ac34,detailed placement,0.1,0,9.6,,0,,,make ci on a clean checkout with an empty HOME: 12.5 minutes in all, every step passed
+ci-6891e09,a99ac34,detailed placement,0.1,0,9.6,,0,,,"make ci on a clean checkout with an empty HOME: 12.5 minutes in all, every step passed"
 trial-cts,a77f296,clock tree,0.4,0,5.4,,,,clock_tree.rst,stock tree on the placed base-6 database; core_clk insertion 462 ps and skew 264 ps at SS before repair
 base-7,84dae7f,detailed placement,1.8,0,19.4,,0,,placement.rst,deskew FIFO select off the merge pop: core_clk paths from -0.8 to +79.1 ps (ideal clocks); worst is a flow-only test_mode path to tun_valid
 base-cts-1,before 84dae7f,clock tree (failed),,,,,,,clock_tree.rst,gates cloned and SRAMs on far register leaves: hold repair stopped at 13717 buffers (RSZ-0060)
@@ -27,7 +27,7 @@ v3-ecoC,84dae7f,ECO (stopped),26.0,,2.8,0,,,eco.rst,the ECO that routes a stoppe
 slewA,84dae7f,ECO,10.2,0.0,3.4,0,0,18105,slew.rst,run v3's global placement through placement repair with an 80 um wire bound: 520 buffers; 0 slew misses (stage-2 worst 158.7 ps against 338.1); setup -5.4 ps after routing mended by the ECO to +10.2 ps after DRT-1231 and a second route of the stopped cell's nets
 v4,84dae7f,GDS and sign-off,8.1,0.0,3.8,0,0,,eco.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone (60ffa1d; 0be06f5 before sign-off; same stage keys): before the ECO setup +5.0 ps and 1 slew pin; both incremental routes stopped on DRT-1231 and every net was routed again from its guides; SIGNOFF FAIL with 1 slew pin at 0.330 ns and clock slew 89.4 ps at TT on 5 pins; slack routing DRC LVS IR and the rest pass
 v5-eco1,84dae7f,ECO (failed),-0.3,,3.5,0,,,eco.rst,make signoff SIGNOFF_FLAGS=--record in a clean clone of 20cddf4 (clock gate clusters bounded at 40 um; 573 clones): routed with setup -0.3 ps and 94 slew misses on one wire-bound net (BUFx10 to 74 loads; 404 ps); driver resizing reached 397 ps; repair_timing stopped on RSZ-0074 and the routed database stood; run stopped before sign-off
-v5,84dae7f,GDS and sign-off,5.6,0.0,3.8,0,0,10009,clock_slew.rst,the same clone taken to f001045 (stage keys to fill unchanged; ECO final GDS and sign-off again): ECO split 3 wire-bound nets behind 34 BUFx6f, resized 6 drivers, and repair_timing resized 1 cell; DRT-1231 once then clean; setup +5.6 ps hold +3.8 ps 0 slew misses; SIGNOFF FAIL on clock slew only (106.3 ps at TT on 5 pins of one gated net across a video macro); 27 checks pass
+v5,84dae7f,GDS and sign-off,5.6,0.0,3.8,0,0,10009,clock_slew.rst,"the same clone taken to f001045 (stage keys to fill unchanged; ECO final GDS and sign-off again): ECO split 3 wire-bound nets behind 34 BUFx6f, resized 6 drivers, and repair_timing resized 1 cell; DRT-1231 once then clean; setup +5.6 ps hold +3.8 ps 0 slew misses; SIGNOFF FAIL on clock slew only (106.3 ps at TT on 5 pins of one gated net across a video macro); 27 checks pass"
 v6,84dae7f,ECO (stopped),18.1,0.0,1.9,0,0,,eco.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of dc8c281 (clock gate clusters of at most 14 flops and 25 um kept off the macros; 1143 clones): after the tree setup +11.2 ps hold +8.0 ps; global route +10.8 ps with no overflow; routed to 0 violations in 48 min; before the ECO setup +18.1 ps hold +1.9 ps and 131 slew misses; the ECO split 6 wire-bound nets and resized 7 drivers but left a clock gate enable driven by an AO21x2 (353 ps against 320 ps; no larger size); its route stopped twice on DRT-1231 and began again from the guides; run stopped there to leave the memory to run v7, which has the ECO fix"
 v7,84dae7f,GDS and sign-off,26.5,0.0,5.5,0,0,10244,clock_slew.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 5320423, uninterrupted (clock gate clusters of at most 14 flops and 25 um kept off the macros, 1138 clones; ECO splits the loads of a driver with no larger size): before the ECO setup +24.9 ps hold +4.1 ps 8 slew misses; ECO split 5 nets and resized drivers; DRT-1231 twice then every net routed again from its guides (about 70 min in all); after it setup +26.5 ps hold +5.5 ps 0 slew 0 near-limit pins; SIGNOFF FAIL on clocks only: port clock skew of core_clk 52.9 ps against 47.05 ps on 15 of 692 port registers (gated tunnel-output registers); clock slew at TT passes at 44.1 ps; 27 checks pass"
 v8,84dae7f,GDS and sign-off,22.0,0.0,1.7,0,0,10272,clock_slew.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 74de827, uninterrupted (every SRAM clock pin behind at least one buffer): after the tree setup +11.6 ps hold +9.7 ps; global route no overflow, repair left setup +11.4 ps and hold +5.7 ps (RSZ-0064 within the 10 ps margin); routed to 0 violations in 49 min; before the ECO setup -3.0 ps hold +0.8 ps 0 slew misses 35 near-limit pins; ECO resized drivers and one cell; DRT-1231 twice then every net routed again from its guides (80 min in all); after it setup +22.0 ps hold +1.7 ps 0 slew 0 capacitance; SIGNOFF PASS, 28 checks pass: port clock skew of core_clk 29.4 ps against 47.05 ps, clock slew at TT 43.1 ps, clock skew 58.0 ps"
@@ -48,3 +48,5 @@ v12,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_2.rst,"release 1.2
 v12-eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,release_1_2.rst,"release 1.2, second part of the same make: ECO stages on the rebuilt database, dumps equal run eco1's (6_final 0d6e9298); route 5 rounds, 13.4 min of rounds, 24.7 min with checks, 15.6 GB; 0 violations, 0 new markers; SIGNOFF PASS frla_eco1, 30 checks, record rows unchanged; own reports, views, read-back and bad inputs pass"
 eco1-iter5,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,,,release_1_2.rst,"eco/route.py of f4c80c5 with -droute_end_iter 5 on run v12's guided database, scratch copy: first round 3 violations, 8.2 min, 15.6 GB (the sixth iteration kept); stopped after round 2"
 eco1-iter4,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,4,,release_1_2.rst,"eco/route.py of f4c80c5 with -droute_end_iter 4 on run v12's guided database, scratch copy: first round 24 violations, 5.7 min, 7.6 GB; rounds 2 to 5 swing between the same 5 nets (8, 4, 7, 4 violations); not clean, 14.1 min"
+v12b,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_2.rst,"second clean run of release 1.2's commit, first part: make signoff without --record in a clean clone of 7110b05, 8 threads, alone, 25 December 20:06 to 26 December 00:27 UTC: dumps equal run v12's at every stage (6_final 57f584ce), the same 539 and 53 markers of the base's held round; SIGNOFF PASS frla, 29 checks, record passed against run v11's; own reports, views and bad inputs pass"
+v12b-eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,release_1_2.rst,"second part of run v12b's make: ECO dumps equal run v12's (6_final 0d6e9298); route 5 rounds naming the same nets, 12.7 min of rounds, 23.4 min with checks, 15.7 GB; 0 violations, 0 new markers; SIGNOFF PASS frla_eco1, 31 checks, record passed against run v12's rows; own reports, views, read-back and bad inputs pass"

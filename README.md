@@ -56,9 +56,22 @@ inputs of both designs, and every one passed and rejected its bad input
 (`runs/reports_v12.txt`, `runs/reports_v12_eco1.txt`). The ECO's databases
 equal those of run eco1, its development run on a copy of run v11's build
 folder, at every step. The changed design's record is in `runs/signoff.csv`
-under `frla_eco1`; release 1.1's rows are unchanged. The second clean run
-of the same commit, which must pass both records, has not been run yet
-(open items). The runs, the before-and-after table and the stage's figures
+under `frla_eco1`; release 1.1's rows are unchanged.
+
+Run v12b, a second clean clone of commit 7110b05, ran `make signoff`
+without `--record` alone on the machine (25 December 2026, 20:06, to
+26 December, 00:27 UTC, 8 threads). Its databases dump to run v12's at
+every stage of both designs, and both sign-off runs passed with `record`
+compared, release 1.1's against run v11's rows and the changed design's
+against run v12's:
+
+```
+SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS frla_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+```
+
+Its own reports, simulations, views and bad inputs passed again
+(`runs/reports_v12b.txt`, `runs/reports_v12b_eco1.txt`). The runs, the before-and-after table and the stage's figures
 are in `runs/release_1_2.rst`; the ECO's layout is in `runs/layout_eco1.png`
 (run eco1, the same database).
 
@@ -67,7 +80,7 @@ are in `runs/release_1_2.rst`; the ECO's layout is in `runs/layout_eco1.png`
 | Start cells moved or resized | none outside the patch's cones | 0 moved, 0 resized (`[frozen]` placement and the goals); 86 gates of the old cones removed, 176 cells added, 223 fill cells taken out under them |
 | Nets routed again | the ECO's nets and listed held nets | 386 ECO nets and 6 held nets, each named by a violation or a new marker; 70,267 held nets keep their wires exactly |
 | Route clean | 0 violations, no new checker marker | 0 and 0, in five rounds |
-| Route time and memory, 8 threads | 15 minutes and 12 GB | router rounds 13.4 minutes, 24.7 minutes with the checker runs; 15.6 GB in the first round, 12.3 GB in the checker: memory missed, time missed with the checks |
+| Route time and memory, 8 threads | 15 minutes and 12 GB | router rounds 13.4 minutes, 24.7 minutes with the four checker runs; 15.6 GB in the first round, 12.3 GB in the checker: memory missed, time missed with the checks (run v12b: 12.7 and 23.4 minutes, 15.7 GB) |
 | Setup, SS and FF, both modes | not negative | +26.5 ps (shift, SS), +31.7 ps (func, SS) |
 | Hold, SS and FF, both modes | at least +5 ps | +6.6 ps (FF, both modes) |
 | Release 1.1's limits | all | SIGNOFF PASS, 30 checks |
@@ -269,18 +282,19 @@ the patched bench, the unit check of saturation, two faults, the functional
 patch with its own equivalence check, the site choice, the held route that
 ends clean against the router's checker and keeps every other wire, the
 ECO's sign-off (SIGNOFF PASS, 30 checks, its own record), release 1.1's
-database rebuilt and signed against its record in the same run, and the
-views' comparison with release 1.1's.
+database rebuilt and signed against its record in the same run, the
+views' comparison with release 1.1's, and a second clean run of the same
+commit (run v12b) with the same databases of both designs and both records
+passed.
 
 Open for release 1.2:
 
-- The second clean `make signoff` of commit 7110b05, which must pass both
-  `record` checks, has not been run. It takes about 4 h 40 min alone on this
-  machine, as run v12 did.
 - The ECO's route missed its targets of 15 minutes and 12 GB at 8 threads.
   In run v12 the router's five rounds took 13.4 minutes, the first 9.2
-  minutes at 15.6 GB, and the three checker runs after the clean rounds 8.1
-  minutes more at up to 12.3 GB: 24.7 minutes in all. In the first round,
+  minutes at 15.6 GB, and the four runs of the router's checker over the
+  whole block (three on the clean rounds' results, one on the database
+  before) 10.8 minutes more at up to 12.3 GB: 24.7 minutes in all, and
+  23.4 minutes in run v12b. In the first round,
   pin access over the whole block took 2.2 minutes; the router's sixth
   iteration took 2.3 minutes and raised its memory from 5.9 to 13.8 GB
   (peak 15.2 GB) to go from 24 violations to 3, and the three after it left
