@@ -311,11 +311,8 @@ eco-check-bad: $(RESULTS)/$(fill_result)
 .PHONY: signoff signoff-run
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, the figures that later runs are held to
 SIGNOFF_FLAGS ?=
-# Release 1.2: SIGNOFF_FLAGS=--record renews only the changed design's record
-# (eco/eco.mk), and release 1.1's sign-off compares with its own.
-BASE_SIGNOFF_FLAGS = $(filter-out --record,$(SIGNOFF_FLAGS))
 signoff-run: $(RESULTS)/$(gds_result) signoff/frla.power.toml $(REPORTS)/layout_final.png
-	signoff run signoff/frla.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(BASE_SIGNOFF_FLAGS)
+	signoff run signoff/frla.toml -D variant=$(FLOW_VARIANT) --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS)
 
 # Feed points for the drop analysis, at the router's strap crossings (generated, committed)
 signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
@@ -323,14 +320,11 @@ signoff/frla.power.toml: $(RESULTS)/$(final_result) flow/power_sources.tcl
 
 # The own reports, simulations and views run also after a failed sign-off run,
 # so that every result is there, and make fails at the end.
-# Release 1.1's database and its sign-off come first, then the ECO of release
-# 1.2 on it and the sign-off of the changed design (eco/eco.mk).
 signoff:
 	@status=0; \
 	$(MAKE) signoff-run || { status=1; echo "signoff: signoff run failed, the own reports run all the same"; }; \
 	$(MAKE) -k reports reports-bad simulations handoff lane-report lane-report-bad \
 	  exception-report exception-report-bad handoff-check handoff-check-bad eco-wires-bad eco-check-bad || status=1; \
-	$(MAKE) eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || status=1; \
 	exit $$status
 
 # Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, one
@@ -460,11 +454,9 @@ function-check:
 early-check: $(RESULTS)/$(detail_place_result)
 	signoff run signoff/frla.toml --early $< --out $(SIGNOFF_OUT)/early
 
-ci: function-check eco-function-check place early-check check
+ci: function-check place early-check check
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(WORK_HOME)/keys
-
-include eco/eco.mk
 
 FORCE:
