@@ -92,7 +92,6 @@ module frla
 
   // Lane status and events
   logic [3:0]       lane_locked;
-  logic [3:0]       lane_ssb_written;
   logic [3:0][1:0]  lane_chars_written;
   logic [3:0]       lane_captured;
   logic [3:0]       lane_overrun;
@@ -191,7 +190,6 @@ module frla
       .in_chars          (dec_chars),
       .in_violation      (dec_violation),
       .locked            (lane_locked[lane]),
-      .ssb_written       (lane_ssb_written[lane]),
       .chars_written     (lane_chars_written[lane]),
       .captured          (lane_captured[lane]),
       .overrun           (lane_overrun[lane]),
@@ -222,7 +220,6 @@ module frla
     .enable             (cfg_enable),
     .three_lanes        (cfg_three_lanes),
     .lane_locked        (lane_locked),
-    .lane_ssb_written   (lane_ssb_written),
     .lane_chars_written (lane_chars_written),
     .lane_captured      (lane_captured),
     .lane_overrun       (lane_overrun),

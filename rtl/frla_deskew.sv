@@ -21,7 +21,6 @@ module frla_deskew
   input  logic [1:0]  in_violation,
 
   output logic        locked,
-  output logic        ssb_written,
   output logic [1:0]  chars_written,
   output logic        captured,
   output logic        overrun,
@@ -340,13 +339,11 @@ module frla_deskew
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ssb_written   <= 1'b0;
       chars_written <= 2'd0;
       captured      <= 1'b0;
       capture_held  <= 1'b0;
       overrun       <= 1'b0;
     end else begin
-      ssb_written   <= ssb_in_stage;
       chars_written <= {1'b0, stage_write[0]} + {1'b0, stage_write[1]};
       overrun       <= write_now && reading && (write_pointer + 8'd1 == read_pointer);
       if (!arm) begin

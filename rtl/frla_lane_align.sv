@@ -9,7 +9,6 @@ module frla_lane_align (
   input  logic           enable,
   input  logic           three_lanes,
   input  logic [3:0]     lane_locked,
-  input  logic [3:0]     lane_ssb_written,
   input  logic [3:0][1:0] lane_chars_written,
   input  logic [3:0]     lane_captured,
   input  logic [3:0]     lane_overrun,
@@ -50,7 +49,7 @@ module frla_lane_align (
   assign active        = three_lanes ? 4'b0111 : 4'b1111;
   assign all_locked    = (lane_locked & active) == active;
   assign lanes_changed = three_lanes != three_lanes_reg;
-  assign capture       = (lane_captured | (lane_ssb_written & arm)) & active;
+  assign capture       = lane_captured & active;
   assign any_capture   = capture != 4'b0000;
   assign all_captured  = capture == active;
 

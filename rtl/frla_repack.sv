@@ -619,8 +619,10 @@ module frla_repack
 
   // Room check and buffer writes
 
-  // Room counters take reservations at once but see releases a cycle late, so a check
-  // can only be too strict by one cycle of releases.
+  // Room counters take reservations at once. The reader's releases reach them a cycle
+  // late, which only delays a forwarded packet's space by that cycle. A packet cut short
+  // gives its room back at once, and a header in the same group as the cut already sees
+  // it, so the next packet is never dropped for room that the cut packet held.
   logic [10:0] video_room;
   logic [8:0]  island_room;
   logic [6:0]  video_queue_room;
@@ -657,6 +659,9 @@ module frla_repack
   logic       reader_video_pop;
   logic       reader_island_pop;
 
+  logic [8:0]  current_units_next;
+  logic [9:0]  event_second_over_current;
+  logic        kill_same_kind;
   logic        first_fits;
   logic        second_fits;
   logic        first_accept;
@@ -669,9 +674,30 @@ module frla_repack
   logic [9:0]  second_video_address;
   logic [7:0]  second_island_address;
 
+  // Slot two's room less that of the packet in progress, formed a cycle early, for the
+  // group in which a control character cuts that packet and a new header follows
+  always_comb begin
+    if (event_second_active && !event_second_end) begin
+      current_units_next = event_second_units;
+    end else if (event_first_active && event_first_header && !event_first_end) begin
+      current_units_next = event_first_units;
+    end else begin
+      current_units_next = current_units;
+    end
+  end
+
+  always_ff @(posedge event_clk) begin
+    event_second_over_current <= {1'b0, second_units} - {1'b0, current_units_next};
+  end
+
   always_comb begin
     logic first_queue_room;
     logic second_queue_room;
+    logic second_room;
+    logic second_room_cut;
+
+    kill_release   = event_first_kill & current_accepted;
+    kill_same_kind = kill_release & (current_island == event_second_island);
 
     if (event_first_island) begin
       first_queue_room = (island_queue_room != 7'd0);
@@ -681,20 +707,23 @@ module frla_repack
       first_fits       = ({2'b00, event_first_units} <= video_room) & first_queue_room;
     end
 
+    second_room_cut = event_second_over_current[9];
     if (event_second_island) begin
       second_queue_room = event_same_kind ? (island_queue_room > 7'd1) : (island_queue_room != 7'd0);
-      second_fits       = (event_second_need <= {1'b0, island_room}) & second_queue_room;
+      second_room       = (event_second_need <= {1'b0, island_room});
+      second_room_cut   = second_room_cut | (event_second_over_current[8:0] <= island_room);
     end else begin
       second_queue_room = event_same_kind ? (video_queue_room > 7'd1) : (video_queue_room != 7'd0);
-      second_fits       = ({1'b0, event_second_need} <= video_room) & second_queue_room;
+      second_room       = ({1'b0, event_second_need} <= video_room);
+      second_room_cut   = second_room_cut | ({2'b00, event_second_over_current[8:0]} <= video_room);
     end
+    second_fits = kill_same_kind ? second_room_cut : (second_room & second_queue_room);
 
     first_accept  = event_first_active & event_first_header & first_fits;
     second_accept = event_second_active & second_fits;
 
     first_ok        = event_first_active & (event_first_header ? first_accept : current_accepted);
     first_is_island = event_first_header ? event_first_island : current_island;
-    kill_release    = event_first_kill & current_accepted;
 
     // Addresses of slot one's current word and of slot two's first word
     first_video_address  = event_first_header ? video_next : current_address;
@@ -1026,10 +1055,12 @@ module frla_repack
     second_video       = second_accept & ~event_second_island;
     second_island_kind = second_accept & event_second_island;
 
-    video_base        = video_room + {1'b0, video_release};
-    island_base       = island_room + island_release;
-    video_queue_base  = video_queue_room + 7'(video_queue_release);
-    island_queue_base = island_queue_room + 7'(island_queue_release);
+    video_base        = video_room + {1'b0, video_release} +
+                        ((kill_release && !current_island) ? {2'b00, current_units} : 11'd0);
+    island_base       = island_room + island_release +
+                        ((kill_release && current_island) ? current_units : 9'd0);
+    video_queue_base  = video_queue_room + 7'(video_queue_release) + 7'(kill_release && !current_island);
+    island_queue_base = island_queue_room + 7'(island_queue_release) + 7'(kill_release && current_island);
 
     case ({first_video, second_video})
       2'b10:   video_room_next = video_base - {2'b00, event_first_units};
@@ -1099,12 +1130,10 @@ module frla_repack
       video_queue_room  <= video_queue_room_next;
       island_queue_room <= island_queue_room_next;
 
-      video_release        <= ((kill_release && !current_island) ? {1'b0, current_units} : 10'd0) +
-                              reader_video_release;
-      island_release       <= ((kill_release && current_island) ? current_units : 9'd0) +
-                              reader_island_release;
-      video_queue_release  <= 2'(kill_release && !current_island) + 2'(reader_video_pop);
-      island_queue_release <= 2'(kill_release & current_island) + 2'(reader_island_pop);
+      video_release        <= reader_video_release;
+      island_release       <= reader_island_release;
+      video_queue_release  <= 2'(reader_video_pop);
+      island_queue_release <= 2'(reader_island_pop);
 
       video_next  <= video_next_update;
       island_next <= island_next_update;
@@ -1130,14 +1159,14 @@ module frla_repack
       current_island  <= event_second_island;
       current_start   <= event_second_island ? {2'b00, second_island_address} : second_video_address;
       current_address <= event_second_island ? {2'b00, second_island_address} : second_video_address;
-      current_units   <= event_second_units;
+      current_units   <= current_units_next;
       current_last    <= event_second_last;
       current_err     <= event_second_err;
     end else if (event_first_active && event_first_header && !event_first_end) begin
       current_island  <= event_first_island;
       current_start   <= event_first_island ? {2'b00, island_next} : video_next;
       current_address <= event_first_island ? {2'b00, island_next} : video_next;
-      current_units   <= event_first_units;
+      current_units   <= current_units_next;
       current_last    <= event_first_last;
       current_err     <= event_first_err;
     end else if (event_first_active) begin
@@ -1405,9 +1434,10 @@ module frla_repack
   logic        send_last_high;
 
   logic [2:0]  out_count;
-  logic [1:0]  in_flight;
+  logic [2:0]  in_flight;
   logic        credit;
   logic        issue_header;
+  logic        chain_header;
   logic        issue_video;
   logic        issue_low;
   logic        issue_high;
@@ -1418,23 +1448,28 @@ module frla_repack
   logic [1:0]  return_bank;
   logic        return_eop;
   logic        return_alone;
+  logic        return_chained;
   logic [63:0] low_hold;
 
+  // The next packet's header goes out with the last read of the packet before, so a
+  // header costs the reader no cycle of its own while packets follow one another. The
+  // output FIFO then takes two words in one cycle.
   always_comb begin
     logic [9:0] video_address;
     logic       bank_written;
 
-    credit        = ({1'b0, out_count} + {2'b00, in_flight}) <= 4'd2;
+    credit        = ({1'b0, out_count} + {1'b0, in_flight}) <= 4'd2;
     video_address = send_start + {2'b00, send_word};
     bank_written  = (channel_valid[0] & (channel_address[0][1:0] == video_address[1:0])) |
                     (channel_valid[1] & (channel_address[1][1:0] == video_address[1:0]));
 
-    issue_header = ~send_active & next_valid & credit;
     issue_video  = send_active & ~send_island & credit & ~bank_written;
     issue_low    = send_active & send_island & ~send_high & credit & ~pending_pop;
     issue_high   = send_active & send_island & send_high & ~pending_pop;
     final_read   = (send_word == send_last_word) &
                    (issue_video | (issue_low & ~send_last_high) | issue_high);
+    chain_header = final_read & next_valid & credit;
+    issue_header = (~send_active & next_valid & credit) | chain_header;
 
     reader_video_read     = issue_video;
     reader_video_address  = video_address;
@@ -1448,11 +1483,13 @@ module frla_repack
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      send_active  <= 1'b0;
-      send_high    <= 1'b0;
-      return_valid <= 1'b0;
+      send_active    <= 1'b0;
+      send_high      <= 1'b0;
+      return_valid   <= 1'b0;
+      return_chained <= 1'b0;
     end else begin
-      return_valid <= issue_header | issue_video | issue_low | issue_high;
+      return_valid   <= issue_header | issue_video | issue_low | issue_high;
+      return_chained <= chain_header;
       if (issue_header) begin
         send_active <= 1'b1;
       end else if (final_read) begin
@@ -1478,7 +1515,7 @@ module frla_repack
     end else if (issue_video || issue_high || (issue_low && final_read)) begin
       send_word <= send_word + 8'd1;
     end
-    return_type  <= issue_header ? RETURN_HEADER :
+    return_type  <= (issue_header && !chain_header) ? RETURN_HEADER :
                     issue_video ? RETURN_VIDEO :
                     issue_low ? RETURN_LOW : RETURN_HIGH;
     return_bank  <= reader_video_address[1:0];
@@ -1489,19 +1526,21 @@ module frla_repack
     end
   end
 
-  // Output FIFO
+  // Output FIFO. A chained header is the second word of its cycle.
   logic         out_push;
   logic         out_pop;
   logic [129:0] out_word;
+  logic [129:0] header_word;
   logic [3:0][129:0] out_entry;
   logic [1:0]   out_write;
   logic [1:0]   out_read;
 
   always_comb begin
-    out_push = return_valid & ((return_type != RETURN_LOW) | return_alone);
+    header_word = {1'b1, 1'b0, (send_island ? TUN_ISLAND : TUN_VIDEO), 7'd0, send_err,
+                   16'(send_last) + 16'd1, 96'd0};
+    out_push    = return_valid & ((return_type != RETURN_LOW) | return_alone);
     case (return_type)
-      RETURN_HEADER: out_word = {1'b1, 1'b0, (send_island ? TUN_ISLAND : TUN_VIDEO), 7'd0, send_err,
-                                 16'(send_last) + 16'd1, 96'd0};
+      RETURN_HEADER: out_word = header_word;
       RETURN_VIDEO:  out_word = {1'b0, return_eop, video_rdata[return_bank]};
       RETURN_LOW:    out_word = {1'b0, return_eop, 64'd0, island_rdata};
       default:       out_word = {1'b0, return_eop, island_rdata, low_hold};
@@ -1509,11 +1548,16 @@ module frla_repack
   end
 
   for (genvar entry = 0; entry < 4; entry++) begin : g_out
+    logic load_first;
+    logic load_header;
     logic entry_clk;
+
+    assign load_first  = out_push & (out_write == entry);
+    assign load_header = return_chained & (out_write + 2'd1 == 2'(entry));
 
     frla_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((out_push & (out_write == entry)) | ~rst_n),
+      .enable      (load_first | load_header | ~rst_n),
       .test_enable (test_enable),
       .gated_clk   (entry_clk)
     );
@@ -1521,7 +1565,7 @@ module frla_repack
     logic [129:0] data;
 
     always_ff @(posedge entry_clk) begin
-      data <= out_word;
+      data <= load_header ? header_word : out_word;
     end
 
     assign out_entry[entry] = data;
@@ -1541,10 +1585,11 @@ module frla_repack
       in_flight <= '0;
       pkt_sent  <= 1'b0;
     end else begin
-      out_write <= out_write + 2'(out_push);
+      out_write <= out_write + 2'(out_push) + 2'(return_chained);
       out_read  <= out_read + 2'(out_pop);
-      out_count <= out_count + 3'(out_push) - 3'(out_pop);
-      in_flight <= in_flight + 2'(issue_header || issue_video || issue_low) - 2'(out_push);
+      out_count <= out_count + 3'(out_push) + 3'(return_chained) - 3'(out_pop);
+      in_flight <= in_flight + 3'(issue_header) + 3'(issue_video || issue_low) -
+                   3'(out_push) - 3'(return_chained);
       pkt_sent  <= out_pop & pkt_eop;
     end
   end

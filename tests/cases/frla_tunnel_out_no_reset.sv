@@ -32,7 +32,10 @@ module frla_tunnel_out (
   logic         main_clk;
 
   logic         skid_valid;
+  logic         skid_start;
   logic [129:0] skid_word;
+  logic         overtake_word;
+  logic         overtake;
   logic         skid_load;
   logic         skid_clk;
 
@@ -42,7 +45,7 @@ module frla_tunnel_out (
   assign in_word         = select_response ? {1'b1, 1'b1, rsp_data} : {pkt_sop, pkt_eop, pkt_data};
   assign in_ready        = ~skid_valid & rst_n;
   assign accept          = in_valid & in_ready;
-  assign rsp_ready       = in_ready & select_response;
+  assign rsp_ready       = (in_ready & select_response) | overtake;
   assign pkt_ready       = in_ready & ~select_response;
 
   always_ff @(posedge clk) begin
@@ -52,20 +55,24 @@ module frla_tunnel_out (
   end
 
   // Output and skid registers
-  assign main_free = ~main_valid | tun_ready;
-  assign main_load = main_free & (skid_valid | accept);
-  assign skid_load = accept & ~main_free;
+  assign main_free     = ~main_valid | tun_ready;
+  assign overtake_word = skid_valid & skid_start & rsp_valid;
+  assign overtake      = main_free & overtake_word;
+  assign main_load     = main_free & (skid_valid | accept);
+  assign skid_load     = accept & ~main_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_valid <= 1'b0;
       skid_valid <= 1'b0;
+      skid_start <= 1'b0;
     end else begin
       if (main_free) begin
         main_valid <= skid_valid | accept;
-        skid_valid <= 1'b0;
+        skid_valid <= overtake;
       end else if (accept) begin
         skid_valid <= 1'b1;
+        skid_start <= pkt_sop & ~select_response;
       end
     end
   end
@@ -78,7 +85,11 @@ module frla_tunnel_out (
   );
 
   always_ff @(posedge main_clk) begin
-    main_word <= skid_valid ? skid_word : in_word;
+    if (overtake_word) begin
+      main_word <= {1'b1, 1'b1, rsp_data};
+    end else begin
+      main_word <= skid_valid ? skid_word : in_word;
+    end
   end
 
   frla_clock_gate u_skid_gate (
