@@ -1234,6 +1234,7 @@ module frla_repack
   logic [7:0] reader_island_address;
   logic       fetch_read;
   logic       fetch_island;
+  logic       fetch_also;
   logic [5:0] video_queue_head;
   logic [5:0] island_queue_head;
   logic [5:0] video_queue_tail;
@@ -1309,7 +1310,7 @@ module frla_repack
 
   frla_sram_64x28 u_video_queue (
     .clk   (clk),
-    .ce    (video_queue_write | (fetch_read & ~fetch_island)),
+    .ce    (video_queue_write | (fetch_read & ~fetch_island) | (fetch_also & fetch_island)),
     .we    (video_queue_write),
     .addr  (video_queue_write ? video_queue_tail : video_queue_head),
     .wdata ({video_descriptor_head, 5'd0}),
@@ -1318,7 +1319,7 @@ module frla_repack
 
   frla_sram_64x28 u_island_queue (
     .clk   (clk),
-    .ce    (island_queue_write | (fetch_read & fetch_island)),
+    .ce    (island_queue_write | (fetch_read & fetch_island) | (fetch_also & ~fetch_island)),
     .we    (island_queue_write),
     .addr  (island_queue_write ? island_queue_tail : island_queue_head),
     .wdata ({pending_head[89:88], 2'b00, pending_head[87:80], 3'b000, pending_head[79:72], 5'd0}),
@@ -1330,7 +1331,9 @@ module frla_repack
   // Descriptor fetch. The head of the queue read last is next unless its switch bit is
   // set, in which case the other queue holds the next packet. Descriptors still waiting
   // in front of a queue count as present, and the fetch waits until they are written,
-  // so that a later packet of the other kind cannot overtake them.
+  // so that a later packet of the other kind cannot overtake them. The other queue's
+  // head is read in the same cycle where it can be, so that a switch costs no second
+  // fetch.
   logic [6:0]  video_queue_count;
   logic [6:0]  island_queue_count;
   logic        fetch_busy;
@@ -1342,6 +1345,8 @@ module frla_repack
   logic [26:5] next_descriptor;
   logic        fetch_take;
   logic        fetch_retry;
+  logic        fetch_other_valid;
+  logic        take_island;
   logic        sender_take;
   logic [27:5] fetched;
 
@@ -1351,6 +1356,7 @@ module frla_repack
     logic last_has;
     logic written;
     logic write_blocks;
+    logic switch_seen;
 
     video_has  = (video_queue_count != 7'd0) | (video_descriptor_count != 5'd0);
     island_has = (island_queue_count != 7'd0) | (island_descriptor_count != 5'd0);
@@ -1363,18 +1369,25 @@ module frla_repack
     written      = fetch_island ? (island_queue_count != 7'd0) : (video_queue_count != 7'd0);
     write_blocks = fetch_island ? island_queue_write : video_queue_write;
     fetch_read   = (~next_valid | sender_take) & ~fetch_busy & ~write_blocks & written;
+    fetch_also   = fetch_read & (fetch_island == last_read_island) &
+                   (fetch_island ? (video_queue_count != 7'd0) & ~video_queue_write :
+                                   (island_queue_count != 7'd0) & ~island_queue_write);
 
-    fetched     = fetch_from_island ? island_queue_rdata[27:5] : video_queue_rdata[27:5];
-    fetch_retry = fetch_busy & (fetch_from_island == last_read_island) & fetched[27];
+    switch_seen = fetch_busy & (fetch_from_island == last_read_island) &
+                  (fetch_from_island ? island_queue_rdata[27] : video_queue_rdata[27]);
+    fetch_retry = switch_seen & ~fetch_other_valid;
     fetch_take  = fetch_busy & ~fetch_retry;
+    take_island = fetch_from_island ^ switch_seen;
+    fetched     = take_island ? island_queue_rdata[27:5] : video_queue_rdata[27:5];
   end
 
-  assign reader_video_pop  = fetch_take & ~fetch_from_island;
-  assign reader_island_pop = fetch_take & fetch_from_island;
+  assign reader_video_pop  = fetch_take & ~take_island;
+  assign reader_island_pop = fetch_take & take_island;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_busy         <= 1'b0;
+      fetch_other_valid  <= 1'b0;
       fetch_from_island  <= 1'b0;
       last_read_island   <= 1'b0;
       try_other          <= 1'b0;
@@ -1386,7 +1399,8 @@ module frla_repack
       video_queue_tail   <= '0;
       island_queue_tail  <= '0;
     end else begin
-      fetch_busy <= fetch_read;
+      fetch_busy        <= fetch_read;
+      fetch_other_valid <= fetch_also;
       if (fetch_read) begin
         fetch_from_island <= fetch_island;
       end
@@ -1394,7 +1408,7 @@ module frla_repack
         try_other <= 1'b1;
       end else if (fetch_take) begin
         try_other        <= 1'b0;
-        last_read_island <= fetch_from_island;
+        last_read_island <= take_island;
       end
       if (fetch_take) begin
         next_valid <= 1'b1;
@@ -1413,7 +1427,7 @@ module frla_repack
   always_ff @(posedge clk) begin
     if (fetch_take) begin
       next_descriptor <= fetched[26:5];
-      next_island     <= fetch_from_island;
+      next_island     <= take_island;
     end
   end
 
