@@ -29,13 +29,19 @@ module frla_repack
   localparam logic [1:0] PARSE_PAYLOAD = 2'd2;
 
   // Island entries and video descriptors wait for their single-port macros in queues
-  // that drain one a cycle, and the room check does not look at them. While a queue is
-  // not empty it writes its macro every cycle, which stalls the reader on that kind, so
-  // at most 66 packets of that kind can end meanwhile (64 queue entries and two held by
-  // the reader). A packet adds at most a quarter entry more than the cycles that its
-  // characters take to arrive at four a cycle, so a queue never holds more than 19.
+  // that drain one a cycle. While a queue is not empty it writes its macro every cycle,
+  // and a packet adds at most a quarter entry more than the cycles that its characters
+  // take to arrive at four a cycle. A header of that kind is dropped while its queue
+  // holds QUEUE_GUARD or more, so a queue never holds more than 19. Packets of 8 or more
+  // characters at the link rate never come near the guard.
   localparam int PENDING_DEPTH    = 20;
   localparam int DESCRIPTOR_DEPTH = 20;
+  localparam int QUEUE_GUARD      = 16;
+
+  // Each descriptor queue macro holds two descriptors a word, 128 in all. A stored
+  // descriptor keeps only its switch, error and length bits, since every packet of a
+  // kind starts where the one before it ended.
+  localparam int QUEUE_ENTRIES    = 128;
 
   // Input FIFO
 
@@ -625,8 +631,8 @@ module frla_repack
   // it, so the next packet is never dropped for room that the cut packet held.
   logic [10:0] video_room;
   logic [8:0]  island_room;
-  logic [6:0]  video_queue_room;
-  logic [6:0]  island_queue_room;
+  logic [7:0]  video_queue_room;
+  logic [7:0]  island_queue_room;
   logic [9:0]  video_release;
   logic [8:0]  island_release;
   logic [1:0]  video_queue_release;
@@ -659,6 +665,8 @@ module frla_repack
   logic       reader_video_pop;
   logic       reader_island_pop;
 
+  logic        island_guard;
+  logic        video_guard;
   logic [8:0]  current_units_next;
   logic [9:0]  event_second_over_current;
   logic        kill_same_kind;
@@ -698,22 +706,26 @@ module frla_repack
 
     kill_release   = event_first_kill & current_accepted;
     kill_same_kind = kill_release & (current_island == event_second_island);
+    island_guard   = pending_count < 5'(QUEUE_GUARD);
+    video_guard    = video_descriptor_count < 5'(QUEUE_GUARD);
 
     if (event_first_island) begin
-      first_queue_room = (island_queue_room != 7'd0);
+      first_queue_room = (island_queue_room != 8'd0) & island_guard;
       first_fits       = (event_first_units <= island_room) & first_queue_room;
     end else begin
-      first_queue_room = (video_queue_room != 7'd0);
+      first_queue_room = (video_queue_room != 8'd0) & video_guard;
       first_fits       = ({2'b00, event_first_units} <= video_room) & first_queue_room;
     end
 
     second_room_cut = event_second_over_current[9];
     if (event_second_island) begin
-      second_queue_room = event_same_kind ? (island_queue_room > 7'd1) : (island_queue_room != 7'd0);
+      second_queue_room = (event_same_kind ? (island_queue_room > 8'd1) : (island_queue_room != 8'd0)) &
+                          island_guard;
       second_room       = (event_second_need <= {1'b0, island_room});
       second_room_cut   = second_room_cut | (event_second_over_current[8:0] <= island_room);
     end else begin
-      second_queue_room = event_same_kind ? (video_queue_room > 7'd1) : (video_queue_room != 7'd0);
+      second_queue_room = (event_same_kind ? (video_queue_room > 8'd1) : (video_queue_room != 8'd0)) &
+                          video_guard;
       second_room       = ({1'b0, event_second_need} <= video_room);
       second_room_cut   = second_room_cut | ({2'b00, event_second_over_current[8:0]} <= video_room);
     end
@@ -1035,16 +1047,16 @@ module frla_repack
   // bits are known, which then only select one.
   logic [10:0] video_room_next;
   logic [8:0]  island_room_next;
-  logic [6:0]  video_queue_room_next;
-  logic [6:0]  island_queue_room_next;
+  logic [7:0]  video_queue_room_next;
+  logic [7:0]  island_queue_room_next;
   logic [9:0]  video_next_update;
   logic [7:0]  island_next_update;
 
   always_comb begin
     logic [10:0] video_base;
     logic [8:0]  island_base;
-    logic [6:0]  video_queue_base;
-    logic [6:0]  island_queue_base;
+    logic [7:0]  video_queue_base;
+    logic [7:0]  island_queue_base;
     logic        first_video;
     logic        first_island_kind;
     logic        second_video;
@@ -1059,8 +1071,8 @@ module frla_repack
                         ((kill_release && !current_island) ? {2'b00, current_units} : 11'd0);
     island_base       = island_room + island_release +
                         ((kill_release && current_island) ? current_units : 9'd0);
-    video_queue_base  = video_queue_room + 7'(video_queue_release) + 7'(kill_release && !current_island);
-    island_queue_base = island_queue_room + 7'(island_queue_release) + 7'(kill_release && current_island);
+    video_queue_base  = video_queue_room + 8'(video_queue_release) + 8'(kill_release && !current_island);
+    island_queue_base = island_queue_room + 8'(island_queue_release) + 8'(kill_release && current_island);
 
     case ({first_video, second_video})
       2'b10:   video_room_next = video_base - {2'b00, event_first_units};
@@ -1074,8 +1086,8 @@ module frla_repack
       2'b11:   island_room_next = island_base - event_second_need[8:0];
       default: island_room_next = island_base;
     endcase
-    video_queue_room_next  = video_queue_base - 7'(first_video) - 7'(second_video);
-    island_queue_room_next = island_queue_base - 7'(first_island_kind) - 7'(second_island_kind);
+    video_queue_room_next  = video_queue_base - 8'(first_video) - 8'(second_video);
+    island_queue_room_next = island_queue_base - 8'(first_island_kind) - 8'(second_island_kind);
 
     // Next free word or entry
     if (second_video) begin
@@ -1114,8 +1126,8 @@ module frla_repack
     if (!rst_n) begin
       video_room           <= 11'd1024;
       island_room          <= 9'd256;
-      video_queue_room     <= 7'd64;
-      island_queue_room    <= 7'd64;
+      video_queue_room     <= 8'(QUEUE_ENTRIES);
+      island_queue_room    <= 8'(QUEUE_ENTRIES);
       video_release        <= '0;
       island_release       <= '0;
       video_queue_release  <= '0;
@@ -1235,10 +1247,10 @@ module frla_repack
   logic       fetch_read;
   logic       fetch_island;
   logic       fetch_also;
-  logic [5:0] video_queue_head;
-  logic [5:0] island_queue_head;
-  logic [5:0] video_queue_tail;
-  logic [5:0] island_queue_tail;
+  logic [6:0] video_queue_head;
+  logic [6:0] island_queue_head;
+  logic [6:0] video_queue_tail;
+  logic [6:0] island_queue_tail;
 
   logic [3:0][127:0] video_rdata;
   logic [63:0]       island_rdata;
@@ -1304,16 +1316,34 @@ module frla_repack
     .rdata (island_rdata[63:32])
   );
 
-  // Descriptor queues
+  // Descriptor queues: {switch, error, length minus one} in each half of a word. The
+  // second descriptor of a word writes the first again from a copy.
+  logic [12:0] video_queue_half;
+  logic [12:0] island_queue_half;
+  logic [12:0] video_queue_low;
+  logic [12:0] island_queue_low;
+
   assign video_queue_write  = video_descriptor_pop;
   assign island_queue_write = pending_pop & pending_head[90];
+  assign video_queue_half   = {video_descriptor_head[22:21], video_descriptor_head[10:0]};
+  assign island_queue_half  = {pending_head[89:88], 3'b000, pending_head[79:72]};
+
+  always_ff @(posedge clk) begin
+    if (video_queue_write && !video_queue_tail[0]) begin
+      video_queue_low <= video_queue_half;
+    end
+    if (island_queue_write && !island_queue_tail[0]) begin
+      island_queue_low <= island_queue_half;
+    end
+  end
 
   frla_sram_64x28 u_video_queue (
     .clk   (clk),
     .ce    (video_queue_write | (fetch_read & ~fetch_island) | (fetch_also & fetch_island)),
     .we    (video_queue_write),
-    .addr  (video_queue_write ? video_queue_tail : video_queue_head),
-    .wdata ({video_descriptor_head, 5'd0}),
+    .addr  (video_queue_write ? video_queue_tail[6:1] : video_queue_head[6:1]),
+    .wdata (video_queue_tail[0] ? {2'b00, video_queue_half, video_queue_low} :
+                                  {2'b00, 13'd0, video_queue_half}),
     .rdata (video_queue_rdata)
   );
 
@@ -1321,8 +1351,9 @@ module frla_repack
     .clk   (clk),
     .ce    (island_queue_write | (fetch_read & fetch_island) | (fetch_also & ~fetch_island)),
     .we    (island_queue_write),
-    .addr  (island_queue_write ? island_queue_tail : island_queue_head),
-    .wdata ({pending_head[89:88], 2'b00, pending_head[87:80], 3'b000, pending_head[79:72], 5'd0}),
+    .addr  (island_queue_write ? island_queue_tail[6:1] : island_queue_head[6:1]),
+    .wdata (island_queue_tail[0] ? {2'b00, island_queue_half, island_queue_low} :
+                                   {2'b00, 13'd0, island_queue_half}),
     .rdata (island_queue_rdata)
   );
 
@@ -1334,8 +1365,12 @@ module frla_repack
   // so that a later packet of the other kind cannot overtake them. The other queue's
   // head is read in the same cycle where it can be, so that a switch costs no second
   // fetch.
-  logic [6:0]  video_queue_count;
-  logic [6:0]  island_queue_count;
+  logic [7:0]  video_queue_count;
+  logic [7:0]  island_queue_count;
+  logic [12:0] video_head_half;
+  logic [12:0] island_head_half;
+  logic [9:0]  video_read_start;
+  logic [7:0]  island_read_start;
   logic        fetch_busy;
   logic        fetch_from_island;
   logic        last_read_island;
@@ -1348,7 +1383,7 @@ module frla_repack
   logic        fetch_other_valid;
   logic        take_island;
   logic        sender_take;
-  logic [27:5] fetched;
+  logic [12:0] fetched;
 
   always_comb begin
     logic video_has;
@@ -1358,27 +1393,30 @@ module frla_repack
     logic write_blocks;
     logic switch_seen;
 
-    video_has  = (video_queue_count != 7'd0) | (video_descriptor_count != 5'd0);
-    island_has = (island_queue_count != 7'd0) | (island_descriptor_count != 5'd0);
+    video_has  = (video_queue_count != 8'd0) | (video_descriptor_count != 5'd0);
+    island_has = (island_queue_count != 8'd0) | (island_descriptor_count != 5'd0);
     last_has   = last_read_island ? island_has : video_has;
     if (try_other || !last_has) begin
       fetch_island = ~last_read_island;
     end else begin
       fetch_island = last_read_island;
     end
-    written      = fetch_island ? (island_queue_count != 7'd0) : (video_queue_count != 7'd0);
+    written      = fetch_island ? (island_queue_count != 8'd0) : (video_queue_count != 8'd0);
     write_blocks = fetch_island ? island_queue_write : video_queue_write;
     fetch_read   = (~next_valid | sender_take) & ~fetch_busy & ~write_blocks & written;
     fetch_also   = fetch_read & (fetch_island == last_read_island) &
-                   (fetch_island ? (video_queue_count != 7'd0) & ~video_queue_write :
-                                   (island_queue_count != 7'd0) & ~island_queue_write);
+                   (fetch_island ? (video_queue_count != 8'd0) & ~video_queue_write :
+                                   (island_queue_count != 8'd0) & ~island_queue_write);
+
+    video_head_half  = video_queue_head[0] ? video_queue_rdata[25:13] : video_queue_rdata[12:0];
+    island_head_half = island_queue_head[0] ? island_queue_rdata[25:13] : island_queue_rdata[12:0];
 
     switch_seen = fetch_busy & (fetch_from_island == last_read_island) &
-                  (fetch_from_island ? island_queue_rdata[27] : video_queue_rdata[27]);
+                  (fetch_from_island ? island_head_half[12] : video_head_half[12]);
     fetch_retry = switch_seen & ~fetch_other_valid;
     fetch_take  = fetch_busy & ~fetch_retry;
     take_island = fetch_from_island ^ switch_seen;
-    fetched     = take_island ? island_queue_rdata[27:5] : video_queue_rdata[27:5];
+    fetched     = take_island ? island_head_half : video_head_half;
   end
 
   assign reader_video_pop  = fetch_take & ~take_island;
@@ -1398,6 +1436,8 @@ module frla_repack
       island_queue_head  <= '0;
       video_queue_tail   <= '0;
       island_queue_tail  <= '0;
+      video_read_start   <= '0;
+      island_read_start  <= '0;
     end else begin
       fetch_busy        <= fetch_read;
       fetch_other_valid <= fetch_also;
@@ -1415,18 +1455,25 @@ module frla_repack
       end else if (sender_take) begin
         next_valid <= 1'b0;
       end
-      video_queue_count  <= video_queue_count + 7'(video_queue_write) - 7'(reader_video_pop);
-      island_queue_count <= island_queue_count + 7'(island_queue_write) - 7'(reader_island_pop);
-      video_queue_head   <= video_queue_head + 6'(reader_video_pop);
-      island_queue_head  <= island_queue_head + 6'(reader_island_pop);
-      video_queue_tail   <= video_queue_tail + 6'(video_queue_write);
-      island_queue_tail  <= island_queue_tail + 6'(island_queue_write);
+      video_queue_count  <= video_queue_count + 8'(video_queue_write) - 8'(reader_video_pop);
+      island_queue_count <= island_queue_count + 8'(island_queue_write) - 8'(reader_island_pop);
+      video_queue_head   <= video_queue_head + 7'(reader_video_pop);
+      island_queue_head  <= island_queue_head + 7'(reader_island_pop);
+      video_queue_tail   <= video_queue_tail + 7'(video_queue_write);
+      island_queue_tail  <= island_queue_tail + 7'(island_queue_write);
+      if (reader_video_pop) begin
+        video_read_start <= video_read_start + 10'(fetched[10:3]) + 10'd1;
+      end
+      if (reader_island_pop) begin
+        island_read_start <= island_read_start + 8'(fetched[7:2]) + 8'd1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (fetch_take) begin
-      next_descriptor <= fetched[26:5];
+      next_descriptor <= {fetched[11], take_island ? {2'b00, island_read_start} : video_read_start,
+                          fetched[10:0]};
       next_island     <= take_island;
     end
   end
@@ -1449,7 +1496,9 @@ module frla_repack
 
   logic [2:0]  out_count;
   logic [2:0]  in_flight;
+  logic [3:0]  out_used;
   logic        credit;
+  logic        chain_credit;
   logic        issue_header;
   logic        chain_header;
   logic        issue_video;
@@ -1472,7 +1521,10 @@ module frla_repack
     logic [9:0] video_address;
     logic       bank_written;
 
-    credit        = ({1'b0, out_count} + {1'b0, in_flight}) <= 4'd2;
+    // Words in the output FIFO or on their way there. A read reserves its word, and a
+    // high island read fills the word that its low read reserved.
+    out_used      = {1'b0, out_count} + {1'b0, in_flight};
+    credit        = out_used <= 4'd3;
     video_address = send_start + {2'b00, send_word};
     bank_written  = (channel_valid[0] & (channel_address[0][1:0] == video_address[1:0])) |
                     (channel_valid[1] & (channel_address[1][1:0] == video_address[1:0]));
@@ -1482,7 +1534,8 @@ module frla_repack
     issue_high   = send_active & send_island & send_high & ~pending_pop;
     final_read   = (send_word == send_last_word) &
                    (issue_video | (issue_low & ~send_last_high) | issue_high);
-    chain_header = final_read & next_valid & credit;
+    chain_credit = issue_high ? (out_used <= 4'd3) : (out_used <= 4'd2);
+    chain_header = final_read & next_valid & chain_credit;
     issue_header = (~send_active & next_valid & credit) | chain_header;
 
     reader_video_read     = issue_video;
