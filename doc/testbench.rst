@@ -7,8 +7,9 @@ every lane from its own clock with its own phase and skew. The reference model
 (``tb/frla_model.sv``) decodes the same lane characters and predicts every
 tunnel packet, response and counter. The runs and what each shows are listed
 in *Dromedary-FRLA specification*, section Verification. These notes cover
-what the run list does not: the locator pool under overload, counter polling
-and saturation, the mutants that survive, and the record of the skew run.
+what the run list does not: the locator pool under overload, the directed
+phases at the end of four runs, counter polling and saturation, the mutants
+that survive, and the record of the skew run.
 
 Locator pool under overload
 ---------------------------
@@ -37,6 +38,77 @@ up. The run of commit 2e3a391 prints:
 The gate-level check of sign-off draws new random stimulus, so the phase was
 also run from ten other seeds (``+verilator+rand+reset+2``). Every one passed,
 with 14 to 16 code words given up, 3 or 4 of them on lane 3.
+
+Directed phases
+---------------
+
+Four runs end with a phase that drives one case of *Interface of frla* at the
+exact cycles that matter. While a phase runs, every failure message starts
+with its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Run
+     - Phase
+     - Passes when
+   * - ``test=three_lane``
+     - ``4 lanes in step``, ``3 lanes in step``
+     - A packet is forwarded within 3,000 cycles of the traffic's start, and
+       every packet by the end of the drain. ``ALIGN_LOSS`` reads 2 after both
+   * - ``test=island``
+     - ``dense nine-character islands``
+     - Every read of ``PKT_DROP`` gives 0 and every packet is forwarded in
+       order
+   * - ``test=backpressure``
+     - ``response order``
+     - In each of eight rounds ``tun_*`` sends the video of 200, the response,
+       then the video of 7
+   * - ``test=framing``
+     - ``video after a cut packet``, ``island after a cut packet``
+     - ``PKT_DROP`` rises by exactly 1 and all four complete packets are
+       forwarded
+
+Lanes in step. After its three-lane traffic, ``test=three_lane`` holds every
+lane in reset and moves lanes 1 to 3 onto lane 0's clock phase and skew. Each
+lane keeps its clock low until lane 0's next rising edge and from there sends
+the same characters on the same edges. The active lanes are released together,
+so each locks, and writes the SSB that locks it, in the same core cycle as the
+others. This is done first with four lanes (``CTRL`` = ``0043``) and then with
+three (``0047``, lane 3 stopped in reset). Once ``STATUS`` shows the lanes
+aligned, ordinary packets are sent, and the run fails at once if none has been
+forwarded 3,000 cycles later.
+
+Dense islands. ``test=island`` ends with 8,000 cycles of packets of 9 payload
+characters back to back at full rate, with ``tun_ready`` high. An island is
+sent whenever the islands in the last 2,048 characters, each counted as 12,
+leave room for one more, and a video packet otherwise. The islands therefore
+come in bursts of 85 in every 2,048 characters, as dense as the source's rule
+allows for islands of this length. A read is taken every 8 cycles,
+alternately of ``PKT_DROP`` and of ``STATUS``.
+
+Response order. ``test=backpressure`` ends with eight rounds of a video of 200
+characters followed by a video of 7. ``tun_ready`` falls after the word before
+the last one of the first packet is taken and stays low for 400 to 700 cycles,
+so the last word is held at the port. A read of ``STATUS`` is taken while it is
+held, in the cycle in which the last word is first presented in round 0, one
+and two cycles later in rounds 1 and 2, and at a random cycle at least 100
+cycles before ``tun_ready`` rises in the others. The video of 7 ends on the
+lanes a few cycles after the first one, so it is stored long before the
+boundary. The run lists the packets in the order in which they leave ``tun_*``
+and compares that list with the order that the interface demands.
+
+Room after a cut packet. ``test=framing`` ends with two sequences sent with
+``tun_ready`` low into empty buffers. In the first, video packets of 2,048,
+2,048 and 1,600 characters take 712 of the 1,024 video words. A fourth
+declares 2,048 characters but carries only 1,600 before the PKT of a fifth of
+2,048, which cuts it short. The fifth needs 256 words, and 312 are free once
+the cut packet is gone. The second sequence does the same with islands of 256,
+256 and 200 characters (178 of the 256 entries), one declared at 256 and cut
+after 200, and a last one of 256, with GAPs before each island as the source's
+rule requires. ``PKT_DROP`` is read before and after, once ``tun_ready`` is
+high again.
 
 Counter polling and saturation
 ------------------------------
