@@ -446,6 +446,19 @@ lane-report: $(REPORT_ODB)
 lane-report-bad: $(REPORT_ODB)
 	$(call must_reject,report_lanes,lane_clock_path,[0-9]+ max paths from rx_clk0 to rx_clk1)
 
+# Counters near saturation on the configuration unit alone. The clear-on-write
+# rule of release 1.1 must fail the fetch-and-clear checks.
+.PHONY: config-unit config-unit-bad
+config-unit:
+	python3 tests/config_unit.py rtl/frla_config.sv --rule 1.2
+
+config-unit-bad:
+	@mkdir -p $(LOGS)
+	@if python3 tests/config_unit.py tests/cases/frla_config_clear_on_write.sv --rule 1.2 \
+	     >$(LOGS)/config_unit_bad.log 2>&1; then \
+	   echo "config-unit-bad: the clear-on-write rule passed"; exit 1; fi; \
+	 grep "^config_unit" $(LOGS)/config_unit_bad.log; echo "config-unit-bad: the clear-on-write rule was rejected"
+
 # Sign-off checks that need only the sources, and the constraints on the placed database
 SIGNOFF_OUT = build/signoff_ci
 function-check:
@@ -454,7 +467,7 @@ function-check:
 early-check: $(RESULTS)/$(detail_place_result)
 	signoff run signoff/frla.toml --early $< --out $(SIGNOFF_OUT)/early
 
-ci: function-check place early-check check
+ci: function-check config-unit config-unit-bad place early-check check
 
 clean:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(WORK_HOME)/keys

@@ -129,3 +129,12 @@ what = "unread_input"
 names = ["cfg_data[3]", "cfg_data[7]", "cfg_data[8]", "cfg_data[9]", "cfg_data[10]", "cfg_data[11]",
          "cfg_data[12]", "cfg_data[13]", "cfg_data[14]", "cfg_data[15]"]
 reason = "write data bits that no register holds: CTRL keeps bits 6:4 and 2:0 and every other register is read-only, as the interface states"
+
+# Faults of the counter rule: the bench must fail on each
+[[fault]]
+patch = "tests/faults/old_rule.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/increment_bit1.patch"
+fails = "bench"
