@@ -108,8 +108,9 @@ core-side budget below.
 clock together at our south pins, because the lane budgets count from the
 clock pin. The four rx clocks are asynchronous to ``core_clk`` and to each
 other. ``rx_clkN`` may stop while ``rx_rst_nN`` is low, and with the lane
-count at 3 ``rx_clk3`` may be absent altogether. In scan shift all five clock
-pins run at 100 MHz.
+count at 3 ``rx_clk3`` may be absent altogether. Lane 3's counters and STATUS
+bit 3 are then undefined unless ``rx_rst_n3`` is held low. In scan shift all
+five clock pins run at 100 MHz.
 
 The clock trees of run v11, from ``make clock-report`` on the final database
 with the parasitics that sign-off extracted, are in ps from the clock pin:
@@ -229,11 +230,11 @@ Resets
 
 Every reset is active low, may be asserted at any time and is taken through a
 synchronizer in each clock of the logic that it resets. The logic enters
-reset at the second rising edge of its clock after the port falls and leaves
-it at the fourth or fifth edge after the port rises. A reset must be held for
-at least four cycles of each clock of the logic that it resets, with that
-clock running. ``rx_clkN`` may be stopped while ``rx_rst_nN`` is low, but it
-must then run for those four cycles before the reset is released.
+reset at the second or third rising edge of its clock after the port falls and
+leaves it at the fourth or fifth edge after the port rises. A reset must be
+held for at least four cycles of each clock of the logic that it resets, with
+that clock running. ``rx_clkN`` may be stopped while ``rx_rst_nN`` is low,
+but it must then run for those four cycles before the reset is released.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +245,11 @@ must then run for those four cycles before the reset is released.
      - What it resets, and what the router sees
    * - ``core_rst_n``
      - ``u_core_reset`` (``core_clk``), and every lane's two below
-     - All core logic and every lane. From the second ``core_clk`` edge after
-       it falls until the core leaves reset, ``tun_valid``, ``cfg_ready`` and
-       ``pt_out_valid`` are low and the pass-through stages are emptied.
-       Packets in the buffers and requests taken before the reset get no
-       tunnel packet or response
+     - All core logic and every lane. From the second or third ``core_clk``
+       edge after it falls until the core leaves reset, ``tun_valid``,
+       ``cfg_ready`` and ``pt_out_valid`` are low and the pass-through stages
+       are emptied. Packets in the buffers and requests taken before the reset
+       get no tunnel packet or response
    * - ``rx_rst_nN``
      - ``g_lane[N].u_rx_reset`` (``rx_clkN``) and ``g_lane[N].u_lane_reset``
        (``core_clk``), both fed with ``rx_rst_nN`` and ``core_rst_n``
@@ -340,6 +341,7 @@ first stage is registered at the west edge and the second at the east edge, so
 the router counts the block as the two pipeline stages of the neighbouring
 slice's bus and adds none of its own. The data stages load only with valid,
 so ``pt_out_data`` holds the last valid word while ``pt_out_valid`` is low.
+From a core reset until the first valid word, ``pt_out_data`` is undefined.
 
 Power
 -----

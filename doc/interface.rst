@@ -97,12 +97,13 @@ Clocks and resets
 
 The five clocks are asynchronous to each other. Each reset port is taken
 through a reset synchronizer in each clock of the logic that it resets. The
-logic enters reset at the second rising edge of its clock after the port falls,
-and leaves it at the fourth or fifth edge after the port rises, so both edges of
-the reset reach the logic, and the ports, on a clock edge. A reset must be held
-for at least four cycles of each clock of the logic that it resets, with that
-clock running. ``rx_clkN`` may be stopped while ``rx_rst_nN`` is low, but must
-then run for those four cycles before the reset is released.
+logic enters reset at the second or third rising edge of its clock after the
+port falls, and leaves it at the fourth or fifth edge after the port rises, so
+both edges of the reset reach the logic, and the ports, on a clock edge. A
+reset must be held for at least four cycles of each clock of the logic that it
+resets, with that clock running. ``rx_clkN`` may be stopped while
+``rx_rst_nN`` is low, but must then run for those four cycles before the reset
+is released.
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +116,11 @@ then run for those four cycles before the reset is released.
        of every elastic buffer, every lock and the alignment. Registers return to
        their reset values and counters to zero. Packets in the buffers and
        requests taken before the reset are lost, and get no tunnel packet or
-       response. From the second rising edge of ``core_clk`` after it falls
-       until the core leaves reset, ``tun_valid``, ``cfg_ready`` and
+       response. From the second or third rising edge of ``core_clk`` after
+       it falls until the core leaves reset, ``tun_valid``, ``cfg_ready`` and
        ``pt_out_valid`` are low and the pass-through stages are emptied.
-       Transfers at the first two edges are real: a word shown there has been
-       sent, and a request taken there is lost.
+       Transfers at the first two edges are real, and one at the third may be.
+       A word shown there has been sent, and a request taken there is lost.
    * - ``rx_rst_nN``
      - Resets lane N: its input register, both sides of its elastic buffer, its
        decoder and its deskew buffer state. The lane unlocks. If lane N is
@@ -129,8 +130,9 @@ then run for those four cycles before the reset is released.
        touches nothing but lane 3.
 
 No port accepts or presents a transfer while the logic behind it is in reset.
-The first request offered after reset is taken in the first cycle in which
-``cfg_ready`` is high.
+``cfg_ready`` first rises one edge after the core leaves reset, at the fifth or
+sixth rising edge of ``core_clk`` after ``core_rst_n`` rises. The first request
+offered after reset is taken in the first cycle in which ``cfg_ready`` is high.
 
 Lane characters
 ---------------
@@ -178,8 +180,9 @@ A control value is an 8-bit type followed by its complement. Four are defined:
      - Packet start
 
 A character with header ``10`` and a value that is none of these codes is a code
-violation too. Every code violation is counted in ``VIOLATION[N]``. The class of
-a violated character is decided after error correction, from its corrected
+violation too. ``VIOLATION[N]`` counts every violated character that lane N
+takes while out of reset, locked or not and whatever ``fec_enable``. The class
+of a violated character is decided after error correction, from its corrected
 value: it is a control character exactly when that value is one of the four
 codes. A data character whose header is violated and whose corrected value
 happens to equal a control code (4 values in 65,536) is therefore taken as
@@ -210,8 +213,9 @@ more than four code violations, is uncorrectable: its characters pass
 uncorrected with an error mark and it is counted in ``UNCORRECTABLE[N]``. Note
 that three or more symbol errors can also decode to another code word, as with
 any bounded-distance decoder. With FEC disabled (``CTRL.fec_enable`` = 0), code
-words pass uncorrected and unmarked, and nothing is counted. The setting is
-taken at the end of each code word.
+words pass uncorrected and unmarked, and ``CORRECTED[N]`` and
+``UNCORRECTABLE[N]`` count nothing. The setting is taken at the end of each
+code word.
 
 SSB and check characters are removed after correction.
 
@@ -221,8 +225,10 @@ Lane striping
 All lanes of a link carry super blocks in step at the transmitter. The
 character stream (packets, GAP and FILL) is striped over the active lanes:
 stream character n is carried in lane n mod L, in that lane's payload slot
-floor(n / L), where L is the lane count (3 or 4). With three lanes, lane 3 is
-ignored and may be held in reset with its clock stopped.
+floor(n / L), where L is the lane count (3 or 4). With three lanes, lane 3
+takes no part in alignment or the stream, and may be held in reset with its
+clock stopped. If it runs, it still locks and counts its own events in its
+counters and in STATUS bit 3.
 
 Lock and alignment
 ------------------
@@ -246,12 +252,15 @@ on the lane that captured first. If every active lane has captured before the
 window closes, reading starts on every lane at its captured SSB, and the lanes
 are aligned (``STATUS.aligned``). Otherwise the captures are discarded and taken
 again after the window. Lane skew of up to 96 characters is aligned without
-loss.
+loss. The lanes align within four super-block times once every active lane
+delivers clean characters, after a reset or a loss. While ``CTRL.enable`` is 0
+the lanes keep their lock and go on counting their events, but do not align.
 
 Alignment is lost when an active lane unlocks or is reset, when a lane's write
 would overtake its read position in the 512-character deskew buffer (counted in
 ``OVERRUN``), when ``CTRL.enable`` is cleared, or when the lane count changes.
-Each loss is counted once in ``ALIGN_LOSS``. The packet in progress at the loss
+Each loss is counted once in ``ALIGN_LOSS``. A clear of ``CTRL.enable`` counts
+there only while the lanes are aligned. The packet in progress at the loss
 is dropped and counted in ``PKT_DROP``, and the next packet that starts after
 realignment is forwarded.
 
@@ -304,7 +313,12 @@ The repacker drops a packet, and counts it in ``PKT_DROP``, when its header is a
 control character, its kind is 2 or 3, an island is longer than 256 characters,
 a control character arrives before its payload is complete, its buffer or its
 descriptor queue has no room for it when its header arrives, or the alignment
-is lost before it is complete. A PKT that arrives inside a packet starts a new
+is lost before it is complete. The island buffer and the video descriptor
+queue each take writes through a queue of 20 entries, and a header is also
+dropped while its kind's write queue holds 16 or more, which packets of 8 or
+more characters at the link rate never reach. A forwarded packet's space is free again by the
+cycle in which its last word is presented on ``tun_*``, and a dropped packet
+holds none. A PKT that arrives inside a packet starts a new
 packet, so a PKT where a header is due drops one packet and starts the next.
 ``PKT_DROP`` counts every drop, one a cycle, from a backlog of up to 255 drops;
 only a long run of PKT characters without headers, which drops up to four
@@ -319,16 +333,19 @@ packet early, or lets a control character or the next PKT arrive inside it, so
 framing recovers at the next PKT. A PKT that became a data character leaves
 its packet outside any packet, and it is discarded without a count. An SSB
 value in a payload slot is removed by position only, so it reaches the
-repacker as a control character and drops the packet in progress. Such a
-packet, if forwarded, carries the error mark in its status.
+repacker as a control character. Only PKT starts a packet. Any other control
+character ends the packet in progress, which is dropped and counted, and the
+characters up to the next PKT are outside a packet.
 
 Tunnel packets
 --------------
 
 Tunnel packets leave on ``tun_*`` whole and in the order in which the FRL packets
-ended in the stream. A configuration response is sent only between packets;
-when a response and a packet are both waiting at a packet boundary, the
-response goes first.
+ended in the stream. A configuration response is sent only between packets.
+When a response and a packet are both waiting at a packet boundary, the
+response goes first. A response is waiting from the third core cycle after its
+request is taken. A packet boundary is the cycle in which a packet's last word
+is taken, or any cycle in which no packet is being sent.
 
 A packet of kind video or island is a header word (``tun_sop``) followed by
 ceil(length / 8) payload words, the last one with ``tun_eop``:
@@ -370,11 +387,13 @@ A configuration response is one word with ``tun_sop`` and ``tun_eop``:
    * - 96
      - Write flag
    * - 95:64
-     - Read data; zero for an address that is not a register, and for a write
-       in release 1.1 (revision 1.2 below answers a write with the register)
+     - Read data; zero for an address that is not a register. A write
+       answers with the register as a read in its place would
    * - 63:0
      - Zero
 
+Once ``tun_valid`` is high it stays high, with ``tun_data``, ``tun_sop`` and
+``tun_eop`` unchanged, until the word is taken or the core enters reset.
 The router may hold ``tun_ready`` low for any time. The buffers then fill, and
 new packets are dropped at their header and counted; every packet that is
 forwarded is whole and correct. With ``tun_ready`` high and four lanes at
@@ -452,32 +471,19 @@ is answered by one response, in request order.
 
 Unused bits read zero and are ignored on a write. A write to STATUS is ignored. Counters are 32 bits and
 saturate at ``FFFFFFFF``. A read returns the value before the increments of
-its own cycle. A CTRL write takes effect in the next cycle. How a write
-changes a counter, and what it answers, differs between the two revisions
-below.
+its own cycle. A CTRL write takes effect in the next cycle.
 
-Release 1.1: clear on write
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+A write to a counter fetches and clears it:
 
-A write of any data clears a counter. A write and an increment of the same
-counter in the same cycle leave the counter at zero: the write wins and that
-increment is lost. A write answers with zero read data. Firmware that reads a
-counter and then clears it with a write loses every event counted from the
-read's cycle up to the write's.
-
-Revision 1.2: fetch and clear
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.2 changes the counter rule and the write response, and nothing else:
-
-* A write to a counter answers with the counter's value before the increments
-  of its own cycle, which is the value that a read in its place would return.
-  It sets the counter to the increment of its own cycle: 0 or 1, and up to 2
-  for ``VIOLATION[N]``. Saturation at ``FFFFFFFF`` is unchanged, so a write to
+* It answers with the counter's value before the increments of its own cycle,
+  which is the value that a read in its place would return.
+* It sets the counter to the increment of its own cycle: 0 or 1, and up to 2
+  for ``VIOLATION[N]``. Saturation at ``FFFFFFFF`` still holds, so a write to
   a saturated counter answers ``FFFFFFFF`` and leaves only that cycle's
   increment.
 * A write to CTRL answers with CTRL before the write, and a write to STATUS
-  answers with STATUS as a read would. The write flag is returned as before.
+  answers with STATUS as a read would. The write flag is returned in the
+  response.
 * A write to an address that is not a register answers with zero read data
   and status bit 1, as a read does.
 
@@ -502,4 +508,5 @@ Pass-through
 ``pt_out_valid`` equals ``pt_in_valid`` exactly two ``core_clk`` cycles earlier,
 and while it is high ``pt_out_data`` equals ``pt_in_data`` of that cycle. The
 data stages load only when their valid is high, so ``pt_out_data`` holds the
-last valid word while ``pt_out_valid`` is low.
+last valid word while ``pt_out_valid`` is low. From a core reset until the first
+valid word, ``pt_out_data`` is undefined.

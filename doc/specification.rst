@@ -151,8 +151,9 @@ behind every earlier word.
 The repacker parses packets character by character. Video payload goes to
 four banks of 128-bit words (two 256x64 macros side by side per bank,
 interleaved on the two low address bits), and island payload to the two 256x32
-macros used as one 64-bit buffer. Every complete packet writes a 28-bit
-descriptor into the video or island queue. Packets are stored whole before
+macros used as one 64-bit buffer. Every complete packet writes a 13-bit
+descriptor (switch, error and length) into the video or island queue, two to
+a word of the 64 x 28 macro, so each queue holds 128 packets. Packets are stored whole before
 they are sent, so the tunnel header can carry the length and the error status.
 On a break marker the repacker rewinds its write address to the start of the
 packet in progress, writes no descriptor and counts the drop.
@@ -298,14 +299,14 @@ side sees it free again:
    * - Read pointer to the rx synchronizer (Gray-bus bound)
      - 0.80 ns
    * - Capture and two synchronizer stages, three rx cycles at most
-     - 6.00 ns
+     - 9.00 ns
    * - One extra cycle on each side for metastability resolution
      - 3.94 ns
    * - Total
-     - 14.4 ns
+     - 17.4 ns
 
-14.4 ns is 4.8 rx cycles, so at most five entries are ever counted as used at
-12 Gb/s. Eight entries leave three spare and keep the pointers a power of two,
+17.4 ns is 5.8 rx cycles, so at most six entries are ever counted as used at
+12 Gb/s. Eight entries leave two spare and keep the pointers a power of two,
 as the Gray code needs.
 
 Deskew buffer occupancy
@@ -339,9 +340,12 @@ core cycle. The buffer of the earliest lane must hold:
 
 This leaves 113 entries spare. A write that would reach the read position
 drops the alignment of every lane and is counted in ``OVERRUN``. If one lane
-stops delivering while the others run, their spare entries fill in
-113 / 0.314 = 360 core cycles, so the overrun breaks alignment long before the
-lane timeout below fires.
+stops delivering while the others run, their buffers fill in
+113 / 0.314 = 360 core cycles when they hold their worst occupancy, but
+nearly empty buffers take 256 / 0.314 = 815 cycles and more. The lane timeout
+below can fire about 632 cycles after the lane stops (1,263 cycles after its
+last expected SSB position), so it can come first. Whichever comes first
+breaks the alignment, which is counted once in ``ALIGN_LOSS`` either way.
 
 The result table of each lane has eight slots, one per code word of two super
 blocks. A slot is reused 792 characters after it was last written, and the
@@ -424,18 +428,46 @@ quarter of a read, half a port slot in all. At full rate the stream brings
 removed), so an all-island stream would need 1.23 slots per cycle against the
 one available.
 
-The source keeps island payload to at most 1,024 characters in any window of
-2,048 stream characters. Such a window lasts 2,048 / 2.45 = 835 core cycles
-and needs 256 writes and 256 reads, 512 of its 835 slots. The 1,024-character
-buffer holds the whole burst of one window even if no read is served during
-it.
+The source keeps island payload, each island rounded up to four characters,
+to at most 1,024 characters in any window of 2,048 stream characters. Such a
+window lasts 2,048 / 2.45 = 835 core cycles and needs at most 256 writes and
+256 reads, 512 of its 835 slots. The 256 entries hold the whole payload of one
+window even if no read is served during it.
+
+The island descriptor queue, not the buffer, limits how many islands can
+wait. The worst case is a burst of islands of 9 characters, which count as
+12: 85 of them back to back, 935 stream characters or 382 cycles. Each island
+brings three writes in 4.5 cycles, which leaves the reader 1.5 cycles for the
+three reads that it needs, so at least 43 islands still wait when the burst
+ends. The next burst can start only once the first island of this one has
+left the window, 1,113 stream characters or 454 cycles later, and those
+cycles carry 101 videos of 9 characters. The reader needs 43 x 3 + 101 x 2 =
+331 of them, but the tunnel output, which also carries the responses, is
+busy for most of that time, so the reader reaches the next burst's islands
+only after the videos before them. Island writes also arrive in spurts. A
+simulation of the testbench's dense-island phase on an instrumented copy of
+the RTL of commit 6a2f44a saw up to 73 islands waiting and 207 of the 256
+entries in use. Each descriptor queue therefore holds 128 descriptors, two
+to a word of its 64 x 28 macro.
+
+The island entries and the video descriptors wait for their single-port
+macros in queues of 20 that write one a cycle. A packet can add at most a
+quarter entry more than the cycles that its characters take to arrive at
+four a cycle, so only a long run of very short packets can fill them. A
+header is therefore dropped while its queue holds 16 or more, which keeps
+both queues under 20 whatever the descriptor room. Packets of 8 or more
+characters at the link rate never come near that.
 
 Sustained rate
 ~~~~~~~~~~~~~~
 
 Every packet costs fixed slots no matter how short it is: one tunnel header
 word, one descriptor write and one descriptor read, and a partly filled last
-word. The promise that every packet is forwarded at full rate with
+word. The reader issues one buffer read a cycle, 128 bits from the video
+buffer or 64 from the island buffer, and an island read cannot share a cycle
+with a write of the island buffer. A header word needs no read, and while
+packets follow one another it goes out with the last read of the packet
+before, so it costs the reader no cycle. The promise that every packet is forwarded at full rate with
 ``tun_ready`` high therefore holds for packets of at least 8 payload characters
 and at most one configuration request in 8 core cycles. Shorter packets are
 legal and are never corrupted, but under load some of them can be dropped at
@@ -454,9 +486,14 @@ their header and counted in ``PKT_DROP``.
    * - Configuration responses
      - 0.125 a cycle
      - shared with the above
-   * - Island slots, 9 characters (6 slots per 9 island characters)
-     - 683 per window
+   * - Island buffer slots, 9 characters (3 writes and 3 reads an island,
+       85 islands a window)
+     - 510 per window
      - 835 per window
+   * - Reader cycles, 9 characters (3 reads an island, 2 a video; 85
+       islands and 101 videos a window)
+     - 457 per window, 255 of them island reads
+     - 835 per window, 580 of them free of island writes
    * - Descriptor queue slots, 8 characters (2 per 10 stream characters)
      - 0.49 a cycle
      - 1 a cycle
@@ -686,7 +723,7 @@ branch with delay buffers at their root. The flow therefore builds one
 register tree with the gates out of the builder's view:
 
 - Each gate is cloned before the tree is built (``flow/clock_gates.tcl``),
-  so that every clone, an ICGx5, drives one cluster of at most 20 flops next
+  so that every clone, an ICGx5, drives one cluster of at most 14 flops next
   to it, and a gate is never placed behind another gate.
 - One flop of each gate, the nearest, moves onto the gate's clock net in
   place of the gate (``flow/cts_pre.tcl``). The builder then sees registers
@@ -839,12 +876,10 @@ last packet still arrives.
      - ``tun_ready`` held low for long stretches. Packets are dropped whole and
        every forwarded packet is correct
    * - ``test=config``
-     - Every register and every write's answer. In release 1.1: writes that
-       meet the increments of continuous violations, and the count after
-       them. In revision 1.2: all 20 counters polled by writes alone while
-       their events come, with increments of one and two meeting writes; the
-       answers plus the count left must equal the events exactly. No run
-       reaches a saturated counter (2\ :sup:`32` events)
+     - Every register and every write's answer. All 20 counters polled by
+       writes alone while their events come, with increments of one and two
+       meeting writes; the answers plus the count left must equal the events
+       exactly. No run reaches a saturated counter (2\ :sup:`32` events)
    * - ``test=framing``
      - Packet lengths that are no multiple of eight, headers and PKT
        characters in uncorrectable code words, a control character inside a
@@ -860,10 +895,9 @@ Counter saturation is checked on the configuration unit alone
 ``high_full`` set near ``FFFFFFFF`` through hierarchical references:
 saturation with increments of one and two, a write to a saturated counter,
 counting on through the next byte carries after that clear, a clear with no
-increment, and carries through the upper bytes. It runs on release 1.1's RTL
-under its rule and on the patched RTL under revision 1.2. Release 1.1's
-documents claimed that ``test=config`` covered saturation, which it never
-reached.
+increment, and carries through the upper bytes. ``make config-unit-bad``
+runs the same checks on a copy of the unit with the clear-on-write rule of
+release 1.1, which must fail them.
 
 The flow adds its own checks on the placed design (macro orientation,
 keep-outs, pin sides), the clock tree report (skew per domain and insertion

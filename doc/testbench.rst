@@ -113,35 +113,29 @@ high again.
 Counter polling and saturation
 ------------------------------
 
-Release 1.2 changes a counter write into a fetch and clear (*Interface*,
-section Configuration requests). The model and the testbench of release 1.2
-are patches in ``eco/`` (``frla_model.patch``, ``frla_tb.patch``) that
-``make eco-src`` applies to copies in ``build/eco1/src``. In them every write
-answer is checked, and ``test=config`` ends with a poll of all 20 counters by
-back-to-back writes alone while their events come: flooded violations and
-uncorrectable code words, a run of 300 PKT characters for ``PKT_DROP``, bursts
-of short packets for ``PKT_SENT``, one or two symbol errors in every code word
-for ``CORRECTED``, ``enable`` cleared under a run of writes for
-``ALIGN_LOSS``, and each lane stopped right after an SSB for ``OVERRUN`` and
-``TIMEOUT[N]``. A write taken in the cycle after another answers exactly the
-increment that met the earlier write. The run counts those meetings per
-counter and fails if a counter has none, or if no write to ``VIOLATION[N]``
-met an increment of two. At the end the answers plus the count left must equal
-the events that the model counted, exactly.
-
-On release 1.1's RTL the patched bench fails in four runs, the first at core
-cycle 45 of ``test=three_lane``: the response to a write of CTRL is zero where
-``0043`` is expected. With the write answers left unchecked in a scratch copy,
-the poll alone fails on release 1.1's RTL with "no write to ALIGN_LOSS met an
-increment", and ``VIOLATION[0]`` reads 1455 against 2015 events.
+A write to a counter fetches and clears it (*Interface*, section
+Configuration requests). Every write answer is checked, and ``test=config``
+ends with a poll of all 20 counters by back-to-back writes alone while their
+events come: flooded violations and uncorrectable code words, a run of 300 PKT
+characters for ``PKT_DROP``, bursts of short packets for ``PKT_SENT``, one or
+two symbol errors in every code word for ``CORRECTED``, ``enable`` cleared
+under a run of writes for ``ALIGN_LOSS``, and each lane stopped right after an
+SSB for ``OVERRUN`` and ``TIMEOUT[N]``. A write taken in the cycle after
+another answers exactly the increment that met the earlier write. The run
+counts those meetings per counter and fails if a counter has none, or if no
+write to ``VIOLATION[N]`` met an increment of two. At the end the answers plus
+the count left must equal the events that the model counted, exactly.
+Sign-off plants two faults in ``frla_config`` (``tests/faults/old_rule.patch``,
+a write that clears to zero, and ``tests/faults/increment_bit1.patch``, a write
+that keeps only bit 0 of the increment), and the bench must fail on each.
 
 No run reaches 2\ :sup:`32` events, so saturation is checked on
 ``frla_config`` alone by ``tests/config_unit.py`` (Verilator; Icarus cannot
 read the unit). It sets a counter's count and ``high_full`` through
 hierarchical references and checks every counter in every cycle and every
-response. It passes on each RTL under its own rule, and the rule of revision
-1.2 fails on release 1.1's RTL with ``PKT_SENT holds 00000000, expected
-00000001`` after a write to a saturated counter (``make config-unit-bad``).
+response. ``make config-unit-bad`` runs it on a copy of the unit with the
+clear-on-write rule of release 1.1, which fails with ``PKT_SENT holds
+00000000, expected 00000001`` after a write to a saturated counter.
 
 Mutants
 -------

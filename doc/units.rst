@@ -16,8 +16,10 @@ Wrappers
 (``stage1``, ``stage2``) with asynchronous clear, set to one in turn after
 release, followed by two flops without a clear (``retime1``, ``retime2``) that
 retime both edges; ``rst_n_out`` is ``retime2``, or ``rst_n_in`` while
-``test_mode`` is high. The logic therefore enters reset at the second clock edge
-after ``rst_n_in`` falls and leaves it at the fourth or fifth after it rises.
+``test_mode`` is high. The logic therefore enters reset at the second or third
+clock edge after ``rst_n_in`` falls and leaves it at the fourth or fifth after
+it rises. ``retime1`` samples ``stage2`` on the clock, so a fall that reaches
+``stage2`` too late for the first edge is taken one edge later.
 
 ``frla_sync #(WIDTH)`` (``clk``, ``d``, ``q``): two flops per bit (``stage1``,
 ``stage2``), no reset.
@@ -77,8 +79,8 @@ once, clean. The slot of a code word is ``{super block number bit 0, code word
 number}``, and the writer clears a slot when it writes the first character of
 its code word. ``corrected`` and ``uncorrectable`` pulse for one cycle when the
 code word's outcome is known. ``violations`` gives the number of violations
-decoded this cycle (0 to 2). ``ssb_written`` pulses when an SSB is written and
-``chars_written`` gives the characters written this cycle.
+decoded this cycle (0 to 2). ``chars_written`` gives the characters written
+this cycle.
 
 Lock and alignment signals: ``locked`` (level), ``timeout`` (pulse at an unlock
 by time), ``arm`` (from the aligner, level: capture the next SSB written),
@@ -142,38 +144,44 @@ Repacker
 to eight characters a cycle, writes video payload into four banks of
 256 x 128 bits (bank = word address bits 1:0; instances
 ``g_video[b].u_video_lo`` and ``u_video_hi``, bits 63:0 and 127:64), island
-payload into 256 x 64 bits (``u_island_lo``, ``u_island_hi``), and a 28-bit
-descriptor per packet into ``u_video_queue`` or ``u_island_queue``:
+payload into 256 x 64 bits (``u_island_lo``, ``u_island_hi``), and a 13-bit
+descriptor per packet into ``u_video_queue`` or ``u_island_queue``. Each
+64 x 28 queue macro holds two descriptors a word (bits 12:0 and 25:13, bits
+27:26 zero), 128 in all. A packet starts where the packet of its kind before
+it ended, so the reader keeps the start of each kind itself and the descriptor
+needs no address:
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
-   * - 27
+   * - 12
      - Switch: the previous descriptor written went to the other queue
-   * - 26
+   * - 11
      - Error status
-   * - 25:16
-     - Start word (video) or entry (island, bits 23:16)
-   * - 15:5
+   * - 10:0
      - Length in characters minus one
-   * - 4:0
-     - Zero
 
 The reader sends next the head of the queue that it last read if that head's
 switch bit is 0, else the head of the other queue; after reset it counts the
-video queue as last read. It builds the header word and then the payload
-words on ``pkt_*``; island words take two 64-bit reads each. ``pkt_dropped`` and
-``pkt_sent`` pulse once per packet.
+video queue as last read. It reads the heads of both queues in one cycle
+where it can, so a switch costs no second read. It builds the header word and then the payload
+words on ``pkt_*``; island words take two 64-bit reads each. While packets
+follow one another, the next header goes out in the cycle of the last read of
+the packet before, so a header costs the reader no cycle and the output FIFO
+takes two words in that cycle. ``pkt_dropped`` and ``pkt_sent`` pulse once per
+packet.
 
 Tunnel output and configuration
 -------------------------------
 
 ``frla_tunnel_out`` takes words from ``pkt_*`` and single-word responses from
 ``rsp_*``, switching only between packets with the response first, and drives
-``tun_*`` from registers. ``tun_ready`` and the ``cfg_*`` inputs are registered
-before they steer anything wide.
+``tun_*`` from registers. The next packet's first word may already wait in the
+skid register behind the last word of a packet; a response that is waiting
+when that last word is taken goes out ahead of it. ``tun_ready`` and the
+``cfg_*`` inputs are registered before they steer anything wide.
 
 ``frla_config`` registers each request, executes it and queues its response.
 It drives ``enable``, ``fec_enable``, ``three_lanes`` and ``rate`` from CTRL, and
