@@ -156,7 +156,7 @@ Mutants
      - 29 of 30
      - 19 of 20
      - 25, 100
-   * - ``signoff/frla_eco1.toml`` (the patched copy), run eco1
+   * - ``--only lock,design,bench,coverage,mutants`` at commit 54f39f4
      - 29 of 30
      - 19 of 20
      - 24, 100
@@ -170,8 +170,8 @@ happen. The older request is overwritten by the newer one, its result never
 comes back, lane 3 stalls the merge and the deskew buffers overrun. With the
 mutant the run fails with ``ALIGN_LOSS`` and ``OVERRUN`` at 2.
 
-Mutant 24 of the patched copy is mutant 25 above, numbered again because
-the patched files change the draw.
+Mutant 24 of commit 54f39f4 is mutant 25 above, numbered again because the
+RTL changed the draw.
 
 The other two change no output, and the proof of sign-off gives up on them
 only because of the size of the design.
