@@ -158,7 +158,8 @@ check-floorplan: $(RESULTS)/$(detail_place_result)
 	$(CHECK)
 
 # The same check must reject a design with a turned queue macro and a pin on
-# the wrong edge, and one with a pin and an obstruction past the die.
+# the wrong edge, one with a pin and an obstruction past the die, and one
+# whose outline is not the one fixed at RTL freeze.
 # $(call floorplan_must_reject,CASE,VERDICT;VERDICT...)
 define floorplan_must_reject
 	@if FRLA_PATCH=tests/cases/$(1).tcl $(CHECK) >$(LOGS)/$(1).log 2>&1; then \
@@ -172,6 +173,7 @@ endef
 check-floorplan-bad: $(RESULTS)/$(detail_place_result)
 	$(call floorplan_must_reject,floorplan_bad,u_repack.u_video_queue.u_ram is turned R180;pin pt_in_data\[0\] is on the north edge)
 	$(call floorplan_must_reject,floorplan_pin_outside,pin core_clk reaches past the die;pin core_clk is off the M5 routing grid;obstruction reaches past the die)
+	$(call floorplan_must_reject,floorplan_die,die is 0.000 0.000 220.694 148.577, not 0 0 220.883 148.703)
 
 check: check-floorplan check-floorplan-bad
 

@@ -40,14 +40,20 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach {name expected} {CORE_UTILIZATION 52 CORE_ASPECT_RATIO 0.6667 MIN_ROUTING_LAYER M2
-                         MAX_ROUTING_LAYER M7} {
-  if { ![dict exists $settings $name] || [dict get $settings $name] != $expected } {
+foreach {name expected} {DIE_AREA "0 0 220.883 148.703" CORE_AREA "2.16 2.16 218.723 146.543"
+                         MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+  if { ![dict exists $settings $name] || [dict get $settings $name] ne $expected } {
     fail "setting $name is not $expected"
   }
 }
 
-# Outline and utilization
+# Outline fixed at RTL freeze, and utilization
+set die [$block getDieArea]
+set outline [format "%.3f %.3f %.3f %.3f" [microns [$die xMin]] [microns [$die yMin]] \
+  [microns [$die xMax]] [microns [$die yMax]]]
+if { $outline ne "0.000 0.000 220.883 148.703" } {
+  fail "die is $outline, not 0 0 220.883 148.703"
+}
 set core [$block getCoreArea]
 set core_lx [microns [$core xMin]]
 set core_ly [microns [$core yMin]]
@@ -58,6 +64,10 @@ set core_height [expr {$core_uy - $core_ly}]
 set ratio [expr {$core_width / $core_height}]
 if { abs($ratio - 1.5) > 0.02 } {
   fail [format "core is %.1f x %.1f um, %.3f:1" $core_width $core_height $ratio]
+}
+set core_box [format "%.3f %.3f %.3f %.3f" $core_lx $core_ly $core_ux $core_uy]
+if { $core_box ne "2.160 2.160 218.700 146.340" } {
+  fail "core is $core_box, not 2.16 2.16 218.70 146.34"
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {

@@ -32,10 +32,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export SYNTH_MEMORY_MAX_BITS  = 4096
 export SYNTH_REPEATABLE_BUILD = 1
 
-# Floorplan: 1.5:1 rectangle, 52% starting utilization
-export CORE_UTILIZATION  ?= 52
-export CORE_ASPECT_RATIO  = 0.6667
-export CORE_MARGIN        = 2.16
+# Floorplan: the outline fixed at RTL freeze, from 52% starting utilization at 1.5:1
+# and a 2.16 um core margin; the core snaps to 534 rows of 4,010 sites
+export DIE_AREA           = 0 0 220.883 148.703
+export CORE_AREA          = 2.16 2.16 218.723 146.543
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Macro placement, placement regions and keep-outs
