@@ -379,11 +379,18 @@ handoff-check: | $(HANDOFF_FIRST)
 
 # Three inputs that the read-back must reject: an SDC that sources a helper and
 # names a flop the netlist lacks, the SS constraints of func read as its FF
-# view, and a sign-off report whose shift hold figure at SS was changed
+# view, and sign-off's own figures with the shift hold figure at SS raised by
+# 4.8 ps, written from the run's report so that no other figure differs
+CHANGED_REPORT = $(HANDOFF_LOGS)/handoff_report_changed.json
 handoff-check-bad: | $(HANDOFF_FIRST)
+	@python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	  figures["hold_slack_shift_SS_ns"] = round(figures["hold_slack_shift_SS_ns"] + 0.0048, 6); \
+	  json.dump({"case": "sign-off figures of this run, hold_slack_shift_SS_ns raised by 4.8 ps", \
+	             "figures": figures}, open(sys.argv[2], "w"), indent=2)' \
+	  $(HANDOFF_SIGNOFF)/report.json $(CHANGED_REPORT)
 	@status=0; bad=$(HANDOFF_LOGS)/handoff_check_bad.log; \
 	$(HANDOFF_CHECK) func/SS=tests/cases/handoff_unknown_pin.sdc func/FF=$(HANDOFF)/frla_func_SS.sdc >$$bad 2>&1 && status=1; \
-	$(HANDOFF_CHECK) -report tests/cases/handoff_report_changed.json shift/SS=$(HANDOFF)/frla_shift_SS.sdc >>$$bad 2>&1 && status=1; \
+	$(HANDOFF_CHECK) -report $(CHANGED_REPORT) shift/SS=$(HANDOFF)/frla_shift_SS.sdc >>$$bad 2>&1 && status=1; \
 	grep "^FAIL" $$bad | cut -c1-200; \
 	if [ $$status = 1 ]; then echo "handoff-check-bad: a bad input passed, see $$bad"; exit 1; fi; \
 	for verdict in "^FAIL handoff_unknown_pin_as_func_SS: Warning [0-9]+: .*no_such_flop" \
