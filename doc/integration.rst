@@ -7,17 +7,20 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Release 1.2 changes only how a counter answers and takes a write (*Interface*,
-section Configuration requests, revision 1.2). It is built as an ECO on
-release 1.1's database, and its boundary is release 1.1's: the same pins,
-outline, obstructions, supply pins, clock trees and port budgets. Section
-Release 1.2 below gives what the router's integrator and its firmware need
-to know.
+Release 1.3 carries release 1.2's counter rule (a write fetches and clears
+a counter) and four mends at the ports: lanes released in step align,
+islands as dense as the source rule allows are forwarded at full rate, a
+response waiting at a packet boundary goes before the next packet, and a
+packet cut short frees its room at once (*Interface of frla*). Its layout is
+not signed off yet. It keeps the outline, pins, supply pins and port budgets
+below, while its clock trees and views will be its own. Section Firmware
+gives what the router's firmware needs to know.
 
 Every figure here names its run. They come from run v11 unless marked
 otherwise: ``make signoff SIGNOFF_FLAGS=--record`` of commit a6811d4, the
-run of release 1.1. Release 1.0 rests on run v8 (commit 74de827), whose
-views differ from run v11's where this text says so.
+run of release 1.1, whose database release 1.2 changed by an ECO. Release
+1.0 rests on run v8 (commit 74de827), whose views differ from run v11's
+where this text says so.
 
 Outline and pins
 ----------------
@@ -561,69 +564,19 @@ at FF. The delay is the late-derated maximum of a bus's bits; the spread is
 the late-derated delay of its slowest bit less the early-derated delay of its
 fastest.
 
-Release 1.2
------------
+Firmware
+--------
 
-For the firmware, every write to a counter now answers with the counter's
-value before the increments of the write's own cycle and leaves only those
-increments. A poll that writes each counter once per interval and adds each
-answer to its total counts every event exactly once; no read is needed. A
-firmware written for release 1.1 that reads a counter and then clears it
-with a write keeps working as before, and it still loses the events between
-its read and its write unless it adds the write's answer instead of the read.
-A write to CTRL answers with CTRL before the write, and a write to STATUS
-answers with STATUS. A write to an address that is not a register answers as
-before.
-
-For the integrator, nothing at the block's boundary changes. The LEF of
-release 1.2 has release 1.1's pins, obstructions and size, compared section
-by section (``eco/handoff_compare.py``, which ``make signoff`` runs). The
-timing views have the same 1,318 arcs. Their values differ by at most
-1.73 ps at SS and 1.01 ps at FF, in run eco1 (the ECO's development run on
-release 1.1's database):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Arcs
-     - Tables changed at SS
-     - Largest at SS
-     - Largest at FF
-   * - ``cfg_data`` setup and hold, whose registers' nets the ECO routed again
-     - 88 of 88
-     - 1.73 ps
-     - 0.81 ps
-   * - ``pt_out_*`` clock to output
-     - 549 of 1,028
-     - 1.35 ps
-     - 1.01 ps
-   * - ``scan_out`` clock to output
-     - 32 of 64
-     - 1.29 ps
-     - 0.99 ps
-   * - Other core clock ports (``pt_in_*``, ``tun_*``, ``cfg_valid``,
-       ``cfg_ready``, ``scan_in``)
-     - 1,358 of 1,633
-     - 0.73 ps
-     - 0.35 ps
-   * - Lane ports (``rx_*``)
-     - 22 of 616
-     - 0.13 ps
-     - 0.08 ps
-   * - ``core_clk`` clock tree path
-     - 4 of 4
-     - 0.66 ps
-     - 0.37 ps
-
-Only the ``cfg_data`` arcs lie on the ECO's paths. The others are core clock
-arcs, and the views' core clock tree path itself changed by 0.66 ps at SS:
-the clock trees keep their cells and wires, and the change comes through the
-extraction: in sign-off's SS parasitics of release 1.2's release run, 473 of
-the 1,828 clock nets changed capacitance, by at most 0.93 fF, almost all of
-it coupling to the nets that the ECO routed or removed, and the rest
-coupling to other nets that a new wire now partly shields
-(``runs/spef_coupling.py``; figures in ``runs/release_1_2.rst``).
+Every write to a counter answers with the counter's value before the
+increments of the write's own cycle and leaves only those increments. A poll
+that writes each counter once per interval and adds each answer to its total
+counts every event exactly once; no read is needed. Firmware written for
+release 1.1, which cleared a counter on a write and answered zero, and which
+reads a counter and then clears it with a write, keeps working, but it still
+loses the events between its read and its write unless it adds the write's
+answer instead of the read. A write to CTRL answers with CTRL before the
+write, and a write to STATUS answers with STATUS. A write to an address that
+is not a register answers with zero read data and status bit 1.
 
 Hand-off views
 --------------

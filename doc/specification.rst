@@ -560,7 +560,9 @@ macros (run v3). At 52% starting utilization the core is
 height of sqrt(31,268 / 1.5) = 144.4 um and a width of 216.6 um, which the
 flow snaps to rows and sites as 216.54 x 144.18 um (31,220.7 um2). With the
 core margin of 2.16 um the die is 220.88 x 148.70 um, which is 32,846 um2.
-The die area is a goal of sign-off, locked at 32,800 to 32,900 um2.
+The die area is a goal of sign-off, locked at 32,800 to 32,900 um2. The flow
+takes this outline as fixed coordinates (``DIE_AREA`` and ``CORE_AREA`` in
+``flow/config.mk``), so a later change of the RTL's area does not move it.
 
 The cells fill 8,263 / 21,816 = 38% of the rows beside the macros and their
 halos at the start, and 46.2% in the final database of run v3, after scan,

@@ -12,15 +12,69 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Final layout](runs/layout_final.png)
 
-Final layout of run v11, the signed-off run of release 1.1: video macros in the north row, island and descriptor
+Final layout of run v11, the signed-off run of release 1.1, which release
+1.2 changed by an ECO: video macros in the north row, island and descriptor
 macros under the repacker, one deskew macro per lane on the south edge, the
 lanes' rx logic (green, south) beside their pins and the pass-through stages
 (green) at the west and east edges. Flops are dark blue, other logic light
 blue.
 
+## Release 1.3, not yet signed off
+
+Release 1.3 is the next release of `frla`, and it is not signed off yet.
+The latest signed-off release is 1.2 (run v12, commit 7110b05). Release 1.3
+is a new layout of the RTL from synthesis. The sources carry release 1.2's
+counter rule, under which a write fetches and clears a counter (*Interface*,
+section Configuration requests), and four mends at the ports:
+
+- Lanes whose SSBs are written in the same core cycle, with the rx clocks in
+  phase and no skew, align on their next SSB. The aligner counted such lanes
+  as captured although no deskew unit had captured, and then no lane read.
+- Islands of 9 characters as dense as the source rule allows are forwarded at
+  full rate. The reader sends the next header with the last read of the
+  packet before, reads the heads of both descriptor queues in one cycle, and
+  needs room for one word in its output FIFO for a single read. Each
+  descriptor queue macro holds two descriptors a word, 128 packets, and a
+  header is dropped while the island entry queue or the video descriptor FIFO
+  holds 16 or more, which legal traffic never reaches.
+- A response that waits at a packet boundary goes before the next packet,
+  even when that packet's first word already waits in the tunnel output's
+  skid register.
+- A packet cut short by a PKT or another control character gives its room and
+  queue entry back in its own cycle, so the header after it sees the space.
+
+Each mend has a directed phase in the testbench that fails on release 1.2's
+RTL and passes on this one (`doc/testbench.rst`, section Directed phases).
+`make ci` passes on it, with 29 of 30 mutants and 19 of 20 in control logic
+caught. The causes, the fixes, the simulations that sized the descriptor
+queues and the runs are in `runs/release_1_3.rst`.
+
+Run v13, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
+54f39f4, ended in `SIGNOFF FAIL frla (not signed off): 28 passed; failed:
+goals`. The one failed goal is the die area (32,790 um2 against at least
+32,800): the flow sized the die from the synthesized area, which the mends
+made a little smaller. Commit 59590dd gives the flow the outline fixed at
+RTL freeze (220.883 x 148.703 um) as coordinates, and the floorplan check
+holds it. Run v13 also missed two limits of the specification that only the
+project's clock-tree report measures, core clock insertion (361.3 ps against
+350 ps) and skew (99.0 ps against 80 ps) at SS, on the output FIFO's clock
+gates, and its setup slack was +2.3 ps. Run v14, the same command on commit
+59590dd, had the fixed outline, 0 overflow at global route and 0 violations
+after detailed routing, with setup +5.4 ps before the ECO and the core clock
+within the specification on the routed database (328.4 ps insertion, 65.4 ps
+skew at SS). It was stopped at the start of its ECO stage because the session
+had to end, so release 1.3 has no sign-off run yet.
+
+Release 1.2's ECO (`eco/`: its patches, scripts and make targets in
+`eco/eco.mk`, its sign-off configuration `signoff/frla_eco1.toml` and its
+faults `tests/faults/eco_*.patch`) is not part of the build or CI from
+release 1.3 on. It runs at release 1.2's commit, 7110b05, with `make
+signoff` there.
+
 ## Release 1.2
 
-This is release 1.2 of `frla`. It makes a counter write a fetch and clear:
+Release 1.2 is built from commit 7110b05 (`make signoff` there), and the
+text of this section describes that commit. It makes a counter write a fetch and clear:
 a write answers with the counter before its own cycle's increments and
 leaves only those increments, so that firmware that polls by writes alone
 counts every event once (*Interface*, section Configuration requests,
@@ -212,6 +266,10 @@ gives a database that passes every check but `record`, not run v8's.
 
 ## Targets and results
 
+The figures below are those of the signed-off layout of releases 1.1 and
+1.2, run v11, with the frozen RTL of commit 84dae7f. Run v13's, on release
+1.3's RTL, are in `runs/release_1_3.rst`.
+
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +31.7 ps (func), +27.4 ps (shift); +27.6 ps before the ECO | `signoff run`, v11 |
@@ -251,10 +309,40 @@ repacker's descriptor queues (commit a99ac34, +5,687) and the deskew FIFO's
 prepared outcomes (commit 84dae7f, +3,372) added the rest. Nothing was padded
 or cut (`runs/cell_count.rst`).
 
-The RTL is frozen at commit 84dae7f. A change to the RTL from here on needs a
-reason from a report, a review or a failing test.
+The RTL was frozen at commit 84dae7f. A change to the RTL needs a reason
+from a report, a review or a failing test; release 1.3's mends each rest on
+a directed test that fails without them.
 
 ## What is closed and what is open
+
+Release 1.3, closed: the four mends, each with a directed test that fails on
+release 1.2's RTL; the counter rule and its tests in the sources, with the
+unit check of saturation and its bad input in `make ci` and the two counter
+faults in `signoff/frla.toml`; the documents brought true of the design
+(fourteen statements of the interface, specification and integration notes,
+and the derivation of the island buffer, the descriptor queues and the
+sustained rate for the mended reader); the outline fixed as coordinates and
+held by the floorplan check.
+
+Release 1.3, open:
+
+- No run of release 1.3 has signed off. Run v13 failed the die-area goal,
+  now fixed; run v14 on the fix was stopped at the start of its ECO stage.
+  The release run, a clean
+  `make signoff SIGNOFF_FLAGS=--record` of the fix, is the next work, and
+  its figures then go into `doc/integration.rst`, whose figures are still run
+  v11's.
+- Core clock insertion and skew at SS missed the specification's 350 ps and
+  80 ps in run v13 (361.3 ps and 99.0 ps), behind the output FIFO's clock
+  gates (`u_repack.g_out[0]`). With the fixed outline (run v14) the routed
+  database met them (328.4 ps and 65.4 ps), but no sign-off extraction of
+  that layout exists yet.
+- Setup at SS in `func` was +2.3 ps in run v13, on the output FIFO's data
+  path through the new header select, against +31.7 ps in run v11. Run v14
+  had +5.4 ps before its ECO.
+- The dense-island phase was also run on instrumented copies of the RTL
+  outside the repository, to size the descriptor queues; the most islands
+  held, 73 of 128, is from those runs, not from the project's bench.
 
 Closed: sign-off (run v11, SIGNOFF PASS at every target of the
 specification, release 1.1; run v8 for release 1.0), the specification and
@@ -382,8 +470,8 @@ Open, with the figures of run v11 unless another run is named:
 | `runs/` | Run table and records of the runs that decided something |
 | `tests/` | Scan shift and four-state simulations |
 | `tests/cases/` | Inputs that the project's own checks are shown to reject |
-| `tests/faults/` | Faults of the release 1.2 patch that the changed design's bench must fail |
-| `eco/` | Release 1.2: the patches, the ECO stage's scripts and its make targets (`eco/eco.mk`) |
+| `tests/faults/` | Faults of the counter rule that the bench must fail (`old_rule.patch`, `increment_bit1.patch`); `eco_*.patch` are release 1.2's |
+| `eco/` | Release 1.2: the patches, the ECO stage's scripts and its make targets (`eco/eco.mk`), run at commit 7110b05 and outside this build and CI |
 
 ## Tools
 
@@ -400,32 +488,26 @@ make ci
 ```
 
 It runs `signoff run signoff/frla.toml --only lock,design,bench,coverage,mutants`,
-then the release 1.2 checks that need no layout (`make eco-function-check`:
-the base files against release 1.1's, the patched copy, the unit check of
-the counters near saturation and its bad input, and `signoff run
-signoff/frla_eco1.toml --only lock,design,bench,faults`), then the flow
-through placement, `signoff run --early` on the placed database,
-and the floorplan and scan check (`flow/check_floorplan.tcl`), which is also
-shown to reject a bad input. `.ci/run` calls it.
+then the unit check of the counters near saturation and its bad input (`make
+config-unit config-unit-bad`), then the flow through placement, `signoff run
+--early` on the placed database, and the floorplan and scan check
+(`flow/check_floorplan.tcl`), which is also shown to reject three bad inputs.
+`.ci/run` calls it.
 
-`make signoff` builds release 1.1's design to GDS, runs the whole `signoff run` and then,
-whether or not that passed, the project's own reports and simulations (`make
-reports reports-bad simulations`), writes the hand-off views (`make handoff`,
-into `build/handoff`, which needs the sign-off run's output), and runs the
-lane-clock and exception reports, the views' read-back and both ECO checks
-on a bad input (`make lane-report exception-report handoff-check
+`make signoff` builds the design to GDS, runs the whole `signoff run` and
+then, whether or not that passed, the project's own reports and simulations
+(`make reports reports-bad simulations`), writes the hand-off views (`make
+handoff`, into `build/handoff`, which needs the sign-off run's output), and
+runs the lane-clock and exception reports, the views' read-back and both ECO
+checks on a bad input (`make lane-report exception-report handoff-check
 eco-wires-bad eco-check-bad`). It fails if any of them failed. Each own
-check is shown to reject its bad input in `tests/cases/`. It then applies the ECO of release 1.2 and signs the changed design
-(`make eco-signoff`: `signoff run signoff/frla_eco1.toml`, the same own
-reports, simulations, views and read-back on it, the unit check, the ECO's
-own checks on their bad inputs and the views' comparison with release
-1.1's). With `SIGNOFF_FLAGS=--record` it writes the changed design's figures
-into `runs/signoff.csv` and compares release 1.1's with its own rows. Run v11 would take about three hours and ten
-minutes to the end of its sign-off run on 8 threads alone (46 minutes to
-the end of global route, 47 of detailed route, 66 of ECO with its full
-route, 19 of sign-off), with up to 27 GB of memory in each of the two routes; the own reports,
-views and read-back take about 40 minutes more. A route beside another run's
-sign-off run did not fit in this machine's 47 GB (run v11b). The skew
-record runs on its own (`make skew-record`, about 25 minutes). Other
+check is shown to reject its bad input in `tests/cases/`. With
+`SIGNOFF_FLAGS=--record` it writes the run's figures into `runs/signoff.csv`.
+Run v13 took 3 hours 13 minutes to the end of its sign-off run on 8 threads
+(43 minutes to the end of global route, 49 of detailed route, about 80 of ECO
+with its full route of 58 minutes at 26.3 GB, 15 of sign-off); the own
+reports, views and read-back take about 40 minutes more. A route beside
+another run's sign-off run did not fit in this machine's 47 GB (run v11b).
+The skew record runs on its own (`make skew-record`, about 25 minutes). Other
 targets: `make synth`, `make synth-units`, `make place`, `make cts`,
 `make route`, `make eco`, `make gds`, `make check-floorplan`.
