@@ -6,9 +6,10 @@ fetch-and-clear counter rule of release 1.2 directly (the patches of
 ``eco/`` applied to ``rtl/frla_config.sv`` and the testbench), and four mends
 at the ports, to be laid out in one run from synthesis. Release 1.2's ECO
 scripts and patches stay in ``eco/`` and run at its commit, 7110b05.
-Release 1.3 is not signed off yet: its first run, v13, failed one goal
-(section Run v13), and the run after the fix, v14, was stopped at the start
-of its ECO stage because the session had to end.
+Release 1.3 rests on run v15, a clean ``make signoff SIGNOFF_FLAGS=--record``
+of commit 4ae61c4 that ended in SIGNOFF PASS (section Run v15). Its first
+run, v13, failed one goal (section Run v13), and run v14, on the fix, was
+stopped by hand at the start of its ECO stage.
 
 The four mends
 --------------
@@ -216,6 +217,133 @@ Detailed routing ended at 0 violations in 49 minutes. With the fixed outline
 the core clock tree met the specification's limits on the routed database,
 where run v13's missed them by 13 ps and 21 ps, so that miss went with run
 v13's smaller die. The run was stopped by hand at 12:59 UTC at the start of
-its ECO stage, because the session had to end before the ECO and sign-off
-could finish. The stages up to the routed database are in its build folder
-and are not records of a release.
+its ECO stage, because the ECO, sign-off and own reports could not finish in
+the time left. Its stages are not records of a release; run v15 repeated
+them from an empty build folder.
+
+Run v15, the release run
+------------------------
+
+Run v15 was one uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean clone of commit 4ae61c4, on 8 threads and alone on the machine, with
+``build`` pointing at an empty folder, from 13:29 to 17:34 UTC on 26 December
+2026. The RTL is that of commit 54f39f4, and the flow that of commit
+59590dd; the commits in between change documents, records and the hand-off
+read-back's bad input. Every stage ran from synthesis, and the routed
+database before the ECO (``5_route.odb``) is byte for byte run v14's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Stage
+     - Ended (UTC)
+     - Figures
+   * - Synthesis to the tree
+     - 13:45
+     - +10.7 ps setup, +9.6 ps hold after the tree (flow's estimate)
+   * - Global route
+     - 14:07
+     - 0 overflow
+   * - Detailed route
+     - 15:11
+     - 0 violations after 17 iterations, 63 minutes, 27.1 GB
+   * - ECO
+     - 16:29
+     - before: setup +5.4 ps, hold +4.5 ps, 143 slew misses; 76 nets
+       changed; held round 2 violations and 51 new markers, so full route,
+       46 minutes, 25.0 GB, 0 violations; after: +4.9 ps, +4.7 ps, 0 misses
+   * - Final database and GDS
+     - 16:36
+     -
+   * - Sign-off run
+     - 16:53
+     - SIGNOFF PASS, 29 checks
+   * - Own reports, simulations, views, read-back
+     - 17:34
+     - every one passed and rejected its bad input, ``make exit 0``
+
+.. code-block:: text
+
+   [INFO FLW-0990] before the ECO: worst setup 5.4 ps, worst hold 4.5 ps, 143 slew and 0 capacitance violations
+   [INFO FLW-0968] round 1: the router ended with 2 violations, its checker found 51 new markers
+   [WARNING FLW-0967] the held route did not end clean, every signal net is routed again from its guides
+   [INFO FLW-0972] full route ended with 0 violations
+   [INFO FLW-0990] after the ECO: worst setup 4.9 ps, worst hold 4.7 ps, 0 slew and 0 capacitance violations
+   PASS  slack        42 of 42 items passed, 192 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Sign-off read setup +4.9 ps at SS in ``func``, from
+``u_repack.pending_read[1]`` to the island buffer's write data
+(``u_repack.u_island_lo.u_ram``, ``wd_in[16]``), and +37.6 ps in
+``shift``. Hold was +4.7 ps at FF in both modes, from
+``u_repack.low_hold[14]`` to ``u_repack.g_out[1].data[14]``, and +21.7 ps at
+SS. The die is 220.883 x 148.703 um (32,846 um2), with 58.9% of the core in
+use. The project's clock-tree report met the specification at SS with the
+core clock at 329.2 ps insertion and 66.1 ps skew, where run v13 had 361.3 ps
+and 99.0 ps:
+
+.. code-block:: text
+
+   core_clk    11521     16    227.4    329.2      101.8     66.1
+   pass core_clk  insertion  329.2 ps, limit 350 ps
+   pass core_clk  skew        66.1 ps, limit 80 ps
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run v11 (release 1.1)
+     - Run v13
+     - Run v15
+   * - Setup, SS, ``func`` / ``shift``
+     - +31.7 / +27.4 ps
+     - +2.3 / +31.7 ps
+     - +4.9 / +37.6 ps
+   * - Hold, FF
+     - +7.0 ps
+     - +5.8 ps
+     - +4.7 ps
+   * - Core clock at SS, insertion and skew
+     - 330.1, 69.1 ps
+     - 361.3, 99.0 ps
+     - 329.2, 66.1 ps
+   * - Port clock skew, ``core_clk``, SS
+     - 29.1 ps
+     - 34.5 ps
+     - 36.7 ps
+   * - Die area
+     - 32,846 um2
+     - 32,790 um2
+     - 32,846 um2
+   * - Cells synthesized, placed
+     - 60,341, 69,660
+     - 60,563, 69,191
+     - 60,563, 68,863
+   * - IR drop, VSS
+     - 2.51%
+     - 2.50%
+     - 2.50%
+   * - Power, ``test=workload``, TT
+     - 91.4 mW
+     - 91.7 mW
+     - 91.4 mW
+
+Setup and hold are thinner than release 1.1's, and both limits are met.
+The worst setup paths now run through the repacker's new header select and
+pending reads. The ECO repaired hold to its margin of 5 ps (one buffer) and
+then, since its held route did not end clean, routed every net again. The
+full route left the worst hold at +4.7 ps on another path, and the stage
+does not repair again after a full route, so the result stands 0.3 ps under
+the ECO's own margin. Sign-off reads the same +4.7 ps. The integration notes
+tell a router that times the block flat to expect hold inside it a few ps
+worse than alone.
+
+``runs/reports_v15.txt`` has the excerpts of the own reports, and
+``runs/signoff.csv`` holds run v15's record for ``frla``. The skew record
+(``make skew-record``) ran afterwards in the same clone on run v15's final
+netlist (``runs/skew_record.rst``).
+

@@ -44,7 +44,7 @@ else
   grep -hE "^frla_(func|shift) " $S
 fi
 echo; echo "== make signoff: sign-off verdict lines, then the own reports, simulations and views"
-grep -E "^(PASS|FAIL|OPEN|N/A)  |^SIGNOFF|chains traced|rejected|four_state|scan-shift|four-state|^[0-9]+ +(rx|core)_clk|^wrote|passed at|failed at|^report_|^FAIL|handoff-check|^clock groups|^bounded|^excepted|^timed" $S
+grep -E "^(PASS|FAIL|OPEN|N/A)  |^SIGNOFF|chains traced|rejected|four_state|scan-shift|four-state|^[0-9]+ +(rx|core)_clk|^wrote|passed at|failed at|^report_|^FAIL|handoff-check|^handoff_check:|^clock groups|^bounded|^excepted|^timed" $S
 } > $OUT
 wc -l $OUT
 # Strip the log names and fold repeated lines

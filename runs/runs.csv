@@ -51,4 +51,5 @@ eco1-iter4,84dae7f with eco/frla_config.patch,ECO route (dropped),,,,0,4,,releas
 v12b,84dae7f,GDS and sign-off,27.4,0.0,7.0,0,0,10395,release_1_2.rst,"second clean run of release 1.2's commit, first part: make signoff without --record in a clean clone of 7110b05, 8 threads, alone, 25 December 20:06 to 26 December 00:27 UTC: dumps equal run v12's at every stage (6_final 57f584ce), the same 539 and 53 markers of the base's held round; SIGNOFF PASS frla, 29 checks, record passed against run v11's; own reports, views and bad inputs pass"
 v12b-eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,10402,release_1_2.rst,"second part of run v12b's make: ECO dumps equal run v12's (6_final 0d6e9298); route 5 rounds naming the same nets, 12.7 min of rounds, 23.4 min with checks, 15.7 GB; 0 violations, 0 new markers; SIGNOFF PASS frla_eco1, 31 checks, record passed against run v12's rows; own reports, views, read-back and bad inputs pass"
 v13,54f39f4,GDS and sign-off,2.3,0.0,5.8,0,0,10292,release_1_3.rst,"release 1.3's RTL (counter rule and four mends): make signoff SIGNOFF_FLAGS=--record in a clean clone of 54f39f4, 8 threads, 26 December 08:18 UTC, sign-off run ended 11:31: SIGNOFF FAIL frla, 28 passed, failed goals on die_area_um2 32790 (at least 32800; the die followed CORE_UTILIZATION and the smaller synthesized area); own clock-tree report failed core_clk insertion 361.3 ps and skew 99.0 ps at SS; ECO held round 1 violation and 44 new markers, so full route 58 min 26.3 GB 0 violations; rows of runs/signoff.csv not kept"
-v14,54f39f4 (flow of 59590dd),detailed route (stopped at the ECO),5.4,,4.5,0,0,,release_1_3.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 59590dd, 8 threads, from 11:32 UTC: die 220.883 x 148.703 um as fixed; after the tree +10.7 ps, global route +9.1 ps and 0 overflow, detailed route 0 violations; routed core clock at SS 328.4 ps insertion, 65.4 ps skew (OpenRCX); before the ECO setup +5.4 ps, hold +4.5 ps, 143 slew misses; stopped by hand at 12:59 UTC at the start of the ECO because the session had to end"
+v14,54f39f4 (flow of 59590dd),detailed route (stopped at the ECO),5.4,,4.5,0,0,,release_1_3.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 59590dd, 8 threads, from 11:32 UTC: die 220.883 x 148.703 um as fixed; after the tree +10.7 ps, global route +9.1 ps and 0 overflow, detailed route 0 violations; routed core clock at SS 328.4 ps insertion, 65.4 ps skew (OpenRCX); before the ECO setup +5.4 ps, hold +4.5 ps, 143 slew misses; stopped by hand at 12:59 UTC at the start of the ECO because the ECO, sign-off and own reports could not finish in the time left"
+v15,54f39f4 (commit 4ae61c4),GDS and sign-off,4.9,0.0,4.7,0,0,10257,release_1_3.rst,"release run of release 1.3: make signoff SIGNOFF_FLAGS=--record in a clean clone of 4ae61c4, 8 threads, alone, 26 December 13:29 to 17:34 UTC; routed database 5_route.odb byte-equal to run v14's (tree +10.7 ps, global route 0 overflow, detailed route 0 violations in 63 min); ECO before: setup +5.4 ps, hold +4.5 ps, 143 slew misses; held round 2 violations and 51 new markers, so full route 46 min 25.0 GB 0 violations; after: +4.9 ps, +4.7 ps, 0 misses; SIGNOFF PASS frla, 29 checks; core clock SS 329.2 ps insertion, 66.1 ps skew; own reports, views, read-back and bad inputs pass"
