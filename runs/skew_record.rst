@@ -22,7 +22,11 @@ each log equal to run v7's), and on the RTL and the final netlist of run
 v11, the signed-off run of release 1.1 (the same command in run v11's clone
 on 25 December, 05:22 to 05:49 UTC, after its sign-off run; both ``pass``,
 netlist build 1,227 s and run 96 s, the 14 ``skew:`` lines of each log equal
-to run v8's),
+to run v8's), and on the RTL and the final netlist of run v15, the
+signed-off run of release 1.3, with the testbench of commit 4ae61c4 (the
+same command in run v15's clone on 26 December, 17:35 to 18:02 UTC, after
+its ``make signoff``; both ``pass``, netlist build 1,329 s and run 102 s,
+the 14 ``skew:`` lines of each log equal to run v5's below, word for word),
 with the platform's cell models, the macro models and ``+output_delay_ns=0.1``
 for the flop models' output delay. The four logs of runs v3 and v5 have the
 same ``skew:`` lines, word for word, and one BENCH PASS each, and those of

@@ -12,20 +12,18 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Final layout](runs/layout_final.png)
 
-Final layout of run v11, the signed-off run of release 1.1, which release
-1.2 changed by an ECO: video macros in the north row, island and descriptor
-macros under the repacker, one deskew macro per lane on the south edge, the
-lanes' rx logic (green, south) beside their pins and the pass-through stages
-(green) at the west and east edges. Flops are dark blue, other logic light
-blue.
+Final layout of run v15, the signed-off run of release 1.3: video macros in
+the north row, island and descriptor macros under the repacker, one deskew
+macro per lane on the south edge, the lanes' rx logic (green, south) beside
+their pins and the pass-through stages (green) at the west and east edges.
+Flops are dark blue, other logic light blue.
 
-## Release 1.3, not yet signed off
+## Release 1.3
 
-Release 1.3 is the next release of `frla`, and it is not signed off yet.
-The latest signed-off release is 1.2 (run v12, commit 7110b05). Release 1.3
-is a new layout of the RTL from synthesis. The sources carry release 1.2's
-counter rule, under which a write fetches and clears a counter (*Interface*,
-section Configuration requests), and four mends at the ports:
+Release 1.3 is the latest release of `frla`, a new layout of the RTL from
+synthesis. The sources carry release 1.2's counter rule, under which a write
+fetches and clears a counter (*Interface*, section Configuration requests),
+and four mends at the ports:
 
 - Lanes whose SSBs are written in the same core cycle, with the rx clocks in
   phase and no skew, align on their next SSB. The aligner counted such lanes
@@ -45,25 +43,31 @@ section Configuration requests), and four mends at the ports:
 
 Each mend has a directed phase in the testbench that fails on release 1.2's
 RTL and passes on this one (`doc/testbench.rst`, section Directed phases).
-`make ci` passes on it, with 29 of 30 mutants and 19 of 20 in control logic
-caught. The causes, the fixes, the simulations that sized the descriptor
-queues and the runs are in `runs/release_1_3.rst`.
+The causes, the fixes, the simulations that sized the descriptor queues and
+the runs are in `runs/release_1_3.rst`.
 
-Run v13, `make signoff SIGNOFF_FLAGS=--record` in a clean clone of commit
-54f39f4, ended in `SIGNOFF FAIL frla (not signed off): 28 passed; failed:
-goals`. The one failed goal is the die area (32,790 um2 against at least
-32,800): the flow sized the die from the synthesized area, which the mends
-made a little smaller. Commit 59590dd gives the flow the outline fixed at
-RTL freeze (220.883 x 148.703 um) as coordinates, and the floorplan check
-holds it. Run v13 also missed two limits of the specification that only the
-project's clock-tree report measures, core clock insertion (361.3 ps against
-350 ps) and skew (99.0 ps against 80 ps) at SS, on the output FIFO's clock
-gates, and its setup slack was +2.3 ps. Run v14, the same command on commit
-59590dd, had the fixed outline, 0 overflow at global route and 0 violations
-after detailed routing, with setup +5.4 ps before the ECO and the core clock
-within the specification on the routed database (328.4 ps insertion, 65.4 ps
-skew at SS). It was stopped at the start of its ECO stage because the session
-had to end, so release 1.3 has no sign-off run yet.
+Release 1.3 rests on run v15, one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 4ae61c4 (26 December
+2026, 13:29 to 17:34 UTC, 8 threads, alone on the machine), which ended in
+SIGNOFF PASS:
+
+```
+SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+```
+
+The same `make` ran the project's own reports, simulations, views,
+read-back and bad inputs, and every one passed and rejected its bad input
+(`runs/reports_v15.txt`). `runs/signoff.csv` holds run v15's record for
+`frla`. The figures in this README and in `doc/integration.rst` are run
+v15's unless another run is named. The commits after 4ae61c4 change
+documents and records only.
+
+Release 1.3's first run, v13, failed one goal: the flow had sized the die
+from the synthesized area, which the mends made smaller (32,790 um2 against
+at least 32,800). The outline fixed at RTL freeze is now given to the flow
+as coordinates, and the floorplan check holds it. Run v14, on that fix, was
+stopped at the start of its ECO stage, and its routed database equals run
+v15's byte for byte.
 
 Release 1.2's ECO (`eco/`: its patches, scripts and make targets in
 `eco/eco.mk`, its sign-off configuration `signoff/frla_eco1.toml` and its
@@ -266,44 +270,45 @@ gives a database that passes every check but `record`, not run v8's.
 
 ## Targets and results
 
-The figures below are those of the signed-off layout of releases 1.1 and
-1.2, run v11, with the frozen RTL of commit 84dae7f. Run v13's, on release
-1.3's RTL, are in `runs/release_1_3.rst`.
+The figures below are those of release 1.3's signed-off layout, run v15,
+with the RTL of commit 54f39f4. Releases 1.1 and 1.2 rest on run v11 and its
+ECO, whose figures are in `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +31.7 ps (func), +27.4 ps (shift); +27.6 ps before the ECO | `signoff run`, v11 |
-| Hold slack, func and shift | not negative | +7.0 ps at FF (both modes), +18.3 ps at SS (func) | same |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items; worst data slew 298.1 ps at SS against 320 ps); 55 slew misses before the ECO, 0 after it on its own extraction | same |
-| Clock slew, TT | at most 60 ps | 50.9 ps | same |
-| Port clock skew, core_clk, SS | at most 47.05 ps | 29.1 ps (mean arrival 267.4 ps); lanes at most 11.6 ps against 150 ps | same |
-| Core clock insertion, SS / FF | at most 350 ps | 330.1 / 214.4 ps | `make clock-report`, v11 |
-| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 69.1 / 54.3 ps | same |
-| Lane clocks, insertion and skew, SS | 350 and 80 ps | 128.6 to 139.1 ps, 16.2 to 28.7 ps | same |
-| Gray buses, delay and spread, SS | 800 and 250 ps | at most 147.2 ps and 34.2 ps | `make gray-report`, v11 |
-| Gray buses, delay and spread, FF | 800 and 250 ps | at most 74.0 ps and 16.7 ps | same |
-| Static IR drop | at most 3% | 2.51% (17.6 mV) on VSS, 1.91% on VDD, fed only at the LEF's M7 supply pins where the router's M8 straps cross them (21.6 um, assumed) | `signoff run`, v11 |
+| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +4.9 ps (func), +37.6 ps (shift); +5.4 ps before the ECO | `signoff run`, v15 |
+| Hold slack, func and shift | not negative | +4.7 ps at FF (both modes), +21.7 ps at SS (func) | same |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items; worst data slew 304.2 ps at FF and 292.8 ps at SS against 320 ps); 143 slew misses before the ECO, 0 after it on its own extraction | same |
+| Clock slew, TT | at most 60 ps | 43.6 ps | same |
+| Port clock skew, core_clk, SS | at most 47.05 ps | 36.7 ps (mean arrival 267.4 ps); lanes at most 10.3 ps against 150 ps | same |
+| Core clock insertion, SS / FF | at most 350 ps | 329.2 / 209.3 ps | `make clock-report`, v15 |
+| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 66.1 / 49.5 ps | same |
+| Lane clocks, insertion and skew, SS | 350 and 80 ps | 128.6 to 139.6 ps, 15.4 to 27.2 ps | same |
+| Gray buses, delay and spread, SS | 800 and 250 ps | at most 122.8 ps and 35.5 ps | `make gray-report`, v15 |
+| Gray buses, delay and spread, FF | 800 and 250 ps | at most 62.0 ps and 16.5 ps | same |
+| Static IR drop | at most 3% | 2.50% (17.5 mV) on VSS, 1.90% on VDD, fed only at the LEF's M7 supply pins where the router's M8 straps cross them (21.6 um, assumed) | `signoff run`, v15 |
 | Power, test=workload, TT | recorded | 91.4 mW (macros 70.4 mW) | same |
 | Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | same |
 | Equivalence and RTL match | proved | both pass | same |
-| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 4,254 of 58,078 endpoints excepted) | same |
+| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 4,296 of 56,758 endpoints excepted) | same |
 | Gate-level bench, synthesized and final netlist | all runs | 24 of 24 | same |
 | Bench (sign-off's bench check) | all pass | 19 of 19 items | same |
-| Coverage | 90% of lines and branches | 99.24% and 98.49% | same |
+| Coverage | 90% of lines and branches | 99.75% and 98.87% | same |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 29 of 30, 19 of 20 | same |
 | Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | same (goal) |
 | Macro area | at least 7,995 um2 | 7,996.0 um2 | same (goal) |
 | Die area | 32,800 to 32,900 um2 | 32,846 um2 | same (goal) |
-| SLVT share of cells | at most 25% | 0.4% (249 of 69,660) | `make cell-report`, v11 |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 59.4% final | same |
-| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,341 | `signoff run` (size), v11 |
-| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,047 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v11 |
-| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v11 |
-| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v11's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
-| Hand-off views and read-back | every view, no error | 11 files; read back in 5 sessions, worst slacks equal to sign-off's per mode at SS and FF, every feed point on a supply pin; three bad inputs rejected | `make handoff handoff-check`, v11 |
+| SLVT share of cells | at most 25% | 0.3% (215 of 68,863) | `make cell-report`, v15 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 52.0% at floorplan, 58.9% final | same |
+| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,563 | `signoff run` (size), v15 |
+| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,021 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v15 |
+| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v15 |
+| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v15's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
+| Hand-off views and read-back | every view, no error | 11 files; read back in 5 sessions, worst slacks equal to sign-off's per mode at SS and FF, every feed point on a supply pin; three bad inputs rejected | `make handoff handoff-check`, v15 |
 
-The synthesized design has 60,341 cells, the corrected planned size with
-`NUM_LOCATORS` = 2, the lowest value of its range (2 to 4). The original
+The RTL of release 1.1 synthesized to 60,341 cells, the corrected planned
+size with `NUM_LOCATORS` = 2, the lowest value of its range (2 to 4); release
+1.3's mends add 222 (60,563). The original
 estimate was about 48,000. The first synthesis already gave 51,282, and the
 repacker's descriptor queues (commit a99ac34, +5,687) and the deskew FIFO's
 prepared outcomes (commit 84dae7f, +3,372) added the rest. Nothing was padded
@@ -315,37 +320,41 @@ a directed test that fails without them.
 
 ## What is closed and what is open
 
-Release 1.3, closed: the four mends, each with a directed test that fails on
-release 1.2's RTL; the counter rule and its tests in the sources, with the
-unit check of saturation and its bad input in `make ci` and the two counter
-faults in `signoff/frla.toml`; the documents brought true of the design
-(fourteen statements of the interface, specification and integration notes,
-and the derivation of the island buffer, the descriptor queues and the
-sustained rate for the mended reader); the outline fixed as coordinates and
-held by the floorplan check.
+Release 1.3, closed: sign-off of the new layout (run v15, SIGNOFF PASS, 29
+checks, with every own report, simulation, view, read-back and bad input
+passing); the four mends, each with a directed test that fails on release
+1.2's RTL; the counter rule and its tests in the sources, with the unit check
+of saturation and its bad input in `make ci` and the two counter faults in
+`signoff/frla.toml`; the documents brought true of the design (fourteen
+statements of the interface, specification and integration notes, and the
+derivation of the island buffer, the descriptor queues and the sustained
+rate for the mended reader); the outline fixed as coordinates and held by
+the floorplan check; the core clock within 350 ps and 80 ps at SS (run v13
+had missed both on its smaller die).
 
 Release 1.3, open:
 
-- No run of release 1.3 has signed off. Run v13 failed the die-area goal,
-  now fixed; run v14 on the fix was stopped at the start of its ECO stage.
-  The release run, a clean
-  `make signoff SIGNOFF_FLAGS=--record` of the fix, is the next work, and
-  its figures then go into `doc/integration.rst`, whose figures are still run
-  v11's.
-- Core clock insertion and skew at SS missed the specification's 350 ps and
-  80 ps in run v13 (361.3 ps and 99.0 ps), behind the output FIFO's clock
-  gates (`u_repack.g_out[0]`). With the fixed outline (run v14) the routed
-  database met them (328.4 ps and 65.4 ps), but no sign-off extraction of
-  that layout exists yet.
-- Setup at SS in `func` was +2.3 ps in run v13, on the output FIFO's data
-  path through the new header select, against +31.7 ps in run v11. Run v14
-  had +5.4 ps before its ECO.
+- Timing margins are thin. Setup at SS in `func` is +4.9 ps (run v11:
+  +31.7 ps), on the repacker's pending read to the island buffer's write
+  data, and hold at FF +4.7 ps in both modes (run v11: +7.0 ps), on the
+  output FIFO's data input. Both limits are met. The ECO repairs hold to
+  5 ps, but its held route did not end clean, and the full route after it
+  left +4.7 ps on another path, which the stage does not repair again
+  (`runs/release_1_3.rst`).
+- The ECO's held route did not end clean in any run of release 1.3 (runs
+  v13 and v15), so each routed every net again (46 minutes, 25.0 GB in run
+  v15), as in release 1.1.
 - The dense-island phase was also run on instrumented copies of the RTL
   outside the repository, to size the descriptor queues; the most islands
   held, 73 of 128, is from those runs, not from the project's bench.
+- The second clean run of the release commit, which releases 1.1 and 1.2
+  had, was not run for release 1.3. Runs v14 and v15 give the same routed
+  database byte for byte, from two clean clones of commits with the same
+  flow.
 
-Closed: sign-off (run v11, SIGNOFF PASS at every target of the
-specification, release 1.1; run v8 for release 1.0), the specification and
+Closed: sign-off (run v15, SIGNOFF PASS at every target of the
+specification, release 1.3; run v11 for release 1.1; run v8 for release
+1.0), the specification and
 interface (`doc/`), the review table (`doc/design_review.rst`), the
 reference model and the testbench (coverage and mutants in CI), the frozen
 RTL, constraints for `func`, `shift` and the flow with a review of every
@@ -447,8 +456,8 @@ Open, with the figures of run v11 unless another run is named:
   macros are not LEF pins, the `core_clk` pin reaches 0.1 um past the north
   edge, and the shift SDC resolves another reference register than
   sign-off. Release 1.1 corrects all three.
-- Hold at FF is +7.0 ps, on a video SRAM's data input. A router that times
-  the block flat should expect hold inside it a few ps worse than alone.
+- A router that times the block flat should expect hold inside it a few ps
+  worse than alone, and hold at FF is +4.7 ps (run v15).
 - Known gaps of the testbench: two mutants survive (a repacker
   video-completion term and the top bit of a deskew search counter), each
   argued in `doc/testbench.rst` to change no output. The locator-pool
@@ -503,10 +512,10 @@ checks on a bad input (`make lane-report exception-report handoff-check
 eco-wires-bad eco-check-bad`). It fails if any of them failed. Each own
 check is shown to reject its bad input in `tests/cases/`. With
 `SIGNOFF_FLAGS=--record` it writes the run's figures into `runs/signoff.csv`.
-Run v13 took 3 hours 13 minutes to the end of its sign-off run on 8 threads
-(43 minutes to the end of global route, 49 of detailed route, about 80 of ECO
-with its full route of 58 minutes at 26.3 GB, 15 of sign-off); the own
-reports, views and read-back take about 40 minutes more. A route beside
+Run v15 took 3 hours 24 minutes to the end of its sign-off run on 8 threads
+(38 minutes to the end of global route, 63 of detailed route, 78 of ECO
+with its full route of 46 minutes at 25.0 GB, 17 of sign-off); the own
+reports, views and read-back took 41 minutes more. A route beside
 another run's sign-off run did not fit in this machine's 47 GB (run v11b).
 The skew record runs on its own (`make skew-record`, about 25 minutes). Other
 targets: `make synth`, `make synth-units`, `make place`, `make cts`,
