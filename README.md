@@ -26,15 +26,13 @@ fetches and clears a counter (*Interface*, section Configuration requests),
 and four mends at the ports:
 
 - Lanes whose SSBs are written in the same core cycle, with the rx clocks in
-  phase and no skew, align on their next SSB. The aligner counted such lanes
-  as captured although no deskew unit had captured, and then no lane read.
+  phase and no skew, align on their next SSB.
 - Islands of 9 characters as dense as the source rule allows are forwarded at
   full rate. The reader sends the next header with the last read of the
-  packet before, reads the heads of both descriptor queues in one cycle, and
-  needs room for one word in its output FIFO for a single read. Each
-  descriptor queue macro holds two descriptors a word, 128 packets, and a
-  header is dropped while the island entry queue or the video descriptor FIFO
-  holds 16 or more, which legal traffic never reaches.
+  packet before and reads the heads of both descriptor queues in one cycle.
+  A header is dropped while the island entry queue or the video descriptor
+  FIFO holds 16 or more, which packets of 8 or more characters at the link
+  rate never reach.
 - A response that waits at a packet boundary goes before the next packet,
   even when that packet's first word already waits in the tunnel output's
   skid register.
@@ -61,13 +59,6 @@ read-back and bad inputs, and every one passed and rejected its bad input
 `frla`. The figures in this README and in `doc/integration.rst` are run
 v15's unless another run is named. The commits after 4ae61c4 change
 documents and records only.
-
-Release 1.3's first run, v13, failed one goal: the flow had sized the die
-from the synthesized area, which the mends made smaller (32,790 um2 against
-at least 32,800). The outline fixed at RTL freeze is now given to the flow
-as coordinates, and the floorplan check holds it. Run v14, on that fix, was
-stopped at the start of its ECO stage, and its routed database equals run
-v15's byte for byte.
 
 Release 1.2's ECO (`eco/`: its patches, scripts and make targets in
 `eco/eco.mk`, its sign-off configuration `signoff/frla_eco1.toml` and its
@@ -254,9 +245,7 @@ hand-off views and their read-back, and every one passed
 which changed only documents and records, `make signoff` rebuilt nothing and
 `signoff run` passed again with the record compared (`SIGNOFF PASS frla: 29
 passed`). The run and its figures are in `runs/release_1_0.rst`; its record
-is `runs/signoff.csv` at commit 5ad423e. Run v7 (commit 5320423) had failed
-sign-off on the port clock skew of `core_clk` alone (52.9 ps against
-47.05 ps); its cause and fix are in `runs/clock_slew.rst`.
+is `runs/signoff.csv` at commit 5ad423e.
 
 A clean rebuild of release 1.0 (commit 5934b62, 8 threads, another machine)
 did not give run v8's database. It matched up to global placement and then
