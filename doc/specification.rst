@@ -153,8 +153,11 @@ four banks of 128-bit words (two 256x64 macros side by side per bank,
 interleaved on the two low address bits), and island payload to the two 256x32
 macros used as one 64-bit buffer. Every complete packet writes a 13-bit
 descriptor (switch, error and length) into the video or island queue, two to
-a word of the 64 x 28 macro, so each queue holds 128 packets. Packets are stored whole before
-they are sent, so the tunnel header can carry the length and the error status.
+a word of the 64 x 28 macro. A descriptor at an even entry writes its whole
+word and clears the odd half, so each queue holds 127 packets. With
+128, the tail's even entry could share a word with an unread head at the odd
+entry. Packets are stored whole before they are sent, so the tunnel header can
+carry the length and the error status.
 On a break marker the repacker rewinds its write address to the start of the
 packet in progress, writes no descriptor and counts the drop.
 
@@ -444,11 +447,9 @@ left the window, 1,113 stream characters or 454 cycles later, and those
 cycles carry 101 videos of 9 characters. The reader needs 43 x 3 + 101 x 2 =
 331 of them, but the tunnel output, which also carries the responses, is
 busy for most of that time, so the reader reaches the next burst's islands
-only after the videos before them. Island writes also arrive in spurts. A
-simulation of the testbench's dense-island phase on an instrumented copy of
-the RTL of commit 6a2f44a saw up to 73 islands waiting and 207 of the 256
-entries in use. Each descriptor queue therefore holds 128 descriptors, two
-to a word of its 64 x 28 macro.
+only after the videos before them. Island writes also arrive in spurts, and
+up to 73 islands wait in the testbench's dense-island phase. The island queue's
+127 descriptors cover that with room to spare.
 
 The island entries and the video descriptors wait for their single-port
 macros in queues of 20 that write one a cycle. A packet can add at most a

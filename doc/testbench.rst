@@ -42,7 +42,7 @@ with 14 to 16 code words given up, 3 or 4 of them on lane 3.
 Directed phases
 ---------------
 
-Four runs end with a phase that drives one case of *Interface of frla* at the
+Four runs end with phases, each of which drives one case of *Interface of frla* at the
 exact cycles that matter. While a phase runs, every failure message starts
 with its name.
 
@@ -65,6 +65,10 @@ with its name.
      - ``response order``
      - In each of eight rounds ``tun_*`` sends the video of 200, the response,
        then the video of 7
+   * - ``test=backpressure``
+     - ``full video queue``, ``full island queue``
+     - Every forwarded packet matches the model, at least 127 of the 140 are
+       forwarded, the first ones sent, and the rest raise ``PKT_DROP``
    * - ``test=framing``
      - ``video after a cut packet``, ``island after a cut packet``
      - ``PKT_DROP`` rises by exactly 1 and all four complete packets are
@@ -88,7 +92,7 @@ come in bursts of 85 in every 2,048 characters, as dense as the source's rule
 allows for islands of this length. A read is taken every 8 cycles,
 alternately of ``PKT_DROP`` and of ``STATUS``.
 
-Response order. ``test=backpressure`` ends with eight rounds of a video of 200
+Response order. ``test=backpressure`` then runs eight rounds of a video of 200
 characters followed by a video of 7. ``tun_ready`` falls after the word before
 the last one of the first packet is taken and stays low for 400 to 700 cycles,
 so the last word is held at the port. A read of ``STATUS`` is taken while it is
@@ -98,6 +102,16 @@ cycles before ``tun_ready`` rises in the others. The video of 7 ends on the
 lanes a few cycles after the first one, so it is stored long before the
 boundary. The run lists the packets in the order in which they leave ``tun_*``
 and compares that list with the order that the interface demands.
+
+Full queues. After the response rounds, ``test=backpressure`` fills each
+descriptor queue from an odd read position. One or two packets of the kind
+are forwarded first, so that the queue's head is at an odd entry. Then 140
+packets of one payload word (videos of 2 to 8 characters, islands of 2 to 4),
+each after 40 GAPs, are sent with ``tun_ready`` low, and ``tun_ready`` rises
+once they have all passed the lanes. The queue holds 127 descriptors, and the
+reader has taken four more into its output stages, which leaves the head odd.
+No packet of the fill has one character, because a descriptor cleared in the
+macro reads as a length of one.
 
 Room after a cut packet. ``test=framing`` ends with two sequences sent with
 ``tun_ready`` low into empty buffers. In the first, video packets of 2,048,

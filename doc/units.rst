@@ -147,7 +147,8 @@ to eight characters a cycle, writes video payload into four banks of
 payload into 256 x 64 bits (``u_island_lo``, ``u_island_hi``), and a 13-bit
 descriptor per packet into ``u_video_queue`` or ``u_island_queue``. Each
 64 x 28 queue macro holds two descriptors a word (bits 12:0 and 25:13, bits
-27:26 zero), 128 in all. A packet starts where the packet of its kind before
+27:26 zero). A write at an even entry clears the odd half of its word, so a
+queue takes at most 127 descriptors (``QUEUE_ENTRIES``). A packet starts where the packet of its kind before
 it ended, so the reader keeps the start of each kind itself and the descriptor
 needs no address:
 

@@ -38,10 +38,12 @@ module frla_repack
   localparam int DESCRIPTOR_DEPTH = 20;
   localparam int QUEUE_GUARD      = 16;
 
-  // Each descriptor queue macro holds two descriptors a word, 128 in all. A stored
-  // descriptor keeps only its switch, error and length bits, since every packet of a
-  // kind starts where the one before it ended.
-  localparam int QUEUE_ENTRIES    = 128;
+  // Each descriptor queue macro holds two descriptors a word. A descriptor at an even
+  // entry writes its whole word and clears the odd half, so a queue takes at most 127:
+  // with 128 the tail's even entry can share a word with an unread head at the odd one.
+  // A stored descriptor keeps only its switch, error and length bits, since every packet
+  // of a kind starts where the one before it ended.
+  localparam int QUEUE_ENTRIES    = 127;
 
   // Input FIFO
 
