@@ -7,38 +7,45 @@ It meets its timing against the port budgets below, which count from the clock
 arrival inside the block. The router must keep the clock, reset and pin
 arrangements that those budgets assume.
 
-Release 1.3 carries release 1.2's counter rule (a write fetches and clears
-a counter) and four mends at the ports: lanes released in step align,
-islands as dense as the source rule allows are forwarded at full rate, a
-response waiting at a packet boundary goes before the next packet, and a
-packet cut short frees its room at once (*Interface of frla*). Its layout is
-new and is signed off on run v15. It keeps the outline, pin plan, supply pins
-and port budgets below, with clock trees and views of its own. Section
-Firmware gives what the router's firmware needs to know.
+Release 1.4 is the RTL of release 1.3 with one change in the repacker, where
+each descriptor queue now holds 127 descriptors instead of 128. Like release
+1.3, it carries release 1.2's counter rule (a write fetches and clears a
+counter) and four mends at the ports: lanes released in step align, islands
+as dense as the source rule allows are forwarded at full rate, a response
+waiting at a packet boundary goes before the next packet, and a packet cut
+short frees its room at once (*Interface of frla*). Its layout is new from
+synthesis and is signed off on run v16. It keeps the outline, pin plan,
+supply pins and port budgets below, with clock trees and views of its own.
+Section Firmware gives what the router's firmware needs to know.
 
-Every figure here names its run and comes from run v15 unless marked
-otherwise. Run v15 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean
-clone of commit 4ae61c4, run with 8 threads on 26 December 2026, and it
-ended in ``SIGNOFF PASS`` with 29 checks passed. Release 1.2's views (run
-v12) come from the layout of release 1.1 and carry their own figures.
-Release 1.0 rests on run v8 (commit 74de827), whose views differ from
-release 1.3's where this text says so.
+Every figure here names its run and comes from run v16 unless marked
+otherwise. Run v16 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+clone of commit dfd7cd7, run with 8 threads on 26 December 2026, and it
+ended in ``SIGNOFF PASS`` with 29 checks passed (``runs/release_1_4.rst``).
+Release 1.3 rests on run v15 (commit 4ae61c4), a layout of its own whose
+views carry other clock trees, reference registers and slacks than release
+1.4's. Release 1.2's views (run v12) come from the layout of release 1.1 and
+carry their own figures. Release 1.0 rests on run v8 (commit 74de827), whose
+views differ from release 1.4's where this text says so.
 
 Outline and pins
 ----------------
 
 The outline is fixed. The die is 220.88 x 148.70 um (``SIZE 220.883 BY
 148.703`` in the abstract LEF) and the core 216.54 x 144.18 um. The die area,
-32,846 um2 in run v15, is a goal of sign-off locked at 32,800 to 32,900 um2.
+32,846 um2 in run v16, is a goal of sign-off locked at 32,800 to 32,900 um2.
 The abstract LEF blocks M1 to M7 over the whole die.
 
 The pins are placed by ``flow/pins.tcl``. The pins below were read from the
-final database of run v15 (``runs/integration_figures.tcl`` with sign-off's SS
+final database of run v16 (``runs/integration_figures.tcl`` with sign-off's SS
 parasitics). The south, west and east pins are placed in a fixed order and
 are each where run v8 had them. Inside each north group the pin placer
 chooses the order after global placement, so a north pin other than
-``core_clk`` can sit elsewhere within its group's span than in release 1.0's
-views. Its exact position must be taken from ``frla.lef`` of release 1.3.
+``core_clk`` can sit elsewhere within its group's span than in the views of
+an earlier release. Run v16 moved most of them against run v15 (for example
+``cfg_data[0]`` from x = 105.61 to 103.98 and ``core_rst_n`` from 101.96 to
+108.49), while each group kept its span. A north pin's exact position must
+therefore be read from ``frla.lef`` of release 1.4.
 Positions are of the pin's centre, in um from the die's lower left corner.
 
 .. list-table::
@@ -121,7 +128,7 @@ count at 3 ``rx_clk3`` may be absent altogether. Lane 3's counters and STATUS
 bit 3 are then undefined unless ``rx_rst_n3`` is held low. In scan shift all
 five clock pins run at 100 MHz.
 
-The clock trees of run v15, from ``make clock-report`` on the final database
+The clock trees of run v16, from ``make clock-report`` on the final database
 with the parasitics that sign-off extracted, are in ps from the clock pin:
 
 .. list-table::
@@ -138,60 +145,62 @@ with the parasitics that sign-off extracted, are in ps from the clock pin:
      - FF skew
    * - ``core_clk``
      - 11,521 and 16 macros
-     - 329.2
-     - 227.4
-     - 66.1
-     - 209.3
-     - 138.8
-     - 49.5
+     - 304.1
+     - 208.4
+     - 64.6
+     - 184.0
+     - 120.0
+     - 47.0
    * - ``rx_clk0``
      - 344
-     - 129.5
-     - 95.7
-     - 15.4
-     - 75.9
+     - 130.0
+     - 94.0
+     - 17.5
+     - 76.3
      - 54.2
-     - 12.2
+     - 12.9
    * - ``rx_clk1``
      - 344
-     - 128.6
-     - 94.1
-     - 18.6
-     - 75.7
-     - 53.9
-     - 12.9
+     - 130.7
+     - 96.8
+     - 15.7
+     - 76.3
+     - 55.0
+     - 11.7
    * - ``rx_clk2``
      - 344
-     - 139.6
-     - 95.6
-     - 27.2
-     - 83.7
-     - 56.4
-     - 17.8
+     - 142.2
+     - 92.6
+     - 32.8
+     - 83.4
+     - 52.1
+     - 22.8
    * - ``rx_clk3``
      - 344
-     - 129.7
-     - 93.7
-     - 19.5
-     - 76.7
-     - 54.3
-     - 13.6
+     - 128.7
+     - 95.1
+     - 16.2
+     - 73.8
+     - 54.5
+     - 10.2
 
 Insertion is the latest sink with the late derate of 5%, earliest the first
 sink with the early derate, and skew the spread of the sinks with the late
 derate on both. The specification limits insertion to 350 ps and skew to
-80 ps on every clock. The SRAM clock pins of ``core_clk`` see 282.2 to
-318.8 ps at SS and 173.3 to 198.2 ps at FF. The latest sink at both corners
-is ``u_repack.island_stage[40]``, 10.4 ps after the latest macro at SS and
-11.1 ps at FF. Sign-off's port check puts the ``core_clk`` port registers
-within 36.7 ps of their mean at SS (mean 267.4 ps, limit 47.05 ps), and the
-lane port registers within 10.3 ps of theirs (limit 150 ps).
+80 ps on every clock. The SRAM clock pins of ``core_clk`` see 256.4 to
+295.8 ps at SS and 148.1 to 179.5 ps at FF. The latest sink at both corners
+is ``u_repack.island_queue_count[1]``, 8.3 ps after the latest macro at SS
+and 4.5 ps at FF. Sign-off's port check puts the ``core_clk`` port registers
+within 25.1 ps of their mean at SS (mean 253.7 ps, limit 47.05 ps), and the
+lane port registers within 17.5 ps of theirs (limit 150 ps). The widest
+lane figure is lane 2's, whose input register
+``g_lane[2].u_lane_rx.wr_data[14]`` is also the latest ``rx_clk2`` sink.
 
 The core-side budgets, and those of the scan ports, refer to the register
 whose clock arrival lies nearest the mean arrival of its clock. Sign-off's
 timing picks it in each mode and corner, and each hand-off SDC names the
 register that sign-off picked for its mode and corner, which ``make
-handoff`` checks. In run v15 both modes took the same registers at each
+handoff`` checks. In run v16 both modes took the same registers at each
 corner (the four SDCs of ``build/handoff``, each checked against sign-off's
 five references):
 
@@ -203,35 +212,36 @@ five references):
      - SS, ``frla_func_SS.sdc`` and ``frla_shift_SS.sdc``
      - FF, ``frla_func_FF.sdc`` and ``frla_shift_FF.sdc``
    * - ``core_clk``
-     - ``g_lane[1].u_deskew.g_slot[4].slot_data[30]$_DFF_P_``
-     - ``u_config.g_counter[14].count[19]$_SDFFE_PP0P_``
+     - ``u_repack.video_stage[88]$_SDFF_PP0_``
+     - ``u_repack.g_out[1].data[121]$_DFF_P_``
    * - ``rx_clk0``
-     - ``g_lane[0].u_elastic.g_entry[5].entry_data[17]$_DFF_P_``
-     - ``g_lane[0].u_elastic.g_entry[5].entry_data[15]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[2].entry_data[11]$_DFF_P_``
+     - ``g_lane[0].u_elastic.g_entry[2].entry_data[1]$_DFF_P_``
    * - ``rx_clk1``
-     - ``g_lane[1].u_elastic.g_entry[5].entry_data[16]$_DFF_P_``
-     - ``g_lane[1].u_elastic.g_entry[2].entry_data[30]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[2].entry_data[33]$_DFF_P_``
+     - ``g_lane[1].u_elastic.g_entry[4].entry_data[9]$_DFF_P_``
    * - ``rx_clk2``
-     - ``g_lane[2].u_elastic.g_entry[1].entry_data[31]$_DFF_P_``
-     - ``g_lane[2].u_elastic.g_entry[1].entry_data[31]$_DFF_P_``
+     - ``g_lane[2].u_elastic.g_entry[3].entry_data[22]$_DFF_P_``
+     - ``g_lane[2].u_elastic.g_entry[5].entry_data[1]$_DFF_P_``
    * - ``rx_clk3``
-     - ``g_lane[3].u_elastic.wr_ptr_gray[3]$_SDFFE_PN0P_``
-     - ``g_lane[3].u_elastic.g_entry[0].entry_data[18]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[3].entry_data[13]$_DFF_P_``
+     - ``g_lane[3].u_elastic.g_entry[3].entry_data[23]$_DFF_P_``
 
 The mean arrival over the clock pins of the ``core_clk`` registers in run
-v15 is 267.4 ps after the pin at SS and 164.8 ps at FF (sign-off's
+v16 is 253.7 ps after the pin at SS and 150.7 ps at FF (sign-off's
 ``clock_arrival_core_clk_func_SS_ns`` and ``_FF_ns``), and the reference is
 the register nearest that mean at each corner. A router that times the block
 at FF must therefore read the FF SDC, whose budgets count from another
-register. Run v8's references were other registers.
+register. The references of release 1.3 (run v15) and of run v8 were other
+registers.
 
 The Liberty views carry the trees as minimum and maximum clock-tree paths
-without the derates. For the rising edge of ``core_clk`` in run v15 they are
-239.4 and 313.5 ps at SS and 146.1 and 199.3 ps at FF (``frla_SS.lib`` and
+without the derates. For the rising edge of ``core_clk`` in run v16 they are
+219.4 and 289.6 ps at SS and 126.4 and 175.3 ps at FF (``frla_SS.lib`` and
 ``frla_FF.lib``). With the early and late derates of 5% these give the
-earliest and latest sinks of the table above (239.4 x 0.95 = 227.4 ps and
-313.5 x 1.05 = 329.2 ps at SS). The falling edge reads up to 326.5 ps at SS
-and 211.6 ps at FF.
+earliest and latest sinks of the table above (219.4 x 0.95 = 208.4 ps and
+289.6 x 1.05 = 304.1 ps at SS). The falling edge reads up to 296.4 ps at SS
+and 182.9 ps at FF.
 
 Resets
 ------
@@ -418,21 +428,22 @@ that lies on no shape of its own net.
      - 17.5 mV
      - 2.50%
      - 123
-     - v15
+     - v16
    * - VDD
      - 13.3 mV
-     - 1.90%
+     - 1.91%
      - 162
-     - v15
+     - v16
 
 The specification limits the drop to 3% on each rail. The router's own grid
 drop adds to ours, and the router's share of the chip-level budget must leave
-the 3% to this block. Run v15's power analysis gave 91.4 mW for the block at
+the 3% to this block. Run v16's power analysis gave 91.1 mW for the block at
 TT with the activity of the sustained workload, 70.4 mW of it in the macros.
-Both rails' worst drop lies at ``u_repack.u_video_queue``, as in run v8, at
+Both rails' worst drop lies at ``u_repack.u_video_queue``, as in runs v8 and
+v15, at
 (89.4, 95.6 um) on VSS and (89.4, 96.0 um) on VDD.
 
-Run v15's abstract LEF holds these 44 and 42 shapes, and ``make
+Run v16's abstract LEF holds these 44 and 42 shapes, and ``make
 handoff-check`` found every feed point on one of them. Note that release
 1.0's abstract LEF (run v8) shows only the 20 core straps
 of each net as pins, and 48 of the VDD and 22 of the VSS feed points lie on
@@ -471,13 +482,15 @@ by the chain's length and inverted when that length is odd.
      - 957
      - inverted
 
-The lengths are those of run v15, where the shift test (``tests/scan_shift.py``)
+The lengths are those of run v16, where the shift test (``tests/scan_shift.py``)
 flushed a pattern through all 16 chains at 100 MHz on the final database
 (1,021 shifts, 16 chains traced, 0 failures). The chains hold 12,831 flops.
 The other 50 are the first stage of every data synchronizer bit and the two
-flops with a clear in each of the nine reset synchronizers. Release 1.0's
-chains (run v8) are longer on ``core_clk``, with 982 flops on chains 4 to 14
-and 983 on chain 15, so its scan patterns do not fit release 1.3.
+flops with a clear in each of the nine reset synchronizers. Release 1.3's
+chains (run v15) have the same lengths but were stitched in another order,
+and release 1.0's (run v8) are longer on ``core_clk``, with 982 flops on
+chains 4 to 14 and 983 on chain 15. The scan patterns of neither release fit
+release 1.4.
 
 In shift, ``scan_en`` is high, which selects the scan input of every flop and
 opens every clock gate, and ``test_mode`` is high, which passes every reset
@@ -493,7 +506,7 @@ Each lane's elastic buffer passes its write pointer to ``core_clk`` and its
 read pointer to ``rx_clkN`` as a 4-bit Gray count through a two-stage
 synchronizer. The specification bounds each bit's delay from the launch
 flop's clock pin to the first synchronizer stage at 800 ps, and the spread
-across the four bits of a bus at 250 ps. Run v15's figures, in ps, from
+across the four bits of a bus at 250 ps. Run v16's figures, in ps, from
 ``make gray-report`` on the final database with sign-off's SS and FF
 parasitics (``build/handoff/frla_gray.txt`` gives every bit):
 
@@ -511,64 +524,64 @@ parasitics (``build/handoff/frla_gray.txt`` gives every bit):
    * - Lane 0 write
      - ``g_lane[0].u_elastic.wr_ptr_gray[3:0]`` (bit 3: ``wr_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 117.2
-     - 26.1
-     - 59.3
-     - 12.5
+     - 120.0
+     - 24.6
+     - 60.8
+     - 10.5
    * - Lane 0 read
      - ``g_lane[0].u_elastic.rd_ptr_gray[3:0]`` (bit 3: ``rd_ptr_bin[3]``, merged with it by synthesis)
      - ``g_lane[0].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 114.6
-     - 32.5
-     - 58.2
-     - 15.1
+     - 115.8
+     - 28.8
+     - 58.5
+     - 13.3
    * - Lane 1 write
      - ``g_lane[1].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 116.2
-     - 30.0
-     - 58.6
+     - 119.6
+     - 29.2
+     - 60.0
      - 13.4
    * - Lane 1 read
      - ``g_lane[1].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[1].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 122.8
-     - 35.5
-     - 62.0
-     - 16.5
+     - 118.6
+     - 29.7
+     - 59.7
+     - 13.7
    * - Lane 2 write
      - ``g_lane[2].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 114.9
-     - 22.7
-     - 58.2
-     - 10.6
+     - 122.4
+     - 29.3
+     - 61.7
+     - 13.7
    * - Lane 2 read
      - ``g_lane[2].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[2].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 114.7
-     - 25.8
-     - 58.0
-     - 12.0
+     - 119.4
+     - 32.0
+     - 60.3
+     - 13.6
    * - Lane 3 write
      - ``g_lane[3].u_elastic.wr_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_wr_ptr_sync.stage1[3:0]``
-     - 121.3
-     - 27.5
-     - 61.1
-     - 12.8
+     - 133.1
+     - 38.3
+     - 67.2
+     - 18.3
    * - Lane 3 read
      - ``g_lane[3].u_elastic.rd_ptr_gray[3:0]``
      - ``g_lane[3].u_elastic.u_rd_ptr_sync.stage1[3:0]``
-     - 121.9
-     - 24.6
-     - 61.9
-     - 11.6
+     - 126.5
+     - 29.9
+     - 64.2
+     - 14.4
 
-At most 122.8 ps of delay and 35.5 ps of spread at SS, and 62.0 and 16.5 ps
-at FF. The delay is the late-derated maximum of a bus's bits; the spread is
-the late-derated delay of its slowest bit less the early-derated delay of its
-fastest.
+At most 133.1 ps of delay and 38.3 ps of spread at SS, and 67.2 and 18.3 ps
+at FF, all four on lane 3's write bus. The delay is the late-derated maximum
+of a bus's bits; the spread is the late-derated delay of its slowest bit less
+the early-derated delay of its fastest.
 
 Firmware
 --------
@@ -653,27 +666,27 @@ unexpected warning.
      - Hold, hand-off
      - Hold, sign-off
    * - ``frla_func_SS``
-     - +4.9 ps
-     - +4.9 ps
-     - +21.7 ps
-     - +21.7 ps
+     - +10.1 ps
+     - +10.1 ps
+     - +16.1 ps
+     - +16.1 ps
    * - ``frla_func_FF``
-     - +203.4 ps
-     - +203.4 ps
-     - +4.7 ps
-     - +4.7 ps
+     - +216.1 ps
+     - +216.1 ps
+     - +5.9 ps
+     - +5.9 ps
    * - ``frla_shift_SS``
-     - +37.6 ps
-     - +37.6 ps
-     - +24.1 ps
-     - +24.1 ps
+     - +20.6 ps
+     - +20.6 ps
+     - +22.3 ps
+     - +22.3 ps
    * - ``frla_shift_FF``
-     - +166.0 ps
-     - +166.0 ps
-     - +4.7 ps
-     - +4.7 ps
+     - +161.7 ps
+     - +161.7 ps
+     - +5.9 ps
+     - +5.9 ps
 
-Run v15's ``make signoff`` wrote all eleven files after its sign-off run,
+Run v16's ``make signoff`` wrote all eleven files after its sign-off run,
 and ``make handoff-check`` printed ``handoff_check: passed, 5
 sessions``. The abstract and both Liberty views hold the same 872 signal
 pins, every feed point lies on a supply pin of its net, and the only warnings
@@ -684,7 +697,7 @@ files, with one SDC for each mode resolved at SS.
 
 To rebuild the views alone, run ``make handoff``. ``make signoff`` rebuilds
 them together with sign-off and the project's own reports, whose figures
-then replace those of run v15 here.
+then replace those of run v16 here.
 
 The views have these caveats:
 
@@ -703,15 +716,21 @@ The views have these caveats:
   gate whose ``SE`` is held at 1. A router that times ``shift`` with those
   models therefore leaves every register behind a gate unclocked, and also
   every port budget that counts from such a register. Both ``core_clk``
-  references of run v15 (``g_lane[1].u_deskew.g_slot[4].slot_data[30]`` and
-  ``u_config.g_counter[14].count[19]``) are such registers, so all of the
-  core-side budgets would be untimed. Sign-off's copies of those models
-  pass the clock, and ``make handoff-check`` reads them. A router must time
+  references of run v16 (``u_repack.video_stage[88]`` behind
+  ``u_repack.u_stage_gate`` and ``u_repack.g_out[1].data[121]`` behind
+  ``u_repack.g_out[1].u_gate``) are such registers, so all of the core-side
+  budgets would be untimed. Sign-off's copies of those models pass the
+  clock, and ``make handoff-check`` reads them. A router must time
   ``shift`` with clock-gate models that pass the clock, as sign-off's do.
-- The hold slack at FF is thin. It is +4.7 ps in run v15 in both modes,
-  from ``u_repack.low_hold[14]`` to ``u_repack.g_out[1].data[14]``. The ECO
-  repairs hold to 5 ps and brought this path to 5.05 ps. Its new wires did
-  not route clean, so every signal net was routed again, and the path then
-  read 4.7 ps on the extracted block. It touches no port, but a router that
-  times the block flat should expect hold inside it a few ps worse than
-  alone. Run v8 had +1.7 ps, on a scan input inside ``u_config``.
+- The hold slack at FF is thin, and in run v16 it lies at a port. It is
+  +5.9 ps in both modes, from ``cfg_data[4]`` to
+  ``u_config.request_data[4]``, with the minimum outside delay of 0 ps. In
+  that path the capture register's clock arrives 24.9 ps after the FF
+  reference's, and ``cfg_data[27]`` and ``cfg_data[30]`` follow at +7.8 and
+  +8.7 ps. The router must therefore meet the minimum of 0 ps on
+  ``cfg_data`` with its own clock skew and variation counted, because the
+  block has only a few ps to spare there. The worst hold inside the block is
+  +6.5 ps (into ``u_repack.g_pending[11].data[37]``), and a router that
+  times the block flat should expect it a few ps worse than alone. Release
+  1.3 (run v15) had +4.7 ps inside ``u_repack``, with ``cfg_data[4]`` at
+  +40.2 ps, and run v8 had +1.7 ps, on a scan input inside ``u_config``.

@@ -53,3 +53,4 @@ v12b-eco1,84dae7f with eco/frla_config.patch,GDS and sign-off,26.5,0.0,6.6,0,0,1
 v13,54f39f4,GDS and sign-off,2.3,0.0,5.8,0,0,10292,release_1_3.rst,"release 1.3's RTL (counter rule and four mends): make signoff SIGNOFF_FLAGS=--record in a clean clone of 54f39f4, 8 threads, 26 December 08:18 UTC, sign-off run ended 11:31: SIGNOFF FAIL frla, 28 passed, failed goals on die_area_um2 32790 (at least 32800; the die followed CORE_UTILIZATION and the smaller synthesized area); own clock-tree report failed core_clk insertion 361.3 ps and skew 99.0 ps at SS; ECO held round 1 violation and 44 new markers, so full route 58 min 26.3 GB 0 violations; rows of runs/signoff.csv not kept"
 v14,54f39f4 (flow of 59590dd),detailed route (stopped at the ECO),5.4,,4.5,0,0,,release_1_3.rst,"make signoff SIGNOFF_FLAGS=--record in a clean clone of 59590dd, 8 threads, from 11:32 UTC: die 220.883 x 148.703 um as fixed; after the tree +10.7 ps, global route +9.1 ps and 0 overflow, detailed route 0 violations; routed core clock at SS 328.4 ps insertion, 65.4 ps skew (OpenRCX); before the ECO setup +5.4 ps, hold +4.5 ps, 143 slew misses; stopped by hand at 12:59 UTC at the start of the ECO because the ECO, sign-off and own reports could not finish in the time left"
 v15,54f39f4 (commit 4ae61c4),GDS and sign-off,4.9,0.0,4.7,0,0,10257,release_1_3.rst,"release run of release 1.3: make signoff SIGNOFF_FLAGS=--record in a clean clone of 4ae61c4, 8 threads, alone, 26 December 13:29 to 17:34 UTC; routed database 5_route.odb byte-equal to run v14's (tree +10.7 ps, global route 0 overflow, detailed route 0 violations in 63 min); ECO before: setup +5.4 ps, hold +4.5 ps, 143 slew misses; held round 2 violations and 51 new markers, so full route 46 min 25.0 GB 0 violations; after: +4.9 ps, +4.7 ps, 0 misses; SIGNOFF PASS frla, 29 checks; core clock SS 329.2 ps insertion, 66.1 ps skew; own reports, views, read-back and bad inputs pass"
+v16,dfd7cd7,GDS and sign-off,10.1,0.0,5.9,0,0,10186,release_1_4.rst,"release run of release 1.4 (each descriptor queue holds 127): make signoff SIGNOFF_FLAGS=--record in a clean clone of dfd7cd7, 8 threads, 26 December 19:22 to 22:56 UTC, function checks of the same commit beside it 19:22 to 19:28 on 4 cores; 60,643 cells synthesized; global route 0 overflow, +12.1 ps; detailed route 0 violations in 46 min, 25.9 GB; ECO before: setup +14.2 ps, hold +6.3 ps, 97 slew misses; held round 4 violations and 34 new markers, so full route 45 min 25.0 GB 0 violations; after: +10.1 ps, +6.5 ps, 0 misses; SIGNOFF PASS frla, 29 checks; hold at FF +5.9 ps on cfg_data[4]; clock slew 59.7 ps at TT (limit 60); core clock SS 304.1 ps insertion, 64.6 ps skew; own reports, views, read-back and bad inputs pass"

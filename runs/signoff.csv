@@ -1,18 +1,18 @@
 name,figure,value
 frla,bench_frl_chars_per_kcycle,2509
-frla,cell_area_um2,10257.1
+frla,cell_area_um2,10186
 frla,core_area_um2,31220.7
 frla,die_area_um2,32846
 frla,excepted_endpoints,4296
 frla,exceptions,10
-frla,hold_slack_ns,0.004697
+frla,hold_slack_ns,0.005889
 frla,max_delays_ns,0.8
 frla,period_ns,0.941
-frla,power_mw,91.3527
-frla,setup_slack_ns,0.004879
-frla,synth_cells,60563
-frla,timed_endpoints,56758
-frla,wire_length_um,557971
+frla,power_mw,91.0795
+frla,setup_slack_ns,0.010102
+frla,synth_cells,60643
+frla,timed_endpoints,56730
+frla,wire_length_um,550150
 frla_eco1,bench_frl_chars_per_kcycle,2509
 frla_eco1,cell_area_um2,10401.6
 frla_eco1,core_area_um2,31220.7

@@ -12,17 +12,49 @@ ASAP7 with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Final layout](runs/layout_final.png)
 
-Final layout of run v15, the signed-off run of release 1.3: video macros in
+Final layout of run v16, the signed-off run of release 1.4: video macros in
 the north row, island and descriptor macros under the repacker, one deskew
 macro per lane on the south edge, the lanes' rx logic (green, south) beside
 their pins and the pass-through stages (green) at the west and east edges.
 Flops are dark blue, other logic light blue.
 
+## Release 1.4
+
+Release 1.4 is the latest release of `frla`, a new layout from synthesis of
+release 1.3's RTL with one change in the repacker. Each descriptor queue
+holds 127 packets (*Specification*, section Merge, repack and tunnel
+output), so a queue that fills while its head is at an odd entry keeps
+every descriptor, and a header that finds its queue full is dropped and
+counted in `PKT_DROP` (*Interface*, section FRL packets). The phases `full
+video queue` and `full island queue` of `test=backpressure` fill each queue
+from an odd read position with `tun_ready` low and check every forwarded
+packet. They fail on release 1.3's RTL and pass on this one
+(`doc/testbench.rst`, section Directed phases; `runs/release_1_4.rst`).
+
+Release 1.4 rests on run v16, one uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit dfd7cd7 (26 December
+2026, 19:22 to 22:56 UTC, 8 threads), which ended in SIGNOFF PASS:
+
+```
+SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+```
+
+The machine ran nothing else during run v16 but the function checks of
+the same commit (`make function-check` on 4 cores, 19:22 to 19:28 UTC,
+during synthesis and placement). The same `make` ran the project's own reports,
+simulations, views, read-back and bad inputs, and every one passed and
+rejected its bad input (`runs/reports_v16.txt`). `runs/signoff.csv` holds
+run v16's record for `frla`. The figures in this README and in
+`doc/integration.rst` are run v16's unless another run is named. The
+commits after dfd7cd7 change documents and records only.
+
 ## Release 1.3
 
-Release 1.3 is the latest release of `frla`, a new layout of the RTL from
-synthesis. The sources carry release 1.2's counter rule, under which a write
-fetches and clears a counter (*Interface*, section Configuration requests),
+Release 1.3 is built from commit 4ae61c4 (`make signoff` there), a new
+layout of the RTL from synthesis. Its descriptor queues take 128
+descriptors, and a queue that fills while its head is at an odd entry loses
+that head's descriptor, which release 1.4 mends. The sources carry release
+1.2's counter rule, under which a write fetches and clears a counter (*Interface*, section Configuration requests),
 and four mends at the ports:
 
 - Lanes whose SSBs are written in the same core cycle, with the rx clocks in
@@ -56,8 +88,7 @@ SIGNOFF PASS frla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, 
 The same `make` ran the project's own reports, simulations, views,
 read-back and bad inputs, and every one passed and rejected its bad input
 (`runs/reports_v15.txt`). `runs/signoff.csv` holds run v15's record for
-`frla`. The figures in this README and in `doc/integration.rst` are run
-v15's unless another run is named. The commits after 4ae61c4 change
+`frla` at commit f9c299c. The commits from 4ae61c4 to f9c299c change
 documents and records only.
 
 Release 1.2's ECO (`eco/`: its patches, scripts and make targets in
@@ -259,27 +290,28 @@ gives a database that passes every check but `record`, not run v8's.
 
 ## Targets and results
 
-The figures below are those of release 1.3's signed-off layout, run v15,
-with the RTL of commit 54f39f4. Releases 1.1 and 1.2 rest on run v11 and its
-ECO, whose figures are in `runs/release_1_1.rst` and `runs/release_1_2.rst`.
+The figures below are those of release 1.4's signed-off layout, run v16,
+with the RTL of commit dfd7cd7. Release 1.3 rests on run v15, releases 1.1
+and 1.2 on run v11 and its ECO, whose figures are in `runs/release_1_3.rst`,
+`runs/release_1_1.rst` and `runs/release_1_2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +4.9 ps (func), +37.6 ps (shift); +5.4 ps before the ECO | `signoff run`, v15 |
-| Hold slack, func and shift | not negative | +4.7 ps at FF (both modes), +21.7 ps at SS (func) | same |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items; worst data slew 304.2 ps at FF and 292.8 ps at SS against 320 ps); 143 slew misses before the ECO, 0 after it on its own extraction | same |
-| Clock slew, TT | at most 60 ps | 43.6 ps | same |
-| Port clock skew, core_clk, SS | at most 47.05 ps | 36.7 ps (mean arrival 267.4 ps); lanes at most 10.3 ps against 150 ps | same |
-| Core clock insertion, SS / FF | at most 350 ps | 329.2 / 209.3 ps | `make clock-report`, v15 |
-| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 66.1 / 49.5 ps | same |
-| Lane clocks, insertion and skew, SS | 350 and 80 ps | 128.6 to 139.6 ps, 15.4 to 27.2 ps | same |
-| Gray buses, delay and spread, SS | 800 and 250 ps | at most 122.8 ps and 35.5 ps | `make gray-report`, v15 |
-| Gray buses, delay and spread, FF | 800 and 250 ps | at most 62.0 ps and 16.5 ps | same |
-| Static IR drop | at most 3% | 2.50% (17.5 mV) on VSS, 1.90% on VDD, fed only at the LEF's M7 supply pins where the router's M8 straps cross them (21.6 um, assumed) | `signoff run`, v15 |
-| Power, test=workload, TT | recorded | 91.4 mW (macros 70.4 mW) | same |
+| Setup slack, func and shift, SS, extracted, 5% OCV | not negative | +10.1 ps (func), +20.6 ps (shift); +14.2 ps before the ECO | `signoff run`, v16 |
+| Hold slack, func and shift | not negative | +5.9 ps at FF (both modes), +16.1 ps at SS (func) | same |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical, 13 of 13 items; worst data slew 307.9 ps at SS and 301.7 ps at FF against 320 ps, worst load 23.02 fF against 23.04 fF at FF); 97 slew misses before the ECO, 0 after it on its own extraction | same |
+| Clock slew, TT | at most 60 ps | 59.7 ps, at `u_repack.island_queue_count[1]` | same |
+| Port clock skew, core_clk, SS | at most 47.05 ps | 25.1 ps (mean arrival 253.7 ps); lanes at most 17.5 ps against 150 ps | same |
+| Core clock insertion, SS / FF | at most 350 ps | 304.1 / 184.0 ps | `make clock-report`, v16 |
+| Core clock skew, SRAM pins included, SS / FF | at most 80 ps | 64.6 / 47.0 ps | same |
+| Lane clocks, insertion and skew, SS | 350 and 80 ps | 128.7 to 142.2 ps, 15.7 to 32.8 ps | same |
+| Gray buses, delay and spread, SS | 800 and 250 ps | at most 133.1 ps and 38.3 ps | `make gray-report`, v16 |
+| Gray buses, delay and spread, FF | 800 and 250 ps | at most 67.2 ps and 18.3 ps | same |
+| Static IR drop | at most 3% | 2.50% (17.5 mV) on VSS, 1.91% on VDD, fed only at the LEF's M7 supply pins where the router's M8 straps cross them (21.6 um, assumed) | `signoff run`, v16 |
+| Power, test=workload, TT | recorded | 91.1 mW (macros 70.4 mW) | same |
 | Routing, DRC, LVS | clean | 0 router violations; DRC and LVS pass | same |
 | Equivalence and RTL match | proved | both pass | same |
-| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 4,296 of 56,758 endpoints excepted) | same |
+| Crossings, structure, clock and port constraints, exceptions | listed schemes | pass (10 exceptions, 4,296 of 56,730 endpoints excepted) | same |
 | Gate-level bench, synthesized and final netlist | all runs | 24 of 24 | same |
 | Bench (sign-off's bench check) | all pass | 19 of 19 items | same |
 | Coverage | 90% of lines and branches | 99.75% and 98.87% | same |
@@ -287,63 +319,65 @@ ECO, whose figures are in `runs/release_1_1.rst` and `runs/release_1_2.rst`.
 | Lane characters per 1,000 core cycles | at least 2,490 | 2,509 | same (goal) |
 | Macro area | at least 7,995 um2 | 7,996.0 um2 | same (goal) |
 | Die area | 32,800 to 32,900 um2 | 32,846 um2 | same (goal) |
-| SLVT share of cells | at most 25% | 0.3% (215 of 68,863) | `make cell-report`, v15 |
-| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 52.0% at floorplan, 58.9% final | same |
-| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,563 | `signoff run` (size), v15 |
-| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,021 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v15 |
-| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v15 |
+| SLVT share of cells | at most 25% | 0.4% (247 of 68,149) | `make cell-report`, v16 |
+| Outline | rectangle 1.5:1, 52% starting utilization | die 220.88 x 148.70 um, core 216.54 x 144.18 um; 52.0% at floorplan, 58.7% final | same |
+| Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,643 | `signoff run` (size), v16 |
+| Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,021 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v16 |
+| Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v16 |
 | Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v15's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
-| Hand-off views and read-back | every view, no error | 11 files; read back in 5 sessions, worst slacks equal to sign-off's per mode at SS and FF, every feed point on a supply pin; three bad inputs rejected | `make handoff handoff-check`, v15 |
+| Hand-off views and read-back | every view, no error | 11 files; read back in 5 sessions, worst slacks equal to sign-off's per mode at SS and FF, every feed point on a supply pin; three bad inputs rejected | `make handoff handoff-check`, v16 |
 
 The RTL of release 1.1 synthesized to 60,341 cells, the corrected planned
-size with `NUM_LOCATORS` = 2, the lowest value of its range (2 to 4); release
-1.3's mends add 222 (60,563). The original
+size with `NUM_LOCATORS` = 2, the lowest value of its range (2 to 4), and
+release 1.4's RTL to 60,643 (run v16). The original
 estimate was about 48,000. The first synthesis already gave 51,282, and the
 repacker's descriptor queues (commit a99ac34, +5,687) and the deskew FIFO's
 prepared outcomes (commit 84dae7f, +3,372) added the rest. Nothing was padded
 or cut (`runs/cell_count.rst`).
 
 The RTL was frozen at commit 84dae7f. A change to the RTL needs a reason
-from a report, a review or a failing test; release 1.3's mends each rest on
-a directed test that fails without them.
+from a report, a review or a failing test; release 1.3's mends and release
+1.4's queue change each rest on a directed test that fails without them.
 
 ## What is closed and what is open
 
-Release 1.3, closed: sign-off of the new layout (run v15, SIGNOFF PASS, 29
-checks, with every own report, simulation, view, read-back and bad input
-passing); the four mends, each with a directed test that fails on release
-1.2's RTL; the counter rule and its tests in the sources, with the unit check
-of saturation and its bad input in `make ci` and the two counter faults in
-`signoff/frla.toml`; the documents brought true of the design (fourteen
-statements of the interface, specification and integration notes, and the
-derivation of the island buffer, the descriptor queues and the sustained
-rate for the mended reader); the outline fixed as coordinates and held by
-the floorplan check; the core clock within 350 ps and 80 ps at SS (run v13
-had missed both on its smaller die).
+Release 1.4, closed: each descriptor queue holds 127 packets, and a full
+queue read from an odd position keeps every descriptor; the phases `full
+video queue` and `full island queue` of `test=backpressure` fail on release
+1.3's RTL and pass on release 1.4's; the specification, units document and
+testbench document state the capacity; sign-off of the new layout (run v16,
+SIGNOFF PASS, 29 checks, with every own report, simulation, view, read-back
+and bad input passing).
 
-Release 1.3, open:
+Release 1.3, closed: the four mends, each with a directed test that fails on
+release 1.2's RTL; the counter rule and its tests in the sources, with the
+unit check of saturation and its bad input in `make ci` and the two counter
+faults in `signoff/frla.toml`; the documents brought true of the design
+(fourteen statements of the interface, specification and integration notes,
+and the derivation of the island buffer, the descriptor queues and the
+sustained rate for the mended reader); the outline fixed as coordinates and
+held by the floorplan check.
 
-- Timing margins are thin. Setup at SS in `func` is +4.9 ps (run v11:
-  +31.7 ps), on the repacker's pending read to the island buffer's write
-  data, and hold at FF +4.7 ps in both modes (run v11: +7.0 ps), on the
-  output FIFO's data input. Both limits are met. The ECO repairs hold to
-  5 ps, but its held route did not end clean, and the full route after it
-  left +4.7 ps on another path, which the stage does not repair again
-  (`runs/release_1_3.rst`).
-- The ECO's held route did not end clean in any run of release 1.3 (runs
-  v13 and v15), so each routed every net again (46 minutes, 25.0 GB in run
-  v15), as in release 1.1.
-- The dense-island phase was also run on instrumented copies of the RTL
-  outside the repository, to size the descriptor queues; the most islands
-  held, 73 of 128, is from those runs, not from the project's bench.
-- The second clean run of the release commit, which releases 1.1 and 1.2
-  had, was not run for release 1.3. Runs v14 and v15 give the same routed
-  database byte for byte, from two clean clones of commits with the same
-  flow.
+Open, for release 1.4 (run v16):
 
-Closed: sign-off (run v15, SIGNOFF PASS at every target of the
-specification, release 1.3; run v11 for release 1.1; run v8 for release
-1.0), the specification and
+- Margins are thin. Hold at FF is +5.9 ps in both modes, on `cfg_data[4]`
+  to `u_config.request_data[4]`, and setup at SS in `func` +10.1 ps, on the
+  repacker's pending read to the island buffer's write data. The clock slew
+  at TT is 59.7 ps against 60 ps, at `u_repack.island_queue_count[1]`, the
+  core clock's latest sink, and the worst load 23.02 fF against 23.04 fF.
+  Every limit is met.
+- The ECO's held route did not end clean in run v16 (4 violations, 34 new
+  markers) nor in any run of release 1.3, so each routed every net again
+  (45 minutes, 25.0 GB in run v16), as in release 1.1.
+- The dense-island phase that sizes the island queue (73 islands waiting at
+  most, 127 held) was measured on instrumented copies of the RTL outside the
+  repository; the project's bench does not report the figure.
+- No second clean run of the release commit was made for release 1.4 or
+  1.3 (releases 1.1 and 1.2 had one).
+
+Closed: sign-off (run v16, SIGNOFF PASS at every target of the
+specification, release 1.4; run v15 for release 1.3; run v11 for release
+1.1; run v8 for release 1.0), the specification and
 interface (`doc/`), the review table (`doc/design_review.rst`), the
 reference model and the testbench (coverage and mutants in CI), the frozen
 RTL, constraints for `func`, `shift` and the flow with a review of every
@@ -446,7 +480,7 @@ Open, with the figures of run v11 unless another run is named:
   edge, and the shift SDC resolves another reference register than
   sign-off. Release 1.1 corrects all three.
 - A router that times the block flat should expect hold inside it a few ps
-  worse than alone, and hold at FF is +4.7 ps (run v15).
+  worse than alone, and hold at FF is +5.9 ps (run v16).
 - Known gaps of the testbench: two mutants survive (a repacker
   video-completion term and the top bit of a deskew search counter), each
   argued in `doc/testbench.rst` to change no output. The locator-pool
@@ -501,10 +535,10 @@ checks on a bad input (`make lane-report exception-report handoff-check
 eco-wires-bad eco-check-bad`). It fails if any of them failed. Each own
 check is shown to reject its bad input in `tests/cases/`. With
 `SIGNOFF_FLAGS=--record` it writes the run's figures into `runs/signoff.csv`.
-Run v15 took 3 hours 24 minutes to the end of its sign-off run on 8 threads
-(38 minutes to the end of global route, 63 of detailed route, 78 of ECO
-with its full route of 46 minutes at 25.0 GB, 17 of sign-off); the own
-reports, views and read-back took 41 minutes more. A route beside
+Run v16 took 2 hours 56 minutes to the end of its sign-off run on 8 threads
+(37 minutes to the end of global route, 47 of detailed route, 70 of ECO
+with its full route of 45 minutes at 25.0 GB, 7 of fill and GDS, 15 of
+sign-off); the own reports, views and read-back took 38 minutes more. A route beside
 another run's sign-off run did not fit in this machine's 47 GB (run v11b).
 The skew record runs on its own (`make skew-record`, about 25 minutes). Other
 targets: `make synth`, `make synth-units`, `make place`, `make cts`,
