@@ -27,7 +27,11 @@ signed-off run of release 1.3, with the testbench of commit 4ae61c4 (the
 same command in run v15's clone on 26 December, 17:35 to 18:02 UTC, after
 its ``make signoff``; both ``pass``, netlist build 1,329 s and run 102 s,
 the 14 ``skew:`` lines of each log equal to run v5's below, word for word),
-with the platform's cell models, the macro models and ``+output_delay_ns=0.1``
+and on the RTL and the final netlist of run v16, the signed-off run of
+release 1.4, with the testbench of commit dfd7cd7 (the same command in run
+v16's clone on 26 December, 22:58 to 23:25 UTC, after its ``make signoff``;
+both ``pass``, netlist build 1,343 s and run 84 s, the 14 ``skew:`` lines of
+each log equal to run v5's below, word for word), with the platform's cell models, the macro models and ``+output_delay_ns=0.1``
 for the flop models' output delay. The four logs of runs v3 and v5 have the
 same ``skew:`` lines, word for word, and one BENCH PASS each, and those of
 runs v7 and v8 print the same lines again. Run v5's:

@@ -324,7 +324,7 @@ and 1.2 on run v11 and its ECO, whose figures are in `runs/release_1_3.rst`,
 | Cells, synthesized, `NUM_LOCATORS` = 2 | 60,341 planned | 60,643 | `signoff run` (size), v16 |
 | Scan shift through all 16 chains, 100 MHz | every chain | 16 of 16 chains traced, 0 failures, 1,021 shifts; a cut link and a flop with its scan enable tied low are rejected | `tests/scan_shift.py`, v16 |
 | Four-state run, control outputs after reset | none unknown | RTL and final netlist pass; a register without reset is rejected in both | `tests/four_state.py`, v16 |
-| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v15's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
+| Skew record, test=skew | lock, no lost or corrupted character | lanes at 0, 96, 31 and 64 characters lock and align; 14,344 characters compared, 0 lost, 0 corrupted, on the RTL and on run v16's final netlist | `tests/skew_record.py`, `runs/skew_record.rst` |
 | Hand-off views and read-back | every view, no error | 11 files; read back in 5 sessions, worst slacks equal to sign-off's per mode at SS and FF, every feed point on a supply pin; three bad inputs rejected | `make handoff handoff-check`, v16 |
 
 The RTL of release 1.1 synthesized to 60,341 cells, the corrected planned
