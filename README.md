@@ -360,8 +360,9 @@ held by the floorplan check.
 
 Open, for release 1.4 (run v16):
 
-- Margins are thin. Hold at FF is +5.9 ps in both modes, on `cfg_data[4]`
-  to `u_config.request_data[4]`, and setup at SS in `func` +10.1 ps, on the
+- Margins are thin. Hold at FF is +5.9 ps in both modes, on the input path
+  `cfg_data[4]` to `u_config.request_data[4]`, so it faces the router's own
+  hold budget at that port (`doc/integration.rst`), and setup at SS in `func` +10.1 ps, on the
   repacker's pending read to the island buffer's write data. The clock slew
   at TT is 59.7 ps against 60 ps, at `u_repack.island_queue_count[1]`, the
   core clock's latest sink, and the worst load 23.02 fF against 23.04 fF.
@@ -374,6 +375,10 @@ Open, for release 1.4 (run v16):
   repository; the project's bench does not report the figure.
 - No second clean run of the release commit was made for release 1.4 or
   1.3 (releases 1.1 and 1.2 had one).
+- The phases `full video queue` and `full island queue` find the head odd
+  only because the reader takes four descriptors, an even number, into its
+  output stages while `tun_ready` is low. If that depth became odd, the
+  phases would fill the queue from an even head and no longer test the case.
 
 Closed: sign-off (run v16, SIGNOFF PASS at every target of the
 specification, release 1.4; run v15 for release 1.3; run v11 for release
